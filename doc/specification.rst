@@ -1,0 +1,315 @@
+Elephantgrass-DMU specification
+===============================
+
+Elephantgrass-DMU is the demura correction engine of a phone OLED display driver.
+It adds a correction offset to every subpixel of a 1,280 x 2,800 panel at 120 Hz.
+The panel is cut into four column stripes of 320 pixels, each corrected by one copy
+of the hardened partition ``dmu_stripe``. The top level, ``dmu_top``, receives the
+coefficient stream, holds the shadow registers, keeps the stripes in step and
+contains the TAP and the memory BIST sequencer. The block is built in IHP SG13G2
+and runs at 137 MHz.
+
+Ports, packets, registers and the TAP are described in the interface page. This
+page gives the arithmetic, the pipeline, the memories, the clocks and modes, and
+the floorplan. The reference model (``model/dmu_model.py``) follows it bit for
+bit.
+
+Function
+--------
+
+Offsets are stored on a grid with a node every 8 pixels in x and y. A stripe has
+41 node columns (x = 0, 8, ..., 320) and a frame of 2,800 lines uses 351 node rows.
+Each node holds a signed 10-bit offset per channel for each of P = 5 calibration
+planes, in units of 1/4 code. Plane p belongs to the gray level
+16 x PLANE_LEVEL[p].
+
+For the subpixel of channel c with gray level g (10 bits) at pixel (x, y) of its
+stripe, the partition computes the following. All divisions are arithmetic right
+shifts, and ``>>>`` rounds towards minus infinity.
+
+Plane select
+   With gi = g[9:4] and n the number of planes p with gi >= PLANE_LEVEL[p]:
+   lo = hi = 0 when n = 0; lo = hi = P-1 when n = P; otherwise lo = n-1 and
+   hi = n. For ascending levels this takes the two planes that bracket g, and the
+   end plane twice outside them. Because levels are multiples of 16, the pair
+   never changes inside one curve entry.
+
+Bilinear interpolation
+   With c' = x >> 3, fx = x & 7, b = y >> 3 and fy = y & 7, and o(r, k, p) the
+   offset of node row r, node column k, plane p for this channel:
+
+   - T0(p) = o(b, c', p) (8 - fx) + o(b, c'+1, p) fx
+   - T1(p) = o(b+1, c', p) (8 - fx) + o(b+1, c'+1, p) fx
+   - I(p) = T0(p) (8 - fy) + T1(p) fy, a signed 16-bit value in units of 1/256
+     code, computed for p = lo and p = hi.
+
+Gray blend
+   With w = CURVE[gi]: Bf = I(lo) (256 - w) + I(hi) w, a signed 24-bit value, and
+   B = (Bf + 512) >>> 10, a signed 14-bit value in units of 1/64 code.
+
+Cross-talk mix
+   With n = g[9:7] and {k2, k1} = XTALK[c][n] (signed 8-bit, units of 1/128), and
+   B1, B2 the blended offsets of the other two channels in the order R, G, B
+   (for R: G and B; for G: R and B; for B: R and G):
+   X = 128 B + k1 B1 + k2 B2, a signed 24-bit value in units of 1/8192 code.
+
+Add and clamp
+   corr = (X + 4096) >>> 13, and the output is g + corr clamped to 0 to 1023.
+   With CTRL[0] clear the output is g.
+
+Each channel uses its own gray level for plane select, blend weight and band.
+
+Partition pipeline
+------------------
+
+The partition takes one pixel a cycle. A pixel accepted in cycle t is in the pin
+register (stage 0) in cycle t+1 and leaves the output register (stage 11) in cycle
+t+12, so the latency is fixed at 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - ``dmu_stripe_ctrl``
+     - Pin registers and input buffer; issue decision; x and y counters
+   * - 1
+     - ``dmu_plane_interp``
+     - Plane bracket from gi, blend weight and cross-talk band lookup
+   * - 2
+     - ``dmu_plane_interp``
+     - Node-cache read: four nodes, planes lo and hi
+   * - 3
+     - ``dmu_plane_interp``
+     - Horizontal products and sums T0, T1
+   * - 4
+     - ``dmu_plane_interp``
+     - Vertical products and sum I(lo), I(hi)
+   * - 5
+     - ``dmu_gray_blend``
+     - Products I(lo)(256 - w) and I(hi) w
+   * - 6
+     - ``dmu_gray_blend``
+     - Sum and rounding to B
+   * - 7
+     - ``dmu_xtalk_mix``
+     - Cross-talk products
+   * - 8
+     - ``dmu_xtalk_mix``
+     - Sum X
+   * - 9
+     - ``dmu_xtalk_mix``
+     - Rounding and add to g
+   * - 10
+     - ``dmu_xtalk_mix``
+     - Clamp and correction-enable select
+   * - 11
+     - ``dmu_stripe_ctrl``
+     - Output registers
+
+Memories and node cache
+-----------------------
+
+Each partition has three RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs (banks). Node row r
+is stored in bank r mod 3, with one word for each node column k and plane p at
+address k x P + p (0 to 204), and the three offsets in bits [29:0]. Block row b
+(lines 8b to 8b+7) reads banks b mod 3 and (b+1) mod 3, while the third bank is
+written with row b+2.
+
+A read takes three cycles to become usable. The address is at the SRAM in cycle
+i, A_DOUT is captured by a register at the macro's pins at the end of cycle i+1,
+and that register is copied into the node cache at the end of cycle i+2. A_DOUT
+drives nothing but its pin register, because its clock-to-output time at the slow
+corner (5.13 to 5.43 ns) leaves no room for logic in a 7.299 ns cycle.
+
+The node cache is made of flip-flops. For each of the two active node rows it
+holds four column slots of P planes and three channels (2 x 4 x 5 x 30 = 1,200
+bits at P = 5). The prefetch unit reads the columns of a line in order, column 0
+to 40, and then the columns of the next line, one plane word a cycle for both
+active banks at once. It starts a column whenever a slot is free and the rows of
+that line are complete. A slot is freed when the last pixel of its block leaves
+the input buffer, and at the end of a line both slots of the line's last block
+are freed. A pixel of block k may leave the input buffer only once columns k and
+k+1 have landed.
+
+Depth and schedule
+~~~~~~~~~~~~~~~~~~
+
+With four slots, the prefetch runs up to three columns ahead of the block in use.
+Consider the end of a line at full rate. The last pixel of block 38 leaves the
+buffer in cycle T and frees column 38. The prefetch starts column 1 of the next
+line in cycle T+1 and issues its P reads by T+P, so the column has landed in cycle
+T+P+3. Block 0 of the next line starts in cycle T+9, which holds for P <= 6. Its
+first pixel frees columns 39 and 40 in cycle T+8; column 2 is read in cycles T+9
+to T+8+P and lands by T+P+11, before block 1 starts in T+17. Column 3 lands by
+T+2P+11 <= T+25, before block 2. After that the prefetch gains 8 - P cycles a
+block. The four-slot cache therefore serves P = 4 to 6 with no bubble inside a
+frame, and a line takes exactly 320 cycles. Each bank is read for 205 of the 320
+cycles of a line at P = 5.
+
+Row flags and bank rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps, for each bank, the node row that it holds, whether that row
+is complete, and whether it belongs to the current frame or the next one. The
+prefetch waits for the complete flag of each row that it reads, and pix_in_ready
+drops when a pixel's columns have not landed. A bank is written only once the
+prefetch has begun the block row after the bank's old row, or once the frame has
+ended, so a bank is never read and written in the same cycle. The acceptance
+rules seen by the host are listed in the interface page.
+
+At the end of the frame, rows 1 and 2 of the next frame can be written only after
+the last line has been read, which sets the frame start pause given in the
+interface page.
+
+SRAM pins
+~~~~~~~~~
+
+A_BM and A_DLY are tied high, and A_MEN is low whenever the bank is idle. The BIST
+engine drives A_BIST_DIN and A_BIST_BM from a few shared nets, because each SRAM
+input needs one or two delay cells for hold (0.94 to 1.02 ns at the slow corner at
+the clock slews of a built tree). A_MEN and A_BIST_MEN are low for a cycle on each
+side of every change of A_BIST_EN. The kit's fast SRAM view is characterized at
+-55 C, and that view stands in at the -40 C fast corner.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Unit
+     - Module
+     - Clock
+   * - Stream receiver and asynchronous FIFO (8 words)
+     - ``dmu_coef_cdc``
+     - coef_clk to clk
+   * - Packet parser
+     - ``dmu_packet_parser``
+     - clk
+   * - Shadow registers and frame-start copy
+     - ``dmu_shadow_regs``
+     - clk
+   * - Coefficient distributor
+     - ``dmu_coef_dist``
+     - clk
+   * - Line sequencer and discard counters
+     - ``dmu_line_seq``
+     - clk
+   * - IEEE 1149.1 TAP
+     - ``dmu_jtag_tap``
+     - jtag_tck
+   * - Memory BIST sequencer
+     - ``dmu_mbist_seq``
+     - clk, with a handshake from jtag_tck
+
+Kit cells are instantiated only in wrappers: ``dmu_sram``, ``dmu_clock_gate``
+(sg13g2_slgcp_1), ``dmu_sync`` (two-flop synchronizer) and ``dmu_reset_sync``.
+
+The FIFO pointers cross in Gray code through ``dmu_sync``. The BIST start and the
+STATUS snapshot cross from jtag_tck to clk as four-phase request and acknowledge
+handshakes. BIST results and the STATUS snapshot are held steady in the clk domain
+and captured on the jtag_tck side only when the synchronized done or acknowledge
+is set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 7.299 ns (137 MHz); 40 ns in scan shift
+     - Partitions, parser, shadow registers, distributor, sequencer, BIST
+   * - coef_clk
+     - 10 ns (100 MHz); 40 ns in scan shift
+     - Stream input register, FIFO write side
+   * - jtag_tck
+     - 50 ns (20 MHz)
+     - TAP
+
+The three clocks are asynchronous to each other. Setup uncertainty is 0.22 ns and
+hold uncertainty 50 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk 7.299, coef_clk 10, jtag_tck 50
+     - test_mode 0, scan_en 0
+   * - shift
+     - clk 40, coef_clk 40, jtag_tck 50
+     - test_mode 1, scan_en 1
+   * - capture
+     - clk 7.299, coef_clk 10, jtag_tck 50
+     - test_mode 1, scan_en 0
+   * - mbist
+     - clk 7.299, coef_clk 10, jtag_tck 50
+     - test_mode 0, scan_en 0, BIST running
+   * - jtag
+     - clk 7.299, coef_clk 10, jtag_tck 50
+     - test_mode 0, scan_en 0, TAP timing to its ports
+
+The partition has the modes func, shift, capture and mbist. Every mode is closed at
+the slow (slow_1p08V_125C, maximum RC) and fast (fast_1p32V_m40C, minimum RC)
+corners.
+
+Test
+----
+
+Scan uses 20 chains. Each partition has five chain segments, and the top splits
+its own scan flip-flops into 20 segments. Chain i is the top's segment i followed
+by segment (i mod 5) of partition (i div 5). A lockup latch (sg13g2_dllrq_1) is
+placed wherever a chain crosses a partition boundary or passes between clk and
+coef_clk. Chains are ordered by placement. The TAP and the rest of the jtag_tck
+domain are not on the chains. In test_mode the reset synchronizers are bypassed
+and every clock gate is enabled by scan_en.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Partition cells
+     - about 17,000 each; at most 34,000
+   * - Top cells
+     - about 12,000; at most 24,000
+   * - Partition latency
+     - 12 cycles, fixed
+   * - Throughput
+     - one pixel a clock a partition, 548 Mpixel/s for the block
+   * - Main-clock skew
+     - 0.6 ns across the hierarchy, measured flat
+   * - Hold buffers
+     - under 8% of cell area
+   * - Partition utilization
+     - 52%
+   * - IR drop at workload power
+     - 0.7% partition, 0.9% top
+   * - Pixel ports
+     - input delay 2.9 ns, output delay 3.65 ns
+   * - Coefficient stream
+     - 4.5 ns in and out
+   * - Scan and JTAG ports
+     - 50% of their clock's period; jtag_tdo 12.5 ns (50% of its half period)
+
+Every partition port is registered next to its pin. At the partition boundary
+the top takes 60% of the period on the interfaces that it drives, and the
+partition's pixel budgets are the block's plus the top's wire: 3.6 ns on inputs
+and 4.0 ns on outputs.
