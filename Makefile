@@ -1,0 +1,187 @@
+# Elephantgrass-DMU implementation flow
+
+include tools/tools.mk
+
+NUM_THREADS ?= 4
+BUILD_DIR ?= build
+SIGNOFF_MODE ?= func
+PYTHON ?= python3
+export NUM_THREADS SIGNOFF_MODE
+
+BLOCKS = dmu_stripe dmu_top
+B = $(BUILD_DIR)
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+SRAM_LIB_slow = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_typ = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# The kit has no -40 C view of the SRAM: its -55 C view stands in at the fast corner
+SRAM_LIB_fast = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CORNERS = slow typ fast
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllr*
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+export PLATFORM_DIR TECH_LEF CELL_LEF RC_SCRIPT RCX_RULES
+
+# Design sources, package first
+RTL_FILES ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_dmu_stripe ?= constraints/dmu_stripe.sdc
+SDC_dmu_top ?= constraints/dmu_top.sdc
+
+# Partition views that the top reads
+VIEWS = $(B)/dmu_stripe/views
+VIEW_CORNERS = $(foreach corner,$(CORNERS),$(VIEWS)/dmu_stripe_$(corner).lib)
+MACRO_LEFS_dmu_stripe = $(SRAM_LEF)
+MACRO_LEFS_dmu_top = $(VIEWS)/dmu_stripe.lef
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_stripe_$(corner) = $(SRAM_LIB_$(corner))))
+$(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_top_$(corner) = $(SRAM_LIB_$(corner)) $(VIEWS)/dmu_stripe_$(corner).lib))
+MACRO_GDS_dmu_stripe = $(SRAM_GDS)
+MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
+VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
+
+.PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place-dmu_stripe
+
+# Rewrite a sum file only when the content of its inputs or settings changes, so
+# that a stage reruns on new content and never on a new date alone
+define content_sum
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one stage of the layout flow in a session of its own
+define run_stage
+	@echo "$(2) of $(1)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) STAGE=$(2) BLOCK_DIR=$(B)/$(1) FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	LIBS_slow="$(CELL_LIB_slow) $(MACRO_LIBS_$(1)_slow)" \
+	LIBS_typ="$(CELL_LIB_typ) $(MACRO_LIBS_$(1)_typ)" \
+	LIBS_fast="$(CELL_LIB_fast) $(MACRO_LIBS_$(1)_fast)" \
+	$(3) $(PNR) -log $(B)/$(1)/$(2)$(4).log flow/lib/$(2).tcl > /dev/null \
+	|| { tail -20 $(B)/$(1)/$(2)$(4).log; exit 1; }; \
+	echo "$(2) of $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Scripts that each stage reads
+stage_scripts = flow/lib/flow.tcl $(addprefix flow/lib/,$(2)) $(addprefix flow/$(1)/,setup.tcl $(3))
+
+# Synthesis
+$(B)/%/synth.sum: FORCE $$(VIEW_DEPS_$$*)
+	$(call content_sum,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(CELL_LIB_slow) $(MACRO_LIBS_$*_slow) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*),$(RTL_FILES) $(DONT_USE_CELLS))
+
+$(B)/%/synth.v: $(B)/%/synth.sum
+	@echo "synthesis of $*"
+	@DESIGN=$* RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_$*) SDC_DIR=/opt/signoff \
+	LIB_FILES="$(CELL_LIB_slow) $(MACRO_LIBS_$*_slow)" \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) NETLIST=$@.new \
+	$(SYNTHESIS) > $(B)/$*/synth.log 2>&1 || { tail -20 $(B)/$*/synth.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(cells|registers|area|worst slack) ' $(B)/$*/synth.log
+
+# Floorplan, scan replacement and power grid
+$(B)/%/floorplan.sum: FORCE $(B)/%/synth.v
+	$(call content_sum,$(B)/$*/synth.v $(SDC_$*) $(call stage_scripts,$*,floorplan.tcl scan_swap.tcl,floorplan.tcl power.tcl) $(MACRO_LEFS_$*) $(MACRO_LIBS_$*_slow) $(MACRO_LIBS_$*_fast))
+
+$(B)/%/floorplan.odb: $(B)/%/floorplan.sum
+	$(call run_stage,$*,floorplan)
+
+# Global placement
+$(B)/%/gpl.sum: FORCE $(B)/%/floorplan.odb
+	$(call content_sum,$(B)/$*/floorplan.odb $(SDC_$*) $(call stage_scripts,$*,gpl.tcl))
+
+$(B)/%/gpl.odb: $(B)/%/gpl.sum
+	$(call run_stage,$*,gpl)
+	@$(PYTHON) tools/log_figures.py $(B)/$*/gpl.log $(B)/$*/reports/gpl.json
+
+# Repair and detailed placement
+$(B)/%/place.sum: FORCE $(B)/%/gpl.odb
+	$(call content_sum,$(B)/$*/gpl.odb $(SDC_$*) $(call stage_scripts,$*,place.tcl))
+
+$(B)/%/place.odb: $(B)/%/place.sum
+	$(call run_stage,$*,place)
+
+# Clock tree
+$(B)/%/cts.sum: FORCE $(B)/%/place.odb
+	$(call content_sum,$(B)/$*/place.odb $(SDC_$*) $(call stage_scripts,$*,cts.tcl,clock.tcl))
+
+$(B)/%/cts.odb: $(B)/%/cts.sum
+	$(call run_stage,$*,cts)
+
+# Routing
+$(B)/%/route.sum: FORCE $(B)/%/cts.odb
+	$(call content_sum,$(B)/$*/cts.odb $(SDC_$*) $(call stage_scripts,$*,route.tcl))
+
+$(B)/%/route.odb: $(B)/%/route.sum
+	$(call run_stage,$*,route)
+	@$(PYTHON) tools/log_figures.py $(B)/$*/route.log $(B)/$*/reports/route.json
+
+# Fill, final database and GDS
+$(B)/%/final.sum: FORCE $(B)/%/route.odb
+	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
+
+$(B)/%/final.odb: $(B)/%/final.sum
+	$(call run_stage,$*,finish)
+
+$(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
+	@echo "GDS of $*"
+	@$(PYTHON) scripts/merge_gds.py --def $(B)/$*/final.def --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEF) $(MACRO_LEFS_$*) --gds $(CELL_GDS) $(MACRO_GDS_$*) --out $@
+
+# ECO round on the finished block
+$(B)/%/eco.sum: FORCE $(B)/%/final.odb
+	$(call content_sum,$(B)/$*/final.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl))
+
+$(B)/%/eco.odb: $(B)/%/eco.sum
+	$(call run_stage,$*,eco)
+
+# Partition views for the top: the abstract once, and each corner's timing in a session of its own
+VIEW_STAGE ?= place
+$(VIEWS)/views.sum: FORCE $(B)/dmu_stripe/$(VIEW_STAGE).odb
+	$(call content_sum,$(B)/dmu_stripe/$(VIEW_STAGE).odb $(SDC_dmu_stripe) $(call stage_scripts,dmu_stripe,abstract.tcl views.tcl),$(VIEW_STAGE))
+
+$(VIEWS)/dmu_stripe.lef: $(VIEWS)/views.sum
+	$(call run_stage,dmu_stripe,abstract,VIEW_STAGE=$(VIEW_STAGE))
+
+$(VIEWS)/dmu_stripe_%.lib: $(VIEWS)/views.sum
+	$(call run_stage,dmu_stripe,views,VIEW_STAGE=$(VIEW_STAGE) CORNER=$*,_$*)
+
+# Picture of the placed level
+$(B)/%/place.png: $(B)/%/place.odb flow/lib/picture.tcl
+	@echo "picture of $*"
+	@BLOCK=$* DEF_FILE=$(B)/$*/place.def PNG_FILE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(B)/$*/picture.log 2>&1 \
+	|| { tail -20 $(B)/$*/picture.log; exit 1; }
+
+# Targets by block
+$(addprefix synth-,$(BLOCKS)): synth-%: $(B)/%/synth.v
+$(addprefix floorplan-,$(BLOCKS)): floorplan-%: $(B)/%/floorplan.odb
+$(addprefix gpl-,$(BLOCKS)): gpl-%: $(B)/%/gpl.odb
+$(addprefix place-,$(BLOCKS)): place-%: $(B)/%/place.odb
+$(addprefix cts-,$(BLOCKS)): cts-%: $(B)/%/cts.odb
+$(addprefix route-,$(BLOCKS)): route-%: $(B)/%/route.odb
+$(addprefix gds-,$(BLOCKS)): gds-%: $(B)/%/final.gds
+$(addprefix eco-,$(BLOCKS)): eco-%: $(B)/%/eco.odb
+$(addprefix picture-,$(BLOCKS)): picture-%: $(B)/%/place.png
+views-stripe: $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
+
+clean:
+	rm -rf $(addprefix $(B)/,$(BLOCKS))

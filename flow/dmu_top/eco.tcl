@@ -1,0 +1,4 @@
+# dmu_top ECO edits
+
+# Repair hold on extracted wires
+repair_timing -hold -hold_margin $hold_margin

@@ -1,0 +1,42 @@
+# dmu_top settings
+
+# Outline around the partitions
+set partition_master dmu_stripe
+set south_margin 30.0
+set channel_width 20.0
+set corridor_height 40.0
+set notch_width_share 0.25
+set notch_height_share 0.20
+set partition_halo 5.0
+set core_margin {3.78 3.78 4.8 4.8}
+
+# Pins
+set signal_pin_layer Metal4
+set west_pin_layer Metal3
+set pin_pitch 2.4
+set west_pin_pitch 2.1
+
+# Scan
+set scan_enable_port scan_en
+set tie_low_cell sg13g2_tielo
+set tie_low_pin L_LO
+
+# Power grid
+set rail_width 0.44
+set topmetal1_width 3.0
+set topmetal1_spacing 2.0
+set topmetal1_straps_per_partition 20
+set topmetal2_width 6.0
+set topmetal2_pitch 60.0
+set bus_width 15.0
+set bus_spacing 5.0
+set taps_per_rail 5
+set tap_width 30.0
+
+# Placement and routing
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set placement_density 0.6
+
+# Clock tree and repair
+set hold_margin 0.1

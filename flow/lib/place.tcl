@@ -1,0 +1,13 @@
+# Placement stage
+source $::env(FLOW_DIR)/lib/flow.tcl
+load_stage gpl
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then legalize
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+save_stage place
