@@ -248,8 +248,10 @@ Resets
    * - rst_n
      - Clears every clk register: partitions, parser, shadow registers (to their
        reset values), distributor, line sequencer, BIST sequencer and counters.
-       The coefficient FIFO is emptied (both pointers), and coef_in_ready is low
-       from the assertion until both domains have left reset. All stripes are
+       The coefficient FIFO is emptied (both pointers). coef_in_ready falls
+       within four coef_clk cycles of the assertion, because rst_n reaches the
+       coef_clk domain through a synchronizer, and stays low until both domains
+       have left reset. Words accepted in that window are dropped. All stripes are
        outside a frame afterwards, with no rows. pix_in_ready is low during the
        reset, and the first pixel after it is accepted (and discarded, unless it
        carries pix_in_sof) in the first cycle after release in which
@@ -352,7 +354,9 @@ and every register shifts least significant bit first.
      - 72
      - Bits [16s+15:16s] the discard count of stripe s, bits [71:64] the count of
        invalid headers; both saturate and are cleared only by rst_n. The values
-       are those at the last Update-IR that selected STATUS.
+       are those at the last Update-IR that selected STATUS. Spend at least four
+       TCK cycles in Run-Test/Idle after that Update-IR before Capture-DR,
+       because the snapshot crosses to clk and back through synchronizers.
    * - 0xF
      - BYPASS
      - 1
@@ -492,5 +496,8 @@ Where requests meet
      - The clear wins; the word is dropped.
    * - MBIST_START while a run is busy
      - Ignored.
+   * - rst_n within a few TCK cycles after Update-DR of MBIST_START
+     - The request is still pending in the TAP, so the run can start once rst_n
+       has been released.
    * - Two stripes see pix_in_sof early in the same cycle
      - One early end, as for a single stripe.

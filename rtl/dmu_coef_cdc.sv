@@ -1,0 +1,167 @@
+// Coefficient stream receiver and FIFO
+module dmu_coef_cdc (
+  // coef_clk side
+  input  logic        coef_clk,
+  input  logic        coef_rst_n,
+  input  logic        coef_in_valid,
+  output logic        coef_in_ready,
+  input  logic [31:0] coef_in_data,
+
+  // clk side
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        stream_active,
+  output logic        read_valid,
+  output logic [31:0] read_data,
+  input  logic        read_pop
+);
+
+  localparam int DEPTH = 8;
+  localparam int POINTER_WIDTH = $clog2(DEPTH) + 1;
+
+  typedef logic [POINTER_WIDTH-1:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[POINTER_WIDTH-1] = value[POINTER_WIDTH-1];
+    for (int i = POINTER_WIDTH - 2; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic        main_active;
+  logic        stream_active_echo;
+  logic        main_active_echo;
+  logic        coef_side_active;
+  logic        input_valid;
+  logic [31:0] input_data;
+  logic [31:0] storage [DEPTH];
+  pointer_t    write_pointer;
+  pointer_t    write_gray;
+  pointer_t    read_gray_seen;
+  pointer_t    fill;
+  pointer_t    read_pointer;
+  pointer_t    read_gray;
+  pointer_t    write_gray_sync;
+  pointer_t    write_gray_seen;
+
+  // Carry each reset into the other domain, and echo each view back. Either
+  // side works only while both resets are released as seen from both sides,
+  // so a reset of one domain is applied as a synchronous clear in the other.
+  dmu_sync u_main_reset_sync (
+    .clk(coef_clk),
+    .rst_n(coef_rst_n),
+    .d(rst_n),
+    .q(main_active)
+  );
+
+  dmu_sync u_coef_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(coef_rst_n),
+    .q(stream_active_echo)
+  );
+
+  dmu_sync u_main_echo_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(main_active),
+    .q(main_active_echo)
+  );
+
+  dmu_sync u_coef_echo_sync (
+    .clk(coef_clk),
+    .rst_n(coef_rst_n),
+    .d(stream_active_echo),
+    .q(coef_side_active)
+  );
+
+  assign stream_active = stream_active_echo && main_active_echo;
+
+  // Register the stream at the pins
+  always_ff @(posedge coef_clk) begin
+    input_data <= coef_in_data;
+  end
+
+  // Count the word in the input register and a possible transfer in this
+  // cycle, so that coef_in_ready never depends on coef_in_valid
+  assign fill = write_pointer + pointer_t'(input_valid) + pointer_t'(coef_in_ready)
+              - from_gray(read_gray_seen);
+
+  always_ff @(posedge coef_clk or negedge coef_rst_n) begin
+    if (!coef_rst_n) begin
+      input_valid <= 1'b0;
+      coef_in_ready <= 1'b0;
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (!(main_active && coef_side_active)) begin
+      input_valid <= 1'b0;
+      coef_in_ready <= 1'b0;
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else begin
+      input_valid <= coef_in_valid && coef_in_ready;
+      coef_in_ready <= fill < pointer_t'(DEPTH);
+      if (input_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray <= to_gray(write_pointer + 1'b1);
+      end
+    end
+  end
+
+  // Write the FIFO
+  always_ff @(posedge coef_clk) begin
+    if (input_valid && main_active && coef_side_active) begin
+      storage[write_pointer[POINTER_WIDTH-2:0]] <= input_data;
+    end
+  end
+
+  // Bring the read pointer to the write side
+  dmu_sync #(.WIDTH(POINTER_WIDTH)) u_read_pointer_sync (
+    .clk(coef_clk),
+    .rst_n(coef_rst_n),
+    .d(read_gray),
+    .q(read_gray_seen)
+  );
+
+  // Bring the write pointer to the read side. The extra stage makes the
+  // pointer arrive one cycle after the coef_rst_n view, so that the jump of
+  // an asynchronously cleared write pointer never shows as stale words.
+  dmu_sync #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(write_gray),
+    .q(write_gray_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_sync;
+    end
+  end
+
+  // Read the FIFO
+  assign read_valid = stream_active && (read_gray != write_gray_seen);
+  assign read_data = storage[read_pointer[POINTER_WIDTH-2:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (!stream_active) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (read_pop && read_valid) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray <= to_gray(read_pointer + 1'b1);
+    end
+  end
+
+endmodule
