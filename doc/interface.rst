@@ -5,7 +5,7 @@ This page describes what you see at the ports of ``dmu_top`` and of the
 partition ``dmu_stripe``: the signals, the packet format of the coefficient
 stream, the register map, the TAP instructions, and the outcome wherever two
 requests meet on one address or resource. The arithmetic that turns an input
-pixel into an output pixel is given in the specification, under Datapath.
+pixel into an output pixel is given in the specification, under Function.
 
 Sizes used below: P = 5 calibration planes, 41 node columns and 320 pixels a
 stripe, 8 x 8 pixels a block, and up to 2,800 lines (351 node rows) a frame.
@@ -278,7 +278,11 @@ Register map
 ------------
 
 The shadow registers are written by configuration packets and copied to every
-stripe at a frame start. All are 32-bit addresses with the value in the low bits.
+stripe at a frame start. Each address takes a 32-bit word. A register keeps the
+bits that the table gives and ignores the rest of the word, except LINES, whose
+whole word must lie in 16 to 2800 or the write is ignored. A configuration
+packet that runs past address 0xFF does not wrap, and its words beyond 0xFF
+write nothing.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +358,8 @@ and every register shifts least significant bit first.
      - 72
      - Bits [16s+15:16s] the discard count of stripe s, bits [71:64] the count of
        invalid headers; both saturate and are cleared only by rst_n. The values
-       are those at the last Update-IR that selected STATUS. Spend at least four
+       are those at the last Update-IR that selected STATUS. The invalid-header
+       count saturates at 255. Spend at least four
        TCK cycles in Run-Test/Idle after that Update-IR before Capture-DR,
        because the snapshot crosses to clk and back through synchronizers.
    * - 0xF
