@@ -1,0 +1,112 @@
+{
+  "top": "dmu_top",
+  "files": [
+    "rtl/dmu_pkg.sv",
+    "rtl/dmu_clock_gate.sv",
+    "rtl/dmu_coef_cdc.sv",
+    "rtl/dmu_coef_dist.sv",
+    "rtl/dmu_coef_loader.sv",
+    "rtl/dmu_gray_blend.sv",
+    "rtl/dmu_input_buffer.sv",
+    "rtl/dmu_jtag_tap.sv",
+    "rtl/dmu_line_seq.sv",
+    "rtl/dmu_mbist_engine.sv",
+    "rtl/dmu_mbist_seq.sv",
+    "rtl/dmu_node_prefetch.sv",
+    "rtl/dmu_packet_parser.sv",
+    "rtl/dmu_plane_interp.sv",
+    "rtl/dmu_reset_sync.sv",
+    "rtl/dmu_shadow_regs.sv",
+    "rtl/dmu_sram.sv",
+    "rtl/dmu_stripe.sv",
+    "rtl/dmu_stripe_cfg.sv",
+    "rtl/dmu_stripe_ctrl.sv",
+    "rtl/dmu_sync.sv",
+    "rtl/dmu_top.sv",
+    "rtl/dmu_xtalk_mix.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "coef_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "coef_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "tb/dmu_tb_pkg.sv",
+      "tb/dmu_tb_pixel_source.sv",
+      "tb/dmu_tb_coef_host.sv",
+      "tb/dmu_tb_jtag_host.sv",
+      "tb/dmu_tb_scoreboard.sv",
+      "tb/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=reset_clk",
+      "+test=reset_coef",
+      "+test=reset_jtag",
+      "+test=frames",
+      "+test=late_rows",
+      "+test=blanking",
+      "+test=mbist",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dmu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "dmu_stripe"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dmu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,105 @@
+# dmu_top sign-off configuration
+
+include = "signoff/dmu_top.limits.toml"
+design = "designs/dmu_top.json"
+
+# Partition views. An early run can take the views of a partition that is not
+# yet routed, with -D stripe_views=FOLDER.
+[vars]
+stripe_views = "build/dmu_stripe/views"
+
+# Synthesis, final layout and GDS from the flow
+[files]
+synth = "build/dmu_top/synth.v"
+def = "build/dmu_top/final.def"
+gds = "build/dmu_top/final.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func"
+sdc = ["constraints/dmu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmu_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dmu_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dmu_top.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/dmu_top.sdc"]
+
+# Node-row banks, inside each partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The hardened partition, placed four times
+[[macro]]
+name = "dmu_stripe"
+lef = "$stripe_views/dmu_stripe.lef"
+gds = "build/dmu_stripe/final.gds"
+lib = { slow = "$stripe_views/dmu_stripe_slow.lib", typical = "$stripe_views/dmu_stripe_typ.lib", fast = "$stripe_views/dmu_stripe_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "coef_rst_n", "jtag_trst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "coef_rst_n", "jtag_trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester controls every register's reset directly"
+
+# Coefficient FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef_cdc.write_gray", "u_coef_cdc.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_main_reset_sync.stage2", "u_coef_reset_sync.stage2", "u_coef_cdc.u_main_reset_sync.q", "u_coef_cdc.u_coef_reset_sync.q"]
+reason = "the synchronized rst_n and coef_rst_n, each carried into the other domain and echoed back, so that the FIFO starts only with both sides out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_cdc.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# TAP and BIST sequencer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_request", "u_jtag_tap.status_request", "u_mbist_seq.bist_acknowledge", "u_mbist_seq.status_acknowledge", "u_mbist_seq.bist_busy", "u_mbist_seq.bist_done"]
+reason = "four-phase request and acknowledge handshakes between jtag_tck and clk, and the BIST state flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_seq.bist_result", "u_mbist_seq.status_snapshot"]
+reason = "BIST results and STATUS snapshot, held steady in the clk domain and captured on jtag_tck only with the synchronized done or acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into 20 chains through the partitions after the floorplan, and the RTL has only their ports"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain enters a partition or passes between clk and coef_clk"
+
+# Supply feeds. Each rail is fed from five taps on its TopMetal2 bus along
+# the south edge. The flow makes the taps the level's only supply pins, so the
+# drop is measured from them and needs no listed sources.
+[power]
+mode = "func"
