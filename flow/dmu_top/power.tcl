@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Make rails, TopMetal1 at a pitch that puts a pair of straps in every channel and margin,
 # and TopMetal2 across partitions and strip
 lassign $core_margin bottom top left right
-set topmetal1_pitch [expr {$partition_pitch / $topmetal1_straps_per_partition}]
+# Snap the pitch to the manufacturing grid, which moves a strap pair by under
+# 0.1 um over the four partitions
+set topmetal1_pitch [expr {round($partition_pitch / $topmetal1_straps_per_partition / 0.005) * 0.005}]
 set topmetal1_pair [expr {2 * $topmetal1_width + $topmetal1_spacing}]
 set topmetal1_offset [expr {fmod($channel_width / 2 - $left - $topmetal1_pair / 2, $topmetal1_pitch)}]
 set bus_offset [expr {$partition_y + $partition_halo - $bottom}]

@@ -7,6 +7,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# Stitch the scan chains by the registers' places
+source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Route globally to measure congestion

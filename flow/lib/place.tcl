@@ -9,5 +9,9 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Trace the scan chains again through the repair buffers
+source $::env(FLOW_DIR)/lib/scan_chains.tcl
+check_scan_chains
 estimate_parasitics -placement
 save_stage place
