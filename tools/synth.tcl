@@ -27,8 +27,9 @@ if {[llength $gates] > 0} {
 # Read the constraints in the main mode
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
-# Build, report and write
-synthesize
+# Build, report and write, with the inner stages beside the netlist to guide the
+# equivalence check
+synthesize -stages [file dirname $::env(NETLIST)]/stages
 report_results
 report_cell_usage
 write_netlist $::env(NETLIST)
