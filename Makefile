@@ -49,6 +49,7 @@ $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_top_$(corner) = $(SRAM_LIB_$(c
 MACRO_GDS_dmu_stripe = $(SRAM_GDS)
 MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
+SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
 .PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe
 .SECONDEXPANSION:
@@ -104,9 +105,9 @@ $(B)/%/floorplan.sum: FORCE $(B)/%/synth.v
 $(B)/%/floorplan.odb: $(B)/%/floorplan.sum
 	$(call run_stage,$*,floorplan)
 
-# Global placement
+# Global placement and scan stitching
 $(B)/%/gpl.sum: FORCE $(B)/%/floorplan.odb
-	$(call content_sum,$(B)/$*/floorplan.odb $(SDC_$*) $(call stage_scripts,$*,gpl.tcl))
+	$(call content_sum,$(B)/$*/floorplan.odb $(SDC_$*) $(call stage_scripts,$*,gpl.tcl scan_stitch.tcl scan_chains.tcl) $(SCAN_CHAINS_$*))
 
 $(B)/%/gpl.odb: $(B)/%/gpl.sum
 	$(call run_stage,$*,gpl)
@@ -114,7 +115,7 @@ $(B)/%/gpl.odb: $(B)/%/gpl.sum
 
 # Repair and detailed placement
 $(B)/%/place.sum: FORCE $(B)/%/gpl.odb
-	$(call content_sum,$(B)/$*/gpl.odb $(SDC_$*) $(call stage_scripts,$*,place.tcl))
+	$(call content_sum,$(B)/$*/gpl.odb $(SDC_$*) $(call stage_scripts,$*,place.tcl scan_chains.tcl) $(SCAN_CHAINS_$*))
 
 $(B)/%/place.odb: $(B)/%/place.sum
 	$(call run_stage,$*,place)
@@ -182,6 +183,66 @@ $(addprefix gds-,$(BLOCKS)): gds-%: $(B)/%/final.gds
 $(addprefix eco-,$(BLOCKS)): eco-%: $(B)/%/eco.odb
 $(addprefix picture-,$(BLOCKS)): picture-%: $(B)/%/place.png
 views-stripe: $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
+
+# Checks of the placed levels, on the last stage that CI builds
+CHECK_STAGE ?= gpl
+CLOCKS_dmu_stripe = clk
+CLOCKS_dmu_top = clk coef_clk jtag_tck
+MODES_dmu_stripe = func shift capture mbist
+MODES_dmu_top = func shift capture mbist jtag
+CHECK_LEFS_dmu_stripe = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+CHECK_LEFS_dmu_top = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(VIEWS)/dmu_stripe.lef
+PARTITION_DEF_dmu_top = --partition-def $(B)/dmu_stripe/$(VIEW_STAGE).def
+CI_STEPS = gpl-dmu_stripe stage-check-dmu_stripe equiv-dmu_stripe early-dmu_stripe gpl-dmu_top equiv-dmu_top \
+  early-dmu_top floorplan-check-dmu_stripe floorplan-check-dmu_top
+
+include tools/equiv.mk
+
+.PHONY: ci-flow $(foreach check,equiv early stage-check floorplan-check,$(addprefix $(check)-,$(BLOCKS)))
+
+# Netlist of the checked stage
+$(B)/%/$(CHECK_STAGE).v: $(B)/%/$(CHECK_STAGE).odb flow/lib/netlist.tcl
+	$(call run_stage,$*,netlist,NETLIST_STAGE=$(CHECK_STAGE) NETLIST_FILE=$@)
+
+# Constraints in every mode, then macros and supplies once
+$(addprefix stage-check-,$(BLOCKS)): stage-check-%: $(B)/%/$(CHECK_STAGE).odb flow/lib/stage_check.tcl
+	@mkdir -p $(B)/$*/checks
+	@status=0; layout=1; for mode in $(MODES_$*); do \
+	  echo "stage check of $* in mode $$mode"; \
+	  log=$(B)/$*/checks/stage_check_$$mode.log; \
+	  BLOCK=$* BLOCK_DIR=$(B)/$* FLOW_DIR=flow SDC_FILE=$(SDC_$*) SIGNOFF_MODE=$$mode \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_LAYOUT=$$layout MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  LIBS_slow="$(CELL_LIB_slow) $(MACRO_LIBS_$*_slow)" LIBS_fast="$(CELL_LIB_fast) $(MACRO_LIBS_$*_fast)" \
+	  $(PNR) -log $$log flow/lib/stage_check.tcl > /dev/null || status=1; \
+	  grep -E '^(PASS|FAIL|  )' $$log || { tail -5 $$log; status=1; }; \
+	  layout=0; \
+	done; \
+	$(PYTHON) tools/stage_check_log.py $(foreach mode,$(MODES_$*),$(B)/$*/checks/stage_check_$(mode).log) || status=1; \
+	exit $$status
+
+# Early sign-off of the placed DEF
+$(addprefix early-,$(BLOCKS)): early-%: $(B)/%/$(CHECK_STAGE).odb
+	@echo "early sign-off of $*"
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml --early $(B)/$*/$(CHECK_STAGE).def --out $(B)/$*/early -j $(NUM_THREADS) \
+	  > $(B)/$*/early.log 2>&1; status=$$?; \
+	grep -E 'FAIL|ERROR|SIGNOFF' $(B)/$*/early.log | head -40; \
+	echo "early sign-off of $* took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Floorplan and scan targets of the placed DEF
+$(addprefix floorplan-check-,$(BLOCKS)): floorplan-check-%: $(B)/%/$(CHECK_STAGE).odb scripts/check_floorplan.py
+	@$(PYTHON) scripts/check_floorplan.py --block $* --def $(B)/$*/$(CHECK_STAGE).def \
+	  --lef $(CHECK_LEFS_$*) $(PARTITION_DEF_$*)
+
+$(addprefix equiv-,$(BLOCKS)): equiv-%: $(B)/%/equiv/passed
+
+# Flow of the partition through global placement and the checks of both levels;
+# every step runs, and any failure fails the whole
+ci-flow:
+	@failed=""; for step in $(CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; echo "ci-flow passed"
 
 clean:
 	rm -rf $(addprefix $(B)/,$(BLOCKS))

@@ -13,5 +13,6 @@ check_placement -verbose
 # Trace the scan chains again through the repair buffers
 source $::env(FLOW_DIR)/lib/scan_chains.tcl
 check_scan_chains
+global_connect
 estimate_parasitics -placement
 save_stage place

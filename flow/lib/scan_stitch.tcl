@@ -307,4 +307,7 @@ foreach chain $chains {
   }
 }
 
+# Join the new latches, ties and buffers to the supplies
+global_connect
+
 check_scan_chains
