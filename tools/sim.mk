@@ -1,0 +1,77 @@
+# Testbench runs in Verilator and in the simulator
+
+# Keep the including makefile's default goal
+SIM_MK_GOAL := $(.DEFAULT_GOAL)
+
+BUILD_DIR ?= build
+PDK_ROOT ?= /opt/pdk
+BENCH_DIR ?= $(BUILD_DIR)/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 7.299
+BENCH_SEED ?= 1
+
+BENCH_TESTS ?= workload vectors reset_clk reset_coef reset_jtag frames late_rows blanking mbist backpressure
+BENCH_RTL ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES = tb/dmu_tb_pkg.sv tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv \
+  tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv
+
+# Kit models: the SRAM's functional view, and for Verilator a model of the clock gate cell
+BENCH_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_KIT_MODELS = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_CELL_MODEL = tb/sg13g2_slgcp_1_model.sv
+BENCH_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_CELL_LIB = $(BENCH_CELL_DIR)/sg13g2_udp.v -v $(BENCH_CELL_DIR)/sg13g2_stdcell.v
+
+BENCH_BIN = $(BENCH_DIR)/verilator/Vdmu_tb
+
+.PHONY: bench bench-sim bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELL_MODEL)
+	@mkdir -p $(BENCH_DIR)/verilator
+	@echo "building the testbench in Verilator"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  +define+FUNCTIONAL -j $(BENCH_THREADS) --top-module dmu_tb \
+	  -Mdir $(BENCH_DIR)/verilator -o Vdmu_tb \
+	  $(BENCH_KIT_MODELS) $(BENCH_CELL_MODEL) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -E '^%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
+
+# A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL;
+# Verilator's own closing lines, which begin with "- ", are not counted
+define bench_verdict
+	last=$$(grep -v '^- ' $(1) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
+	  verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	grep '^FIGURE' $(1) | sed "s/^/  /"; \
+	echo "$$test: $$verdict in $$(( $$(date +%s%N) / 1000000 - start )) ms"
+endef
+
+bench: $(BENCH_BIN)
+	@failed=0; total_start=$$(( $$(date +%s%N) / 1000000 )); \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(( $$(date +%s%N) / 1000000 )); \
+	  $(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$(BENCH_DIR)/$$test.log); \
+	done; \
+	echo "all runs: $$(( $$(date +%s%N) / 1000000 - total_start )) ms, $$failed failed"; \
+	test $$failed -eq 0
+
+# The simulator compiles and runs in one step, with the kit's own cell model
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; total_start=$$(( $$(date +%s%N) / 1000000 )); \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(( $$(date +%s%N) / 1000000 )); \
+	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL --top dmu_tb --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/sim/cache \
+	    $(BENCH_KIT_MODELS) $(BENCH_CELL_LIB) $(BENCH_RTL) $(BENCH_FILES) \
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/sim/$$test.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$(BENCH_DIR)/sim/$$test.log); \
+	done; \
+	echo "all runs: $$(( $$(date +%s%N) / 1000000 - total_start )) ms, $$failed failed"; \
+	test $$failed -eq 0
+
+.DEFAULT_GOAL := $(SIM_MK_GOAL)
