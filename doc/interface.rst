@@ -7,7 +7,7 @@ stream, the register map, the TAP instructions, and the outcome wherever two
 requests meet on one address or resource. The arithmetic that turns an input
 pixel into an output pixel is given in the specification, under Function.
 
-Sizes used below: P = 5 calibration planes, 41 node columns and 320 pixels a
+Sizes used below: P = 4 calibration planes, 41 node columns and 320 pixels a
 stripe, 8 x 8 pixels a block, and up to 2,800 lines (351 node rows) a frame.
 
 Block ports
@@ -166,8 +166,8 @@ Frame start pause
 
 At 2,800 lines, node row 0 of the next frame can be written once the last block
 row (lines 2,792 to 2,799) has begun, but rows 1 and 2 only once the last line has
-been read. A frame start therefore waits for four row loads of 206 words at 10 ns
-(8.24 us, about 1,130 cycles of clk), plus the copy (about 100 cycles) and the
+been read. A frame start therefore waits for four row loads of 165 words at 10 ns
+(6.6 us, about 900 cycles of clk), plus the copy (about 100 cycles) and the
 first node-column fetch (about 20 cycles). pix_in_ready is low during this pause,
 which the source's vertical blanking must cover. The testbench prints the
 measured figure as ``frame_gap_cycles``.
@@ -204,7 +204,7 @@ its payload.
 A configuration write writes its payload words to consecutive register
 addresses, starting at ``address``. A word whose address holds no register, or
 whose value is out of range, changes nothing. A node-row packet carries exactly
-41 x P = 205 payload words, in SRAM address order (column x P + plane), each with
+41 x P = 164 payload words, in SRAM address order (column x P + plane), each with
 the node's offsets as {R[29:20], G[19:10], B[9:0]} in bits [29:0]; bits [31:30]
 are ignored. Unused header bits should be 0 and are ignored. A header of another
 type is dropped and counted in STATUS, and the next word is read as a header.
@@ -306,7 +306,7 @@ write nothing.
    * - 0x02 + p
      - PLANE_LEVEL[p]
      - [5:0]
-     - 0, 16, 32, 48, 63
+     - 0, 21, 42, 63
      - Gray level of plane p, p = 0 to P-1, in units of 16 codes
        (gray[9:4]); addresses above 0x02 + P-1 up to 0x07 are ignored.
    * - 0x10 + i

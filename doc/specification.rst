@@ -19,9 +19,14 @@ Function
 
 Offsets are stored on a grid with a node every 8 pixels in x and y. A stripe has
 41 node columns (x = 0, 8, ..., 320) and a frame of 2,800 lines uses 351 node rows.
-Each node holds a signed 10-bit offset per channel for each of P = 5 calibration
+Each node holds a signed 10-bit offset per channel for each of P = 4 calibration
 planes, in units of 1/4 code. Plane p belongs to the gray level
 16 x PLANE_LEVEL[p].
+
+P is set in ``rtl/dmu_pkg.sv`` and can be 4 to 6 at the same throughput. It is 4
+because that count came nearest to the planned partition size of about 17,000
+cells: the first synthesis gave 21,046, 22,067 and 22,833 cells at P = 4, 5 and
+6 (run record "Run 1: plane count at first synthesis").
 
 For the subpixel of channel c with gray level g (10 bits) at pixel (x, y) of its
 stripe, the partition computes the following. All divisions are arithmetic right
@@ -115,7 +120,7 @@ Memories and node cache
 
 Each partition has three RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs (banks). Node row r
 is stored in bank r mod 3, with one word for each node column k and plane p at
-address k x P + p (0 to 204), and the three offsets in bits [29:0]. Block row b
+address k x P + p (0 to 163), and the three offsets in bits [29:0]. Block row b
 (lines 8b to 8b+7) reads banks b mod 3 and (b+1) mod 3, while the third bank is
 written with row b+2.
 
@@ -126,8 +131,8 @@ drives nothing but its pin register, because its clock-to-output time at the slo
 corner (5.13 to 5.43 ns) leaves no room for logic in a 7.299 ns cycle.
 
 The node cache is made of flip-flops. For each of the two active node rows it
-holds four column slots of P planes and three channels (2 x 4 x 5 x 30 = 1,200
-bits at P = 5). The prefetch unit reads the columns of a line in order, column 0
+holds four column slots of P planes and three channels (2 x 4 x 4 x 30 = 960
+bits at P = 4). The prefetch unit reads the columns of a line in order, column 0
 to 40, and then the columns of the next line, one plane word a cycle for both
 active banks at once. It starts a column whenever a slot is free and the rows of
 that line are complete. A slot is freed when the last pixel of its block leaves
@@ -147,8 +152,8 @@ first pixel frees columns 39 and 40 in cycle T+8; column 2 is read in cycles T+9
 to T+8+P and lands by T+P+11, before block 1 starts in T+17. Column 3 lands by
 T+2P+11 <= T+25, before block 2. After that the prefetch gains 8 - P cycles a
 block. The four-slot cache therefore serves P = 4 to 6 with no bubble inside a
-frame, and a line takes exactly 320 cycles. Each bank is read for 205 of the 320
-cycles of a line at P = 5.
+frame, and a line takes exactly 320 cycles. Each bank is read for 164 of the 320
+cycles of a line at P = 4.
 
 Row flags and bank rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 # Demura reference model
 
-PLANES = 5
+PLANES = 4
 COLUMNS = 41
 WIDTH = 320
 ROW_WORDS = COLUMNS * PLANES
@@ -39,7 +39,7 @@ class Config:
     def __init__(self):
         self.ctrl = 0
         self.lines = MAX_LINES
-        self.plane_level = [0, 16, 32, 48, 63]
+        self.plane_level = [0, 21, 42, 63]
         self.curve = [0] * 64
         self.xtalk = [[0] * 8 for _ in range(3)]
 

@@ -2,7 +2,7 @@
 package dmu_pkg;
 
   // calibration planes and node grid
-  localparam int PLANES = 5;
+  localparam int PLANES = 4;
   localparam int NODE_COLUMNS = 41;
   localparam int ROW_WORDS = NODE_COLUMNS * PLANES;
   localparam int STRIPE_WIDTH = 320;
@@ -20,5 +20,10 @@ package dmu_pkg;
   localparam logic [6:0] REG_XTALK = 7'h50;
 
   localparam int PIPELINE_LATENCY = 12;
+
+  // plane gray levels after reset, spread evenly over gray[9:4]
+  function automatic logic [5:0] plane_level_reset(input int plane);
+    return 6'((63 * plane) / (PLANES - 1));
+  endfunction
 
 endpackage

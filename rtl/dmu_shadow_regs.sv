@@ -27,7 +27,6 @@ module dmu_shadow_regs
   localparam int XTALK_ENTRIES = 24;
   localparam logic [6:0] LAST_PLANE = REG_PLANE_LEVEL + 7'(PLANES - 1);
   localparam logic [6:0] LAST_ADDRESS = REG_XTALK + 7'(XTALK_ENTRIES - 1);
-  localparam logic [5:0] PLANE_LEVEL_RESET [PLANES] = '{6'd0, 6'd16, 6'd32, 6'd48, 6'd63};
 
   // seq_ready follows a cfg_ write within three cycles, and the line
   // sequencer registers it once more
@@ -67,7 +66,9 @@ module dmu_shadow_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_level <= PLANE_LEVEL_RESET;
+      for (int p = 0; p < PLANES; p++) begin
+        plane_level[p] <= plane_level_reset(p);
+      end
     end else if (register_space) begin
       for (int p = 0; p < PLANES; p++) begin
         if (register_address == REG_PLANE_LEVEL + 7'(p)) begin

@@ -72,15 +72,6 @@ module dmu_stripe_cfg
     end
   end
 
-  // PLANE_LEVEL[p], reset to 0, 16, 32, 48, 63 (P = 5); other sizes spread
-  // evenly from 0 to 63
-  function automatic logic [5:0] level_reset(input int index);
-    if (index == PLANES - 1) begin
-      return 6'd63;
-    end
-    return 6'(index * 16);
-  endfunction
-
   for (genvar p = 0; p < PLANES; p++) begin : g_plane_level
     logic       level_clock;
     logic [5:0] level_q;
@@ -92,7 +83,7 @@ module dmu_stripe_cfg
     );
     always_ff @(posedge level_clock or negedge rst_n) begin
       if (!rst_n) begin
-        level_q <= level_reset(p);
+        level_q <= plane_level_reset(p);
       end else begin
         level_q <= data_q[5:0];
       end

@@ -7,7 +7,7 @@ package dmu_tb_pkg;
   // the run sequences and unrolled, they made the build take minutes.
 
   // Sizes
-  localparam int PLANES = 5;
+  localparam int PLANES = 4;
   localparam int STRIPES = 4;
   localparam int STRIPE_WIDTH = 320;
   localparam int NODE_COLUMNS = 41;
@@ -62,10 +62,9 @@ package dmu_tb_pkg;
     cfg = '0;
     cfg.lines = 12'(MAX_LINES);
     cfg.plane_level[0] = 6'd0;
-    cfg.plane_level[1] = 6'd16;
-    cfg.plane_level[2] = 6'd32;
-    cfg.plane_level[3] = 6'd48;
-    cfg.plane_level[4] = 6'd63;
+    cfg.plane_level[1] = 6'd21;
+    cfg.plane_level[2] = 6'd42;
+    cfg.plane_level[3] = 6'd63;
     return cfg;
   endfunction
 

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading
+alone. Each finding below was shown with a concrete failing case, and the plan
+was changed as the table says. A second reading of the plan raised the cases
+R2-1 to R2-6, and writing the specification raised S-1 to S-4. The last column
+names the testbench run (``+test=NAME``), assertion or layout run that covers
+the finding, and whether that coverage exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - At full rate, columns 0 and 1 of row b+2 are read in the last blocks of
+       line 8b+7, before the top's "row loaded" check; a late row left stale
+       words in the cache, and writes met reads on the single port.
+     - critical
+     - Per-bank complete flags gate each partition's own prefetch; pix_in_ready
+       drops until the row is complete and the reads have landed; a frame
+       starts only with line 0's first columns in every cache.
+     - ``late_rows``; the read/write assertion in ``dmu_sram``
+   * - DR-2
+     - The shadow copy started with the last line still in stages 3 to 9, and a
+       curve packet right behind row 1 was copied in part.
+     - critical
+     - The copy starts only with every pipeline empty and no configuration
+       packet in progress, and holds the parser meanwhile.
+     - ``frames``
+   * - DR-3
+     - coef_rst_n alone moved the FIFO write pointer by several Gray bits;
+       rst_n alone left coef_in_ready high while the parser was in reset.
+     - critical
+     - Each reset reaches the other domain through a synchronizer; either one
+       empties both pointers and holds coef_in_ready low until both sides are out
+       of reset; the parser expects a header; a row cut short is dropped.
+     - ``reset_coef``, ``reset_clk``
+   * - DR-4
+     - An early start of frame on one stripe, rst_n released mid-frame, or a
+       2,801-line frame held all four ready outputs low until reset.
+     - critical
+     - pix_in_sof is the frame boundary; an early mark ends the frame in all
+       stripes; a stripe outside a frame discards unmarked pixels and counts
+       them.
+     - ``frames``, ``reset_clk``
+   * - DR-5
+     - With a plane level of 200, curve entry 12 had to give weight 1 for gray
+       199 and 0 for gray 200.
+     - major
+     - Plane levels are multiples of 16, so the bracket never changes inside a
+       curve entry.
+     - ``vectors`` (gray sweep); model test of the sweep property
+   * - DR-6
+     - Reads in cycles 318 and 319 landed after pixel 320 needed them, so a line
+       took 321 cycles.
+     - major
+     - The prefetch runs ahead with the three-cycle read path counted; the
+       specification derives the four-slot depth for P = 4 to 6.
+     - ``workload`` (320 cycles a line, ready never drops)
+   * - DR-7
+     - BIST started at line 1,000 broke the A_BIST_EN guard cycles and left rows
+       125 to 127 marked loaded but holding zeros.
+     - major
+     - BIST waits for a drained stripe, keeps the guard cycles, clears every
+       complete flag and ends the frame.
+     - ``mbist``; the guard-cycle assertion in ``dmu_sram``; MBIST on the final
+       netlist (not yet run)
+   * - DR-8
+     - Current reaches the strip only through TopMetal1, and the top's drop was
+       1.3 to 2.0% against 0.9%.
+     - major
+     - TopMetal2 bus over the partitions' south ends with the taps; partition
+       IR sources at its TopMetal1 pin ends; a script adds the two drops.
+     - IR runs at both levels (not yet run)
+   * - DR-9
+     - Sizing left out the scan flip-flop swap, so utilization came to 57 to
+       59%.
+     - major
+     - The core is sized from the area after scan replacement.
+     - Area by cell class after the scan swap; the utilization check at
+       placement
+   * - DR-10
+     - jtag_tdo launched on the falling edge cannot meet a 25 ns output delay.
+     - major
+     - jtag_tdo gets 12.5 ns, half of its half-period window.
+     - jtag-mode timing at both corners (not yet run); TAP simulation on the
+       final netlist (not yet run)
+   * - DR-11
+     - SRAM input hold is 0.94 to 1.02 ns at tree slews, not 0.849 ns; the fast
+       SRAM view is at -55 C.
+     - minor
+     - BIST data and mask come from shared nets; the fast view stands in at
+       -40 C.
+     - Hold at the SRAM pins after the tree and hold-buffer area (not yet run)
+   * - DR-12
+     - A frame start waits about 8.2 us for four row loads, unstated.
+     - minor
+     - The interface page states the pause; throughput is measured inside a
+       frame.
+     - ``workload`` (mpixel_per_s and frame_gap_cycles)
+   * - R2-1
+     - A node-row packet stalled during vertical blanking kept the parser inside
+       a packet, so the copy, and with it the frame start, never began.
+     - critical
+     - The copy waits only for a configuration packet in progress.
+     - ``blanking``
+   * - R2-2
+     - With correction disabled and no rows sent, no frame ever started.
+     - major
+     - A correction-disabled frame does not wait for rows and reads none.
+     - ``frames``
+   * - R2-3
+     - After an early end, an old row at the head of the stream blocked the next
+       frame's row 0; an early end in block row 0 left old rows marked complete.
+     - critical
+     - An ended frame's rows are marked invalid; rows other than the expected
+       one are dropped.
+     - ``late_rows``
+   * - R2-4
+     - BIST during a row load left the row's first words holding the BIST
+       pattern while the last word set its complete flag.
+     - major
+     - BIST cancels the row in progress; its remaining words are dropped.
+     - ``mbist``
+   * - R2-5
+     - coef_rst_n cleared clk-domain registers asynchronously while the shadow
+       registers and stripes kept running.
+     - major
+     - Resets from another domain are synchronized on both edges and applied
+       as synchronous clears.
+     - ``reset_coef``; the crossing check
+   * - R2-6
+     - coef_rst_n alone lost a row that the host believed sent, and the display
+       stopped at that row.
+     - critical
+     - coef_rst_n alone ends the frame and clears every row; the host resends
+       its configuration and restarts at row 0.
+     - ``reset_coef``
+   * - S-1
+     - With a registered pix_in_ready, a start-of-frame pixel is accepted before
+       the partition can see its mark, so it cannot be refused.
+     - major
+     - A two-entry input buffer holds it; the latency is fixed for every pixel
+       that is not held, and ready is low while one is.
+     - ``frames``, ``workload``
+   * - S-2
+     - At P = 6, freeing a cache slot only when the block's last pixel passed
+       the cache read left column 1 of the next line one cycle late.
+     - major
+     - Slots are freed when the pixel leaves the input buffer, two cycles
+       earlier; the specification derives the schedule.
+     - ``workload`` at P = 4 (P = 6 not run)
+   * - S-3
+     - The line limit from the previous frame (2,800) let a stripe begin line 1
+       of a new frame before the others began line 0.
+     - major
+     - The top holds seq_line_limit at 0 outside a frame and for four cycles
+       after a start.
+     - ``workload``, ``frames``
+   * - S-4
+     - jtag_trst_n during the MBIST start handshake could toggle a request and
+       start a run.
+     - minor
+     - Four-phase handshakes start on the request's rising edge alone.
+     - ``reset_jtag``
