@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import dmu_model as dmu  # noqa: E402
 
-LEVELS = [4, 14, 30, 45, 58]
+LEVELS = [4, 14, 30, 58]
 
 
 def uniform_rows(plane_offsets, count=dmu.rows_for_lines(dmu.MAX_LINES)):
@@ -26,6 +26,7 @@ def set_node(rows, row, column, plane, offsets):
 
 
 def enabled_config(**registers):
+    assert len(LEVELS) == dmu.PLANES
     config = dmu.Config()
     config.ctrl = 1
     config.plane_level = list(LEVELS)
@@ -42,36 +43,42 @@ def enabled_config(**registers):
     (4, (0, 1)),
     (13, (0, 1)),
     (14, (1, 2)),
-    (44, (2, 3)),
-    (45, (3, 4)),
-    (57, (3, 4)),
-    (58, (4, 4)),
-    (63, (4, 4)),
+    (29, (1, 2)),
+    (30, (2, 3)),
+    (57, (2, 3)),
+    (58, (3, 3)),
+    (63, (3, 3)),
 ])
 def test_bracket_ascending(gray_index, expected):
     assert dmu.plane_bracket(LEVELS, gray_index) == expected
 
 
 def test_bracket_non_ascending_follows_count():
-    levels = [40, 10, 50, 20, 63]
+    levels = [40, 10, 50, 20]
     # 30 >= 10 and 20, so n = 2 and the planes are 1 and 2.
     assert dmu.plane_bracket(levels, 30) == (1, 2)
     # 45 >= 40, 10 and 20, so n = 3.
     assert dmu.plane_bracket(levels, 45) == (2, 3)
     assert dmu.plane_bracket(levels, 9) == (0, 0)
-    assert dmu.plane_bracket(levels, 63) == (4, 4)
+    # 50 >= all four, so n = P and the end plane 3 is taken twice.
+    assert dmu.plane_bracket(levels, 50) == (3, 3)
+    assert dmu.plane_bracket(levels, 63) == (3, 3)
 
 
 def test_bracket_equal_levels():
-    assert dmu.plane_bracket([16] * 5, 15) == (0, 0)
-    assert dmu.plane_bracket([16] * 5, 16) == (4, 4)
-    assert dmu.plane_bracket([0, 0, 32, 32, 63], 0) == (1, 2)
-    assert dmu.plane_bracket([0, 0, 32, 32, 63], 32) == (3, 4)
+    last = dmu.PLANES - 1
+    assert dmu.plane_bracket([16] * dmu.PLANES, 15) == (0, 0)
+    assert dmu.plane_bracket([16] * dmu.PLANES, 16) == (last, last)
+    # n counts both planes of an equal pair, so the pair's second plane is lo.
+    assert dmu.plane_bracket([0, 0, 32, 63], 0) == (1, 2)
+    assert dmu.plane_bracket([0, 32, 32, 63], 31) == (0, 1)
+    assert dmu.plane_bracket([0, 32, 32, 63], 32) == (2, 3)
 
 
 def test_reset_levels_end_plane():
-    assert dmu.plane_bracket(dmu.Config().plane_level, 63) == (4, 4)
-    assert dmu.plane_bracket(dmu.Config().plane_level, 62) == (3, 4)
+    last = dmu.PLANES - 1
+    assert dmu.plane_bracket(dmu.Config().plane_level, 63) == (last, last)
+    assert dmu.plane_bracket(dmu.Config().plane_level, 62) == (last - 1, last)
     assert dmu.plane_bracket(dmu.Config().plane_level, 0) == (0, 1)
 
 
@@ -106,8 +113,11 @@ def test_interpolate_on_node_and_channels():
 
 
 def test_interpolate_extremes_fit_16_bits():
-    assert dmu.interpolate(uniform_rows([(-512, -512, -512)] * 5), 100, 9, 2, 4) == -32768
-    assert dmu.interpolate(uniform_rows([(511, 511, 511)] * 5), 319, 15, 2, 4) == 32704
+    last = dmu.PLANES - 1
+    low = uniform_rows([(-512, -512, -512)] * dmu.PLANES)
+    high = uniform_rows([(511, 511, 511)] * dmu.PLANES)
+    assert dmu.interpolate(low, 100, 9, 2, last) == -32768
+    assert dmu.interpolate(high, 319, 15, 2, last) == 32704
 
 
 # Gray blend
@@ -252,8 +262,9 @@ def test_disabled_passes_gray():
 
 def test_clamp_in_pixel():
     config = enabled_config()
-    rows = uniform_rows([(-512, -512, -512)] * 2 + [(511, 511, 511)] * 3)
-    # Gray 0 uses plane 0 alone: corr = -128 codes. Gray 1023 uses plane 4: +127.75 rounds to 128.
+    rows = uniform_rows([(-512, -512, -512)] * 2 + [(511, 511, 511)] * 2)
+    # Gray 0 uses plane 0 alone: corr = -128 codes. Gray 1023 uses plane 3: +127.75 rounds to 128.
+    # Grays 895 and 900 (gi 55 and 56) take plane 2 at w = 0, also 511.
     assert dmu.correct_pixel(config, rows, 0, 0, dmu.pack_rgb(0, 127, 128)) == dmu.pack_rgb(0, 0, 0)
     assert dmu.correct_pixel(config, rows, 0, 0, dmu.pack_rgb(1023, 895, 900)) == dmu.pack_rgb(1023, 1023, 1023)
 
@@ -275,20 +286,19 @@ def test_run_frame_positions_and_discard():
 
 def test_missing_row_is_an_error():
     with pytest.raises(KeyError):
-        dmu.run_frame(enabled_config(lines=16), uniform_rows([(0, 0, 0)] * 5, count=2),
+        dmu.run_frame(enabled_config(lines=16), uniform_rows([(0, 0, 0)] * dmu.PLANES, count=2),
                       [0] * (16 * dmu.WIDTH))
 
 
 # Gray sweep at one node
 
 def sweep_config(xtalk=None):
-    levels = [4, 14, 30, 45, 58]
     curve = [0] * 64
     for gray_index in range(64):
-        low, high = dmu.plane_bracket(levels, gray_index)
+        low, high = dmu.plane_bracket(LEVELS, gray_index)
         if low != high:
-            span = levels[high] - levels[low]
-            curve[gray_index] = 256 * (gray_index - levels[low]) // span
+            span = LEVELS[high] - LEVELS[low]
+            curve[gray_index] = 256 * (gray_index - LEVELS[low]) // span
     config = enabled_config(curve=curve)
     if xtalk:
         config.xtalk = xtalk
@@ -296,7 +306,7 @@ def sweep_config(xtalk=None):
 
 
 def sweep_rows():
-    planes = [(-400, 300, 17), (-100, -350, 480), (200, 90, -512), (380, -200, 0), (-300, 511, 250)]
+    planes = [(-400, 300, 17), (-100, -350, 480), (200, 90, -512), (-300, 511, 250)]
     return uniform_rows(planes)
 
 
@@ -315,13 +325,13 @@ def test_gray_sweep_constant_inside_curve_entry():
 def test_gray_sweep_boundary_step():
     config = sweep_config()
     rows = sweep_rows()
-    planes = [[dmu.signed(rows[0][plane] >> shift, 10) for plane in range(5)]
+    planes = [[dmu.signed(rows[0][plane] >> shift, 10) for plane in range(dmu.PLANES)]
               for shift in dmu.CHANNEL_SHIFTS]
     for channel in range(3):
         # One curve step moves the blend by at most 1/span of the plane
         # difference (offsets in 1/4 code), plus a code for each rounding.
         step = max(abs(planes[channel][plane + 1] - planes[channel][plane])
-                   / 4 / (LEVELS[plane + 1] - LEVELS[plane]) for plane in range(4))
+                   / 4 / (LEVELS[plane + 1] - LEVELS[plane]) for plane in range(dmu.PLANES - 1))
         previous = None
         for gray in range(1024):
             pixel = dmu.pack_rgb(gray, gray, gray)
@@ -340,7 +350,7 @@ def test_gray_sweep_boundary_step():
 def test_reset_values():
     config = dmu.Config()
     assert config.ctrl == 0 and config.lines == 2800
-    assert config.plane_level == [0, 16, 32, 48, 63]
+    assert config.plane_level == [0, 21, 42, 63]
     assert config.curve == [0] * 64
     assert config.xtalk == [[0] * 8] * 3
 
@@ -348,12 +358,12 @@ def test_reset_values():
 def test_register_writes():
     config = dmu.Config()
     config.write(0x00, 3)
-    config.write(0x02 + 4, 0x7F)
+    config.write(0x02 + 3, 0xD5)
     config.write(0x10 + 63, 0x1FF)
     config.write(0x50 + 8 * 2 + 7, 0x12345)
     config.write(0x50, 0xFFFF)
     assert config.ctrl == 1
-    assert config.plane_level[4] == 0x3F
+    assert config.plane_level == [0, 21, 42, 0x15]
     assert config.curve[63] == 0xFF
     assert config.xtalk[2][7] == 0x2345
     assert config.xtalk[0][0] == 0xFFFF
@@ -370,8 +380,10 @@ def test_lines_range():
 def test_ignored_addresses():
     config = dmu.Config()
     before = config.copy()
-    for address in [0x07, 0x08, 0x0F, 0x68, 0x7F, 0x80, 0xFF, 0x100]:
-        config.write(address, 0xFFFFFFFF)
+    # Write 37 as well, because 0xFFFFFFFF leaves the top plane level at its reset value of 63.
+    for address in [0x02 + dmu.PLANES, 0x07, 0x08, 0x0F, 0x68, 0x7F, 0x80, 0xFF, 0x100]:
+        for value in [0xFFFFFFFF, 37]:
+            config.write(address, value)
     assert vars(config) == vars(before)
 
 
@@ -384,10 +396,11 @@ def test_header_fields():
 
 
 def test_config_round_trip():
+    # The last word goes to 0x06, which holds no register at P = 4.
     values = [1, 16, 3, 9, 20, 33, 63]
     parser = dmu.StreamParser().feed_all(dmu.config_packet(0, values))
     assert parser.config.ctrl == 1 and parser.config.lines == 16
-    assert parser.config.plane_level == [3, 9, 20, 33, 63]
+    assert parser.config.plane_level == [3, 9, 20, 33]
     assert not parser.busy
 
 
@@ -425,7 +438,9 @@ def test_row_round_trip():
     assert parser.rows[2][7] == [word & 0x3FFFFFFF for word in words]
     assert parser.rows[0][350] == parser.rows[2][7]
     assert parser.rows[1] == {} and parser.rows[3] == {}
-    assert dmu.node_offset(parser.rows[2], 7, 40, 4, 0) == 204 % 512 - 256
+    # Column 1, plane 0 is word 4, and column 40, plane 3 the last word, 40 x 4 + 3 = 163.
+    assert dmu.node_offset(parser.rows[2], 7, 1, 0, 0) == 4 - 256
+    assert dmu.node_offset(parser.rows[2], 7, 40, 3, 0) == 163 % 512 - 256
     assert dmu.node_offset(parser.rows[2], 7, 0, 0, 1) == -512
     assert dmu.node_offset(parser.rows[2], 7, 0, 0, 2) == 511
 
