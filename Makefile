@@ -1,6 +1,7 @@
 # Elephantgrass-DMU implementation flow
 
 include tools/tools.mk
+include tools/sim.mk
 
 NUM_THREADS ?= 4
 BUILD_DIR ?= build
@@ -136,8 +137,8 @@ $(B)/%/route.odb: $(B)/%/route.sum
 	@$(PYTHON) tools/log_figures.py $(B)/$*/route.log $(B)/$*/reports/route.json
 
 # Fill, final database and GDS
-$(B)/%/final.sum: FORCE $(B)/%/route.odb
-	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
+$(B)/%/final.sum: FORCE $(B)/%/eco.odb
+	$(call content_sum,$(B)/$*/eco.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
 
 $(B)/%/final.odb: $(B)/%/final.sum
 	$(call run_stage,$*,finish)
@@ -147,15 +148,15 @@ $(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
 	@$(PYTHON) scripts/merge_gds.py --def $(B)/$*/final.def --tech-lef $(TECH_LEF) \
 	  --lef $(CELL_LEF) $(MACRO_LEFS_$*) --gds $(CELL_GDS) $(MACRO_GDS_$*) --out $@
 
-# ECO round on the finished block
-$(B)/%/eco.sum: FORCE $(B)/%/final.odb
-	$(call content_sum,$(B)/$*/final.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl))
+# ECO round on the routed block
+$(B)/%/eco.sum: FORCE $(B)/%/route.odb
+	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl))
 
 $(B)/%/eco.odb: $(B)/%/eco.sum
 	$(call run_stage,$*,eco)
 
 # Partition views for the top: the abstract once, and each corner's timing in a session of its own
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 $(VIEWS)/views.sum: FORCE $(B)/dmu_stripe/$(VIEW_STAGE).odb
 	$(call content_sum,$(B)/dmu_stripe/$(VIEW_STAGE).odb $(SDC_dmu_stripe) $(call stage_scripts,dmu_stripe,abstract.tcl views.tcl),$(VIEW_STAGE))
 
@@ -243,6 +244,52 @@ ci-flow:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; echo "ci-flow passed"
+
+
+# Continuous integration: model tests, the bench, coverage and mutants of
+# both levels side by side, then the flow checks
+SIGNOFF_JOBS ?= 7
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
+.PHONY: ci model-test function-dmu_stripe function-dmu_top
+
+model-test:
+	@echo "model tests"
+	@$(PYTHON) -m pytest -q tests/test_model.py
+
+$(addprefix function-,$(BLOCKS)): function-%:
+	@echo "sign-off of $* in $(CI_FUNCTION)"
+	@signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(B)/signoff-ci/$* \
+	  > $(B)/function-$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|SIGNOFF)|survivor' $(B)/function-$*.log; \
+	grep -q '^SIGNOFF PARTIAL' $(B)/function-$*.log && [ $$status -eq 0 ]
+
+ci:
+	@mkdir -p $(B)
+	@$(MAKE) --no-print-directory model-test
+	@failed=""; \
+	$(MAKE) --no-print-directory function-dmu_top > $(B)/ci-function-dmu_top.out 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-dmu_stripe > $(B)/ci-function-dmu_stripe.out 2>&1 & stripe=$$!; \
+	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
+	wait $$top || failed="$$failed function-dmu_top"; \
+	wait $$stripe || failed="$$failed function-dmu_stripe"; \
+	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
+
+# Supply feed points of the partition, from its final DEF
+signoff/dmu_stripe.sources.toml: $(B)/dmu_stripe/final.odb scripts/power_sources.py
+	@$(PYTHON) scripts/power_sources.py --def $(B)/dmu_stripe/final.def --out $@
+
+# Full sign-off: both levels from the RTL to GDS, the partition first
+.PHONY: signoff
+signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
+	@echo "sign-off of dmu_stripe"
+	@signoff run signoff/dmu_stripe.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_stripe.log 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_stripe.log
+	@echo "sign-off of dmu_top"
+	@signoff run signoff/dmu_top.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_top.log 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_top.log
+	@grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_stripe.log && grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_top.log
 
 clean:
 	rm -rf $(addprefix $(B)/,$(BLOCKS))

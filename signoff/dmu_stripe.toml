@@ -1,6 +1,6 @@
 # dmu_stripe sign-off configuration
 
-include = "signoff/dmu_stripe.limits.toml"
+include = ["signoff/dmu_stripe.limits.toml", "signoff/dmu_stripe.sources.toml"]
 design = "designs/dmu_stripe.json"
 
 # Synthesis, final layout and GDS from the flow
@@ -76,10 +76,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into five chains after the floorplan, and the RTL has only their ports"
 
-# Supply feeds. The top's TopMetal2 buses join the partition's TopMetal1
-# supply pins at their south ends, so the drop is measured from there. Once
-# the floorplan has placed the straps, list one point a pin, at its south end:
-#   sources.VDD = [["TopMetal1", X, Y], ...]
-#   sources.VSS = [["TopMetal1", X, Y], ...]
+# Supply feeds: the top's TopMetal2 buses join the partition's TopMetal1
+# supply pins at their south ends, so the drop is measured from there. The
+# points are in signoff/dmu_stripe.sources.toml, written from the final DEF by
+# scripts/power_sources.py.
 [power]
 mode = "func"

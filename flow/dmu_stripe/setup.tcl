@@ -3,7 +3,7 @@
 # Size
 set core_aspect 2.0
 set target_utilization 0.52
-set placement_growth 0.15
+set placement_growth 0.12
 set core_margin {3.78 3.78 4.8 4.8}
 
 # SRAM row
@@ -17,6 +17,7 @@ set pin_pitch 2.4
 set pixel_pin_pitch 1.44
 
 # Scan
+set off_chain_clock_ports {}
 set scan_enable_port scan_en
 set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO

@@ -17,6 +17,7 @@ set pin_pitch 2.4
 set west_pin_pitch 2.1
 
 # Scan
+set off_chain_clock_ports {jtag_tck}
 set scan_enable_port scan_en
 set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO

@@ -1,6 +1,6 @@
 # Finishing stage
 source $::env(FLOW_DIR)/lib/flow.tcl
-load_stage route {slow fast} 1
+load_stage eco {slow fast} 1
 
 # Fill the rows with fill cells alone, since decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

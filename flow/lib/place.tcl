@@ -4,6 +4,9 @@ load_stage gpl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Buffer the ports, so that no port wire loads logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then legalize
 repair_design
 detailed_placement

@@ -1,7 +1,9 @@
 # Scan chain tracing and checks
 
-# Chain clocks, in the order that a segment walks them
-set scan_clocks {coef_clk clk}
+# Chain clocks, in the order that a segment walks them. The scan inputs are
+# timed against clk, so a segment begins with clk registers: a coef_clk register
+# next to the pin would make a clock crossing out of the port.
+set scan_clocks {clk coef_clk}
 set off_chain_clocks {jtag_tck}
 
 # Lockup latch and its reset tie

@@ -183,6 +183,44 @@ if {$into_partitions} {
   foreach entry $by_end group $groups {
     dict set chain_groups [lindex $entry 0] $group
   }
+
+  # Give every segment a register of the first chain clock at its head. The
+  # scan inputs are timed against that clock, so a segment of other registers
+  # alone would begin with a clock crossing out of the port. Trade one register
+  # with the nearest segment that can spare one, to keep the lengths even.
+  set first_clock [lindex $scan_clocks 0]
+  set indexes [lmap entry $by_end {lindex $entry 0}]
+  foreach index $indexes {
+    set group [dict get $chain_groups $index]
+    if {[lsearch -exact -index 3 $group $first_clock] >= 0} {
+      continue
+    }
+    lassign [bounds $group] x0 y0 x1 y1
+    set middle [expr {($x0 + $x1) / 2}]
+    set donors [lsort -real -index 1 [lmap other $indexes {
+      set spare [lsearch -all -inline -exact -index 3 [dict get $chain_groups $other] $first_clock]
+      if {[llength $spare] < 2} { continue }
+      lassign [bounds [dict get $chain_groups $other]] ox0 oy0 ox1 oy1
+      list $other [expr {abs(($ox0 + $ox1) / 2 - $middle)}]
+    }]]
+    if {[llength $donors] == 0} {
+      error "scan: no segment can give segment $index a $first_clock register"
+    }
+    set donor [lindex $donors 0 0]
+    set donor_group [dict get $chain_groups $donor]
+    set taken [lindex [lsort -real -index 0 [lmap item [lsearch -all -inline -exact -index 3 $donor_group $first_clock] {
+      list [expr {abs([lindex $item 1] - $middle)}] $item
+    }]] 0 1]
+    lassign [bounds $donor_group] dx0 dy0 dx1 dy1
+    set given [lindex [lsort -real -index 0 [lmap item $group {
+      list [expr {abs([lindex $item 1] - ($dx0 + $dx1) / 2)}] $item
+    }]] 0 1]
+    set donor_group [lreplace $donor_group [lsearch -exact $donor_group $taken] [lsearch -exact $donor_group $taken] $given]
+    set group [lreplace $group [lsearch -exact $group $given] [lsearch -exact $group $given] $taken]
+    dict set chain_groups $donor $donor_group
+    dict set chain_groups $index $group
+    puts "scan: segment $index takes [[lindex $taken 0] getName] from segment $donor"
+  }
 } else {
   set pin_y [dict get [lindex $chains 0] start_y]
   set by_distance [lsort -real -index 0 [lmap item $all {list [expr {abs([lindex $item 2] - $pin_y)}] $item}]]

@@ -17,11 +17,38 @@ set tie [odb::dbInst_create $db_block [$db findMaster $tie_low_cell] scan_tie]
 set tie_net [odb::dbNet_create $db_block scan_tie_low]
 [$tie findITerm $tie_low_pin] connect $tie_net
 
+# Find the clock nets of the registers that stay off the chains (the TAP's),
+# through the buffers and inverters that synthesis put on them
+set off_chain_nets {}
+foreach port $off_chain_clock_ports {
+  set front [list [[$db_block findBTerm $port] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend off_chain_nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
 # Replace each register by a new instance of the same name, since the masters' pins differ
 set replaced 0
+set kept 0
 foreach inst [$db_block getInsts] {
   set plain [[$inst getMaster] getName]
   if {![dict exists $scan_twins $plain]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] in $off_chain_nets} {
+    incr kept
     continue
   }
   set name [$inst getName]
@@ -38,4 +65,4 @@ foreach inst [$db_block getInsts] {
   [$scan findITerm SCD] connect $tie_net
   incr replaced
 }
-puts "scan: $replaced registers replaced by scan registers"
+puts "scan: $replaced registers replaced by scan registers, $kept kept plain off the chains"

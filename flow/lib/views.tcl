@@ -6,7 +6,13 @@ set corner $::env(CORNER)
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
-load_stage $::env(VIEW_STAGE) $corner
-estimate_parasitics -placement
+# Time a routed partition on its extracted wires and built tree
+set stage $::env(VIEW_STAGE)
+load_stage $stage $corner [expr {$stage in {cts route eco final}}]
+if {$stage in {route eco final}} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 file mkdir $block_dir/views
 write_timing_model -corner $corner -library_name ${block}_$corner $block_dir/views/${block}_$corner.lib
