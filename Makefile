@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/netlist_sim.mk
 
 NUM_THREADS ?= 4
 BUILD_DIR ?= build
@@ -169,7 +170,7 @@ $(VIEWS)/dmu_stripe_%.lib: $(VIEWS)/views.sum
 # Picture of the placed level
 $(B)/%/place.png: $(B)/%/place.odb flow/lib/picture.tcl
 	@echo "picture of $*"
-	@BLOCK=$* DEF_FILE=$(B)/$*/place.def PNG_FILE=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	@BLOCK=$* DEF_FILE=$(B)/$*/place.def PNG_FILE=$@ PNG_WIDTH=2400 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(B)/$*/picture.log 2>&1 \
 	|| { tail -20 $(B)/$*/picture.log; exit 1; }
 
@@ -290,6 +291,44 @@ signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
 	@signoff run signoff/dmu_top.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_top.log 2>&1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_top.log
 	@grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_stripe.log && grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_top.log
+
+# Pictures of the final layouts for the documents
+doc/%.png: $(B)/%/final.odb flow/lib/picture.tcl
+	@echo "picture of the final $*"
+	@BLOCK=$* DEF_FILE=$(B)/$*/final.def PNG_FILE=$@ PNG_WIDTH=$(if $(filter dmu_top,$*),1400,560) \
+	MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(B)/$*/final_picture.log 2>&1 \
+	|| { tail -20 $(B)/$*/final_picture.log; exit 1; }
+
+.PHONY: pictures
+pictures: doc/dmu_top.png doc/dmu_stripe.png
+
+# Hand-off views of both levels
+HANDOFF = $(B)/handoff
+TOP_VIEWS = $(B)/dmu_top/views
+
+$(TOP_VIEWS)/dmu_top.lef: $(B)/dmu_top/final.odb flow/lib/abstract.tcl
+	$(call run_stage,dmu_top,abstract,VIEW_STAGE=final)
+
+$(TOP_VIEWS)/dmu_top_%.lib: $(B)/dmu_top/final.odb flow/lib/views.tcl
+	$(call run_stage,dmu_top,views,VIEW_STAGE=final CORNER=$*,_$*)
+
+$(B)/%/final.spef: $(B)/%/final.odb flow/lib/spef.tcl
+	$(call run_stage,$*,spef,SPEF_FILE=$@)
+
+.PHONY: handoff
+handoff: $(B)/dmu_stripe/final.gds $(B)/dmu_top/final.gds views-stripe $(TOP_VIEWS)/dmu_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmu_top_$(corner).lib) $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+	@mkdir -p $(HANDOFF)
+	@for block in $(BLOCKS); do \
+	  cp $(B)/$$block/final.gds $(HANDOFF)/$$block.gds; \
+	  cp $(B)/$$block/final.v $(HANDOFF)/$$block.v; \
+	  cp $(B)/$$block/final.spef $(HANDOFF)/$$block.spef; \
+	  cp $(B)/$$block/views/$$block.lef $(B)/$$block/views/$${block}_*.lib $(HANDOFF)/; \
+	  cp constraints/$$block.sdc $(HANDOFF)/; \
+	  cp $(B)/$$block/scan_chains.txt $(HANDOFF)/$${block}_scan_chains.txt; \
+	done
+	@echo "hand-off views in $(HANDOFF)"; ls $(HANDOFF)
 
 clean:
 	rm -rf $(addprefix $(B)/,$(BLOCKS))

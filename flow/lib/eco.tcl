@@ -10,6 +10,13 @@ source $::env(FLOW_DIR)/$block/eco.tcl
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $block_dir/reports/eco_drc.rpt
+
+# Repair the antennas that rerouted nets broke, and route the diodes
+if {[check_antennas] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $block_dir/reports/eco_drc.rpt
+}
 global_connect
 
 write_def $block_dir/eco.def

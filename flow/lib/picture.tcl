@@ -5,4 +5,4 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 2400 $::env(PNG_FILE)
+save_image -width $::env(PNG_WIDTH) $::env(PNG_FILE)
