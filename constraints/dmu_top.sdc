@@ -43,6 +43,15 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 # Hold scan_en at the mode's value, since it selects the scan path and opens the clock gates.
 set_case_analysis $scan_en_value [get_ports scan_en]
 
+# Hold the resets released in shift and capture
+if {$sdc_mode in {shift capture}} {
+    # The tester keeps every reset released while it pulses the clocks, and
+    # asserts or releases one only with the clocks stopped. The bypasses take
+    # each reset straight to its registers in test_mode, so no reset edge is
+    # timed against a shift or capture edge.
+    set_case_analysis 1 [get_ports {rst_n coef_rst_n jtag_trst_n}]
+}
+
 # Set drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -96,13 +105,11 @@ set_input_delay {*}$clk_at 0.0 [get_ports rst_n]
 set_input_delay {*}$coef_at 0.0 [get_ports coef_rst_n]
 set_input_delay {*}$tck_at 0.0 [get_ports jtag_trst_n]
 # The resets are asynchronous and reach the reset synchronizer of their own
-# domain, or every register through the bypasses in test mode. Bound them to
-# one at-speed clk period without clock latency, so that their nets are
-# buffered as timed nets.
+# domain in every mode that leaves them free. Bound them to one at-speed clk
+# period without clock latency, so that their nets are buffered as timed nets.
 set_max_delay 7.299 -ignore_clock_latency -from $resets
 # Cut the removal checks of the resets. A release is asynchronous to every
-# clock and is taken by a synchronizer, and in test mode the tester moves the
-# resets with the clocks stopped.
+# clock and is taken by a synchronizer.
 set_false_path -hold -from $resets
 
 # Bound the crossings
@@ -125,6 +132,23 @@ if {$sdc_mode ne "shift"} {
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks coef_clk]
     # Cut hold from clk to coef_clk, which are asynchronous.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks coef_clk]
+} else {
+    # Find the functional data pins of a clock's scan flip-flops
+    proc scan_data_pins {clock} {
+        set flops [get_cells [all_registers -clock $clock -edge_triggered] -filter "ref_name =~ sg13g2_sdf*"]
+        return [get_pins -of_objects $flops -filter "lib_pin_name == D"]
+    }
+
+    # Cut hold from coef_clk into the D pins of clk. scan_en = 1 selects the
+    # scan input of every flip-flop, so no functional crossing is captured in
+    # shift. Its hold would be timed against the clk tree, which is balanced
+    # to the partitions' insertion delay and lags the coef_clk tree by more
+    # than a clock-to-output delay. The scan paths through the lockup latches
+    # end on scan inputs and partition pins, so they keep their hold checks.
+    set_false_path -hold -from [get_clocks coef_clk] -to [scan_data_pins clk]
+    # Cut hold from clk into the D pins of coef_clk, which scan_en = 1
+    # deselects in the same way.
+    set_false_path -hold -from [get_clocks clk] -to [scan_data_pins coef_clk]
 }
 
 # Bound the TAP's BIST and STATUS requests into clk.

@@ -282,6 +282,56 @@ coef_clk. Chains are ordered by placement. The TAP and the rest of the jtag_tck
 domain are not on the chains. In test_mode the reset synchronizers are bypassed
 and every clock gate is enabled by scan_en.
 
+During shift and capture the tester keeps rst_n, coef_rst_n and jtag_trst_n
+released, and moves a reset only while the clocks are stopped. The constraints
+of those modes hold the resets at 1, so the reset bypass is timed in no mode. The
+TAP is off the chains, so jtag_trst_n may also stay asserted during a scan test.
+
+Floorplan
+---------
+
+The partition is a 2:1 rectangle. Its core is sized by the flow from the
+synthesized cell area after scan replacement (419,620 um2 at P = 4), 12% of
+growth for the clock tree, repair and hold buffers, and the three SRAMs
+(148,465 um2), at 52% utilization: 1,189,300 um2, or 1,542.7 x 774.9 um after
+snapping to the rows (die 1,552.3 x 782.5 um). The growth figure was measured on
+the first routed run, and the final utilization is 51.5% (record of run 3).
+
+The three SRAMs sit in one row along the south edge, mirrored so that their pins
+face north into the logic, with 80 um between them and 15 um halos. The SRAM
+read registers and the node cache are placed along the pin edge by the placer,
+the datapath above them. The pixel outputs leave through the channel between
+banks 0 and 1 to pins on the south edge. All other pins are on the north edge:
+the ``ld_``, ``cfg_``, ``seq_``, ``bist_`` and scan pins at its west end, the
+pixel inputs after them, and clk at the middle.
+
+The block is an L. The four partitions stand in a row along the south edge with
+20 um channels, a 30 um south margin for the pixel outputs and the supply taps,
+and a 40 um routing corridor above them. The notch for the OTP trim macro and
+charge pump is the east quarter of the width and the top 20% of the height,
+1,577.3 x 219.2 um of a 6,309.1 x 1,073.5 um die. Its lower edge lies on top of
+the corridor, so partition 3's wires run under it. The notch has no rows and is
+blocked on every layer. The top's logic fills the strip above the corridor west
+of the notch.
+
+Power and layers
+----------------
+
+Signals of both levels use Metal1 to Metal5. The partition's grid has Metal1
+rails, Metal5 straps across the SRAMs' Metal4 supply pins, and 6 um TopMetal1
+straps at a 60 um pitch, which run the full height and are the partition's
+supply pins. The top adds a 15 um TopMetal2 bus for each rail along the south
+edge, over the partitions' south ends and joined to every TopMetal1 pin there,
+with five 30 um taps per rail as the block's only supply pins. TopMetal2 straps
+at a 60 um pitch cross the partitions and the strip, and the top's own TopMetal1
+strap pairs in the channels and margins carry current north to the strip.
+
+The static drop limit of 2% at 1.25 times the workload's power is 1.6% at the
+workload's power. It is split as 0.7% inside the partition, measured from the
+south ends of its TopMetal1 straps, and 0.9% at the top, measured from the taps.
+Because the two drops add, the sum of the partition's worst drop and the top's
+drop at that partition's pins must stay within 1.6%.
+
 Budgets
 -------
 

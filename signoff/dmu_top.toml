@@ -53,12 +53,6 @@ from = ["rst_n", "coef_rst_n", "jtag_trst_n"]
 modes = ["func", "mbist", "jtag"]
 reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "coef_rst_n", "jtag_trst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so that the tester controls every register's reset directly"
-
 # Coefficient FIFO
 [[crossing]]
 scheme = "synchroniser"
@@ -87,11 +81,18 @@ from = ["u_mbist_seq.bist_result", "u_mbist_seq.status_snapshot"]
 reason = "BIST results and STATUS snapshot, held steady in the clk domain and captured on jtag_tck only with the synchronized done or acknowledge"
 
 # Scan
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_stripe*.scan_in"]
+modes = ["func", "capture", "mbist", "jtag"]
+reason = "a scan segment that ends on coef_clk registers enters its partition through a coef_clk lockup latch. scan_en = 0 deselects the partition's scan inputs in these modes, and in shift, where the tester drives clk and coef_clk from one source, the path is timed through the latch"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dmu_stripe/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched into 20 chains through the partitions after the floorplan, and the RTL has only their ports"
+reason = "scan flip-flops are swapped in and stitched into 20 chains through the partitions after the floorplan, and the RTL has only their ports. Stitching moves the partitions' scan inputs from the ports to the top's lockup latches. The partition's RTL leaves them unread and its own equiv and rtl checks hold its netlist to that with scan_en = 0, so they are held at 0 here"
 
 [[allow]]
 what = "latch"
