@@ -64,7 +64,8 @@
       "+test=late_rows",
       "+test=blanking",
       "+test=mbist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=held_stripe"
     ]
   },
   "spec": "doc/specification.rst",

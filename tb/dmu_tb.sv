@@ -9,8 +9,9 @@ module dmu_tb;
   logic clk = 1'b0;
   logic coef_clk = 1'b0;
   logic jtag_tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic coef_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic coef_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -26,9 +27,17 @@ module dmu_tb;
     forever #5 coef_clk = ~coef_clk;
   end
 
+  // jtag_tck stays low while tck_hold is set, and rises as soon as it is cleared
+  bit tck_hold = 1'b0;
+
   initial begin
     #3.1;
-    forever #25 jtag_tck = ~jtag_tck;
+    forever begin
+      #25;
+      wait (!tck_hold);
+      jtag_tck = 1'b1;
+      #25 jtag_tck = 1'b0;
+    end
   end
 
   // Block ports
@@ -72,7 +81,7 @@ module dmu_tb;
     .scan_in       (20'd0),
     .scan_out      (scan_out),
     .scan_en       (1'b0),
-    .test_mode     (1'b0)
+    .test_mode     (test_mode)
   );
 
   // Bench parts
@@ -185,12 +194,23 @@ module dmu_tb;
     return sb.frame[0];
   endfunction
 
-  // Assert every reset, then release them
+  // Power-on reset. The resets start high and fall together ahead of the
+  // first clock edge, because an asynchronous reset acts only on its own
+  // edge or on a clock edge, and a netlist may start at random values. The
+  // reset checks begin two edges of each clock after the fall.
   task automatic reset_all();
+    #1;
     rst_n = 1'b0;
     coef_rst_n = 1'b0;
     tap.jtag_trst_n = 1'b0;
-    repeat (6) @(posedge coef_clk);
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge coef_clk);
+    #1;
+    checking = 1'b1;
+    repeat (4) @(posedge jtag_tck);
+    if (jtag_tdo !== 1'b0)
+      fail($sformatf("TAP: TDO is %b during jtag_trst_n", jtag_tdo));
+    @(posedge coef_clk);
     #0.7;
     rst_n = 1'b1;
     coef_rst_n = 1'b1;
@@ -554,6 +574,46 @@ module dmu_tb;
       fail($sformatf("%s: IDCODE %h, expected %h", label, value[31:0], IDCODE_VALUE));
   endtask
 
+  // TAP reset in Shift-DR while TDO shows IDCODE bit 0, a one. TDO must
+  // fall with jtag_trst_n, ahead of the next TCK edge.
+  task automatic check_tdo_reset();
+    tap.instruction(IR_IDCODE);
+    tap.step(1'b1, "Run-Test/Idle");
+    tap.step(1'b0, "Select-DR-Scan");
+    tap.step(1'b0, "Capture-DR");
+    @(negedge jtag_tck);
+    #5;
+    if (jtag_tdo !== IDCODE_VALUE[0])
+      fail($sformatf("TAP: TDO is %b in Shift-DR, expected IDCODE bit 0", jtag_tdo));
+    tap.jtag_trst_n = 1'b0;
+    #1;
+    if (jtag_tdo !== 1'b0)
+      fail($sformatf("TAP: TDO is %b 1 ns after jtag_trst_n fell in Shift-DR", jtag_tdo));
+    repeat (3) @(posedge jtag_tck);
+    #7;
+    tap.jtag_trst_n = 1'b1;
+    check_idcode_after_reset("jtag_trst_n in Shift-DR");
+  endtask
+
+  // Cycles from a release of rst_n in mid-cycle to the clk edge after which
+  // each stripe's pix_in_ready is high
+  task automatic measure_release(output int cycles [STRIPES]);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int s = 0; s < STRIPES; s++)
+      cycles[s] = 0;
+    for (int count = 1; count <= 40; count++) begin
+      @(posedge clk);
+      #1;
+      for (int s = 0; s < STRIPES; s++)
+        if (cycles[s] == 0 && pix_in_ready[s])
+          cycles[s] = count;
+    end
+  endtask
+
   // One reset alone in mid-traffic, at payload word 100 of a node-row packet
   // while the FIFO still holds the words behind it; which: 0 rst_n, 1 coef_rst_n, 2 jtag_trst_n
   task automatic run_reset(input int which);
@@ -603,6 +663,7 @@ module dmu_tb;
       #7;
       tap.jtag_trst_n = 1'b1;
       check_idcode_after_reset("jtag_trst_n");
+      check_tdo_reset();
       tap.idle(2);
       send_frame(plan[1], 2, 0, lines);
     end else begin
@@ -643,7 +704,7 @@ module dmu_tb;
       tap.idle(10);
       tap.pulse_trst(3);
       tap.reset_by_tms();
-      mbist_wait_done();
+      mbist_wait_done(1'b1);
       tap.pulse_trst(3);
       check_idcode_after_reset("jtag_trst_n after BIST");
       check_mbist_idle(1'b1, "after jtag_trst_n following BIST");
@@ -654,6 +715,26 @@ module dmu_tb;
       check_frame(first, lines * STRIPE_WIDTH, 1'b1);
     check_frame(first + 1, lines * STRIPE_WIDTH, 1'b1);
     check_status();
+
+    // In test mode, with scan_en low, the reset synchronizers are bypassed,
+    // so the register that drives pix_in_ready leaves reset at the first clk
+    // edge after rst_n rises
+    if (which == 0) begin
+      int functional [STRIPES];
+      int bypassed [STRIPES];
+      measure_release(functional);
+      test_mode = 1'b1;
+      wait_cycles(4);
+      measure_release(bypassed);
+      test_mode = 1'b0;
+      $display("pix_in_ready rises %0d %0d %0d %0d cycles after rst_n, and in test mode %0d %0d %0d %0d",
+               functional[0], functional[1], functional[2], functional[3],
+               bypassed[0], bypassed[1], bypassed[2], bypassed[3]);
+      for (int s = 0; s < STRIPES; s++)
+        if (bypassed[s] != 1 || functional[s] <= bypassed[s])
+          fail($sformatf("stripe %0d: pix_in_ready rose %0d cycles after rst_n in test mode and %0d outside it, expected 1 and more outside",
+                         s, bypassed[s], functional[s]));
+    end
   endtask
 
   // Rows stream on through a long vertical blanking, and the start of frame comes late
@@ -726,6 +807,77 @@ module dmu_tb;
       check_frame(first + f, int'(sb.plans[plan[f]].cfg.lines) * STRIPE_WIDTH, 1'b0);
   endtask
 
+  // A stripe's source stops in line 7. The others begin line 8, then hold
+  // the first pixel of line 9 with pix_in_ready low until that stripe
+  // begins line 8. Its row 3 meanwhile waits at the head of the stream,
+  // because bank 0 still holds row 0 for block row 0.
+  task automatic hold_stripe(input int stripe, input int plan, input int pixel_seed);
+    int lines;
+    int first;
+    int stop;
+    int line_start;
+    int unsigned config_end;
+    int unsigned rows;
+    int unsigned first_word;
+    int unsigned stalled_at;
+    logic [3:0] ready_seen;
+    lines = int'(sb.plans[plan].cfg.lines);
+    stop = 7 * STRIPE_WIDTH + 100;
+    line_start = 9 * STRIPE_WIDTH;
+    config_end = send_config(plan) + CONFIG_SPAN;
+    rows = send_rows(plan, 0, last_row(lines));
+    first_word = row_end(rows, 0, 3, stripe) - ROW_WORDS + 1;
+    wait_sent(config_end);
+    wait_cycles(40);
+    first = frames_begun() + 1;
+    for (int s = 0; s < STRIPES; s++)
+      pixels.push_pixels(s, plan, pixel_seed, 0, 0, s == stripe ? stop : lines * STRIPE_WIDTH, 1'b1);
+
+    // Let the others reach line 9 and the row loads ahead of the stalled one finish
+    wait_pixel((stripe + 1) % STRIPES, first, line_start);
+    wait_cycles(600);
+    stalled_at = coef.sent;
+    ready_seen = '0;
+    for (int c = 0; c < 200; c++) begin
+      @(posedge clk);
+      ready_seen |= pix_in_ready;
+    end
+    $display("stripe %0d held at pixel (%0d, %0d); stream at word %0d, its row 3 payload at word %0d",
+             stripe, sb.index[stripe] % STRIPE_WIDTH, sb.index[stripe] / STRIPE_WIDTH, coef.sent, first_word);
+
+    // Checks while held
+    if (sb.index[stripe] != stop)
+      fail($sformatf("stripe %0d: %0d pixels accepted, expected %0d", stripe, sb.index[stripe], stop));
+    for (int s = 0; s < STRIPES; s++) begin
+      if (s == stripe)
+        continue;
+      if (sb.index[s] < line_start + 1 || sb.index[s] > line_start + 2)
+        fail($sformatf("stripe %0d: %0d pixels accepted while stripe %0d was in line 7, expected %0d or %0d",
+                       s, sb.index[s], stripe, line_start + 1, line_start + 2));
+      if (ready_seen[s])
+        fail($sformatf("stripe %0d: pix_in_ready high with the first pixel of line 9 held", s));
+      if (sb.stats[sb.key(first, s)].accept_gaps != 0)
+        fail($sformatf("stripe %0d: pix_in_ready low for %0d cycles before line 9", s,
+                       sb.stats[sb.key(first, s)].accept_gaps));
+    end
+    if (coef.sent != stalled_at || coef.sent <= first_word || coef.sent > first_word + 16 || !coef_in_valid)
+      fail($sformatf("stripe %0d: stream at word %0d, expected it stalled a few words after word %0d",
+                     stripe, coef.sent, first_word));
+
+    // The stripe goes on, and the frame completes
+    pixels.push_pixels(stripe, plan, pixel_seed, 0, stop, lines * STRIPE_WIDTH - stop, 1'b1);
+    wait_drained(100000);
+    check_frame(first, lines * STRIPE_WIDTH, 1'b0);
+  endtask
+
+  task automatic run_held_stripe();
+    int plan [2];
+    for (int f = 0; f < 2; f++)
+      plan[f] = new_plan(1'b1, 24, 8000 + f);
+    hold_stripe(2, plan[0], 1);
+    hold_stripe(1, plan[1], 2);
+  endtask
+
   // Start a BIST run; frames in progress end within bist_window cycles
   int bist_window = 60;
 
@@ -739,15 +891,32 @@ module dmu_tb;
     $display("BIST started at cycle %0d", sb.cycle);
   endtask
 
-  // Poll MBIST_RESULT until done, then check that every SRAM passed
-  task automatic mbist_wait_done();
+  // Done is cleared by a start and set at the end of the run, so after a
+  // start the done and busy bits are never both set, nor both clear
+  function automatic void check_mbist_flags(logic [127:0] value, string label);
+    if (value[0] === 1'b1 && value[1] === 1'b1)
+      fail($sformatf("%s: MBIST_RESULT done and busy both set", label));
+    else if (value[0] !== 1'b1 && value[1] !== 1'b1)
+      fail($sformatf("%s: MBIST_RESULT done %b busy %b after a start", label, value[0], value[1]));
+  endfunction
+
+  // Poll MBIST_RESULT until done, then check that every SRAM passed; with
+  // during_run set, the first read comes while the run goes on
+  task automatic mbist_wait_done(input bit during_run);
     logic [127:0] value;
     longint start;
+    bit first_read;
     start = sb.cycle;
+    first_read = 1'b1;
     tap.instruction(IR_MBIST_RESULT);
     do begin
       tap.idle(20);
       tap.scan_dr('0, MBIST_RESULT_BITS, value);
+      check_mbist_flags(value, "BIST poll");
+      if (first_read && during_run && value[1] !== 1'b1)
+        fail($sformatf("BIST: first read during the run gave done %b busy %b, expected busy",
+                       value[0], value[1]));
+      first_read = 1'b0;
       if (sb.cycle - start > 20000) begin
         fail("BIST not done 20000 cycles after its start");
         return;
@@ -758,6 +927,39 @@ module dmu_tb;
         fail($sformatf("BIST: SRAM %0d (stripe %0d, bank %0d) failed at address %0d", k, k / 3, k % 3,
                        value[3 + 9 * k +: 8]));
     $display("BIST done and passed, seen %0d cycles after the start", sb.cycle - start);
+  endtask
+
+  // Sample MBIST_RESULT's flags in the clk cycle after pixel acceptance
+  // resumes at the end of a run, where a cycle between busy falling and done
+  // rising would show. TCK is held low in Run-Test/Idle until then, and its
+  // next rising edge, at which the TAP samples the flags, is placed in the
+  // middle of that cycle.
+  task automatic mbist_sample_end();
+    logic [127:0] value;
+    longint start;
+    tap.instruction(IR_MBIST_RESULT);
+    tap.idle(20);
+    tap.scan_dr('0, MBIST_RESULT_BITS, value);
+    if (value[0] !== 1'b0 || value[1] !== 1'b1)
+      fail($sformatf("BIST: MBIST_RESULT done %b busy %b during the run, expected done 0 busy 1",
+                     value[0], value[1]));
+    if (pix_in_ready !== 4'b0000)
+      fail($sformatf("BIST: pix_in_ready %b during the run", pix_in_ready));
+
+    // Hold TCK with TMS high, for Select-DR-Scan at the next edge
+    @(negedge jtag_tck);
+    tap.jtag_tms = 1'b1;
+    tck_hold = 1'b1;
+    start = sb.cycle;
+    while (pix_in_ready !== 4'b1111 && sb.cycle - start < 20000)
+      @(posedge clk);
+    if (pix_in_ready !== 4'b1111)
+      fail("BIST: pixel acceptance did not resume 20000 cycles into the run");
+    @(negedge clk);
+    tck_hold = 1'b0;
+    tap.scan_dr_selected('0, MBIST_RESULT_BITS, value);
+    $display("BIST flags in the cycle after acceptance resumed: done %b busy %b", value[0], value[1]);
+    check_mbist_flags(value, "BIST end");
   endtask
 
   task automatic check_mbist_idle(input bit done, input string label);
@@ -847,7 +1049,7 @@ module dmu_tb;
     mbist_start();
     $display("at pixel (%0d, %0d) of stripe 0, stream word %0d", sb.index[0] % STRIPE_WIDTH,
              sb.index[0] / STRIPE_WIDTH, coef.sent);
-    mbist_wait_done();
+    mbist_wait_done(1'b1);
 
     restart_rows(plan[1], 2);
 
@@ -858,7 +1060,8 @@ module dmu_tb;
     wait_sent(rows + 2 * (ROW_WORDS + 1) + 20);
     mbist_start();
     $display("at stream word %0d", coef.sent);
-    mbist_wait_done();
+    mbist_sample_end();
+    mbist_wait_done(1'b0);
     restart_rows(plan[2], 3);
 
     // An empty data scan of MBIST_START updates with the captured 0 and starts nothing
@@ -916,6 +1119,7 @@ module dmu_tb;
       "reset_jtag": run_reset(2);
       "blanking": run_blanking();
       "backpressure": run_backpressure();
+      "held_stripe": run_held_stripe();
       "mbist": run_mbist();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -110,7 +110,7 @@ module dmu_tb_coef_host
     else
       reset_edges = 0;
     allowed = coef_rst_n && !rst_n && reset_edges <= 4;
-    if ((in_reset_last || !coef_rst_n || !rst_n) && coef_in_ready && !allowed)
+    if (checking && (in_reset_last || !coef_rst_n || !rst_n) && coef_in_ready && !allowed)
       fail($sformatf("coef_in_ready high %0s (coef_rst_n %b, rst_n %b)",
                      reset_edges == 0 ? "in the first coef_clk cycle after a reset"
                                       : $sformatf("at coef_clk edge %0d of a reset", reset_edges),
@@ -118,7 +118,7 @@ module dmu_tb_coef_host
     in_reset_last <= !coef_rst_n || !rst_n;
 
     // Check that a word not taken stays on the bus, outside resets
-    if (held_last && coef_rst_n && rst_n && (!coef_in_valid || coef_in_data !== data_last))
+    if (checking && held_last && coef_rst_n && rst_n && (!coef_in_valid || coef_in_data !== data_last))
       fail("coef_in: the host changed a word before it was taken");
     held_last = coef_in_valid && !coef_in_ready && coef_rst_n && rst_n;
     data_last = coef_in_data;

@@ -16,7 +16,7 @@ module dmu_tb_jtag_host
   initial begin
     jtag_tms = 1'b1;
     jtag_tdi = 1'b0;
-    jtag_trst_n = 1'b0;
+    jtag_trst_n = 1'b1;
   end
 
   // One TCK cycle: drive on the falling edge, sample TDO on the rising edge
@@ -84,6 +84,12 @@ module dmu_tb_jtag_host
   task automatic scan_dr(input logic [SCAN_BITS-1:0] data_in, input int length,
                          output logic [SCAN_BITS-1:0] data_out);
     step(1'b1, "Run-Test/Idle");
+    scan_dr_selected(data_in, length, data_out);
+  endtask
+
+  // Data scan from Select-DR-Scan back to Run-Test/Idle
+  task automatic scan_dr_selected(input logic [SCAN_BITS-1:0] data_in, input int length,
+                                  output logic [SCAN_BITS-1:0] data_out);
     step(1'b0, "Select-DR-Scan");
     step(1'b0, "Capture-DR");
     shift(data_in, length, data_out);

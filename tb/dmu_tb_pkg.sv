@@ -282,6 +282,10 @@ package dmu_tb_pkg;
     int vectors;
   } plan_t;
 
+  // Set once the power-on reset has acted. A netlist starts at random
+  // values, so no port is judged before then.
+  bit checking = 1'b0;
+
   // Failure count; the first failures print a BENCH FAIL line each
   int unsigned failures = 0;
   localparam int FAILURES_SHOWN = 30;

@@ -314,12 +314,12 @@ module dmu_tb_scoreboard
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (pix_out_valid != '0)
+      if (checking && pix_out_valid != '0)
         fail($sformatf("pix_out_valid %b during rst_n", pix_out_valid));
-      if (pix_in_ready != '0)
+      if (checking && pix_in_ready != '0)
         fail($sformatf("pix_in_ready %b during rst_n", pix_in_ready));
       reset_state();
-    end else begin
+    end else if (checking) begin
       if ($isunknown(pix_out_valid) || $isunknown(pix_in_ready))
         fail($sformatf("unknown pix_out_valid %b or pix_in_ready %b", pix_out_valid, pix_in_ready));
       if (coef_rst_last && !coef_rst_n)

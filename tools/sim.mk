@@ -10,7 +10,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 7.299
 BENCH_SEED ?= 1
 
-BENCH_TESTS ?= workload vectors reset_clk reset_coef reset_jtag frames late_rows blanking mbist backpressure
+BENCH_TESTS ?= workload vectors reset_clk reset_coef reset_jtag frames late_rows blanking mbist backpressure held_stripe
 BENCH_RTL ?= rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES = tb/dmu_tb_pkg.sv tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv \
   tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv
