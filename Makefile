@@ -131,7 +131,7 @@ $(B)/%/cts.odb: $(B)/%/cts.sum
 
 # Routing
 $(B)/%/route.sum: FORCE $(B)/%/cts.odb
-	$(call content_sum,$(B)/$*/cts.odb $(SDC_$*) $(call stage_scripts,$*,route.tcl))
+	$(call content_sum,$(B)/$*/cts.odb $(SDC_$*) $(call stage_scripts,$*,route.tcl partition_diodes.tcl))
 
 $(B)/%/route.odb: $(B)/%/route.sum
 	$(call run_stage,$*,route)
@@ -290,7 +290,62 @@ signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
 	@echo "sign-off of dmu_top"
 	@signoff run signoff/dmu_top.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_top.log 2>&1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_top.log
+	@mkdir -p $(FIGURES); rm -f $(OWN_FAILED)
+	@$(MAKE) --no-print-directory flat-timing || echo flat-timing >> $(OWN_FAILED)
+	@$(MAKE) --no-print-directory clock-skew || echo clock-skew >> $(OWN_FAILED)
+	@$(MAKE) --no-print-directory hold-buffers || echo hold-buffers >> $(OWN_FAILED)
+	@$(MAKE) --no-print-directory utilization || echo utilization >> $(OWN_FAILED)
+	@$(MAKE) --no-print-directory ir-sum || echo ir-sum >> $(OWN_FAILED)
+	@if [ -s $(OWN_FAILED) ]; then echo "own checks failed:" $$(cat $(OWN_FAILED)); exit 1; fi
 	@grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_stripe.log && grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_top.log
+
+# Own checks of the targets that sign-off leaves out, on the final layouts and
+# the sign-off reports of both levels
+FIGURES = $(B)/figures
+FLAT_DIR = $(B)/flat
+OWN_FAILED = $(FIGURES)/failed
+SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
+SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
+OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum
+FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
+  LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
+  TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \
+  TOP_SPEF=$(B)/dmu_top/final.spef PARTITION_SPEF=$(B)/dmu_stripe/final.spef \
+  FLAT_DIR=$(FLAT_DIR) FIGURES_DIR=$(FIGURES) MODES="$(MODES_dmu_top)"
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run a check of the flat design in the router, showing only its own lines
+define run_flat
+	@mkdir -p $(FLAT_DIR) $(FIGURES)
+	@$(FLAT_ENV) $(PNR) -log $(FLAT_DIR)/$(1).log flow/lib/$(1).tcl | grep --line-buffered -E '^($(1):|PASS |FAIL )'; \
+	grep -q '^PASS $(1):' $(FLAT_DIR)/$(1).log || { grep -q '^FAIL $(1):' $(FLAT_DIR)/$(1).log || tail -5 $(FLAT_DIR)/$(1).log; exit 1; }
+endef
+
+flat-timing: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+	$(call run_flat,flat_timing)
+
+clock-skew: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+	$(call run_flat,clock_skew)
+
+hold-buffers:
+	@$(PYTHON) scripts/hold_buffers.py --lef $(CHECK_LEFS_dmu_top) --figures $(FIGURES) \
+	  --partition dmu_stripe $(B)/dmu_stripe/place.def $(B)/dmu_stripe/final.def \
+	  --top dmu_top $(B)/dmu_top/place.def $(B)/dmu_top/final.def
+
+utilization:
+	@$(PYTHON) scripts/utilization.py --def $(B)/dmu_stripe/final.def --lef $(CHECK_LEFS_dmu_stripe) --figures $(FIGURES)
+
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --partition-report $(SIGNOFF_OUT_dmu_stripe) --top-report $(SIGNOFF_OUT_dmu_top) \
+	  --partition-def $(B)/dmu_stripe/final.def --top-def $(B)/dmu_top/final.def --figures $(FIGURES)
+
+# Every own check runs, and any failure fails the whole
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Pictures of the final layouts for the documents
 doc/%.png: $(B)/%/final.odb flow/lib/picture.tcl

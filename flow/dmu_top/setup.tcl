@@ -8,6 +8,11 @@ set corridor_height 40.0
 set notch_width_share 0.25
 set notch_height_share 0.20
 set partition_halo 5.0
+
+# Antenna diodes at the partitions' inputs
+set diode_cell sg13g2_antennanp
+set diode_pin A
+set diode_clearance 2.0
 set core_margin {3.78 3.78 4.8 4.8}
 
 # Pins

@@ -6,6 +6,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Protect the partitions' inputs, at a level that holds partitions
+if {[info exists partition_master]} {
+  source $::env(FLOW_DIR)/lib/partition_diodes.tcl
+}
+
 global_route -verbose -congestion_report_file $block_dir/reports/route_congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
