@@ -231,9 +231,11 @@ $(addprefix early-,$(BLOCKS)): early-%: $(B)/%/$(CHECK_STAGE).odb
 	grep -E 'FAIL|ERROR|SIGNOFF' $(B)/$*/early.log | head -40; \
 	echo "early sign-off of $* took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-# Floorplan and scan targets of the placed DEF
-$(addprefix floorplan-check-,$(BLOCKS)): floorplan-check-%: $(B)/%/$(CHECK_STAGE).odb scripts/check_floorplan.py
-	@$(PYTHON) scripts/check_floorplan.py --block $* --def $(B)/$*/$(CHECK_STAGE).def \
+# Floorplan and scan targets of the legalized placement, since cells of a global
+# placement may still stand over the notch
+FLOORPLAN_CHECK_STAGE ?= place
+$(addprefix floorplan-check-,$(BLOCKS)): floorplan-check-%: $(B)/%/$(FLOORPLAN_CHECK_STAGE).odb scripts/check_floorplan.py
+	@$(PYTHON) scripts/check_floorplan.py --block $* --def $(B)/$*/$(FLOORPLAN_CHECK_STAGE).def \
 	  --lef $(CHECK_LEFS_$*) $(PARTITION_DEF_$*)
 
 $(addprefix equiv-,$(BLOCKS)): equiv-%: $(B)/%/equiv/passed
