@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack and
+hold are the flow's own reports at the slow and fast corners unless the row says
+sign-off; overflow is the global router's; DRC counts the detailed router's
+violations; area is the standard-cell area without fill. The records beside this
+table give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 9 9 9 10 8 12 9
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - dmu_stripe
+     - synthesis, P = 4, 5, 6
+     - -0.93, -0.75, -1.21 (estimate)
+     -
+     -
+     -
+     -
+     - 361,090 / 381,345 / 399,127
+     - Run 1
+   * - 2
+     - dmu_stripe
+     - placement, P = 5
+     - +1.176
+     - 0
+     - -0.496 (no tree)
+     - 5
+     -
+     - 461,790
+     - Run 2
+   * - 2
+     - dmu_top
+     - placement, P = 5
+     - -0.237
+     - -0.279
+     - +0.057 (no tree)
+     -
+     -
+     - 201,277
+     - Run 2
+   * - 3
+     - dmu_stripe
+     - GDS, P = 4
+     - +1.113
+     - 0
+     - +0.100
+     - 4
+     - 0
+     - 466,999
+     - Run 3
+   * - 3
+     - dmu_top
+     - GDS, P = 4
+     - +0.496
+     - 0
+     - +0.105
+     - 193
+     - 0
+     - 211,102
+     - Run 3
+   * - 4
+     - both
+     - first full sign-off
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - Run 4
+   * - 5
+     - both
+     - final sign-off of this version
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - Run 5
