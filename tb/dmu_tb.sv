@@ -498,9 +498,9 @@ module dmu_tb;
     int unsigned rows [5];
     int unsigned config_end;
     longint release_cycle;
-    lines = 40;
+    lines = 48;
     for (int f = 0; f < 5; f++)
-      plan[f] = new_plan(1'b1, f == 1 || f == 4 ? 16 : lines, 3000 + f);
+      plan[f] = new_plan(1'b1, f == 0 ? lines : (f == 1 || f == 4 ? 16 : 40), 3000 + f);
 
     // Queue every frame's rows, each set behind its frame's row 0
     coef.gap_cycles = 1;
@@ -514,19 +514,23 @@ module dmu_tb;
       void'(send_rows(plan[f], 1, last));
     end
 
-    // First frame after reset: stripe 3's row b+2 completes in block 39 of line 8b+7
+    // First frame after reset: stripe 3's row b+2 completes in block 39 of
+    // line 8b+7, and row 6 only once the first pixel of line 40 is held.
+    // The cache slots of line 39 are then given back before the prefetch
+    // can take them for line 40.
     coef.limit = row_end(rows[0], 0, 2, 3);
     wait_sent(config_end);
     wait_cycles(40);
     first = frames_begun() + 1;
     send_frame(plan[0], 1, 0, lines);
     send_frame(plan[1], 2, 0, 16);
-    for (int b = 0; b <= 3; b++) begin
+    for (int b = 0; b <= 4; b++) begin
       if (b == 1)
         coef.gap_cycles = 0;
-      release_at(row_end(rows[0], 0, b + 2, 3), 3, first, (8 * b + 7) * STRIPE_WIDTH + 290 + 7 * b,
+      release_at(row_end(rows[0], 0, b + 2, 3), 3, first,
+                 b < 4 ? (8 * b + 7) * STRIPE_WIDTH + 290 + 7 * b : 40 * STRIPE_WIDTH,
                  $sformatf("frame %0d row %0d", first, b + 2));
-      coef.limit = b < 3 ? row_end(rows[0], 0, b + 3, 3) : row_end(rows[1], 0, 1, 3);
+      coef.limit = b < 4 ? row_end(rows[0], 0, b + 3, 3) : row_end(rows[1], 0, 1, 3);
     end
 
     // Frame boundary: the next frame's row 1 of stripe 3 comes 300 cycles
@@ -716,6 +720,31 @@ module dmu_tb;
     check_frame(first + 1, lines * STRIPE_WIDTH, 1'b1);
     check_status();
 
+    // rst_n in the middle of a BIST run ends it. The frame after the reset
+    // runs through, and MBIST_RESULT shows neither done nor busy.
+    if (which == 0) begin
+      int plan_after;
+      plan_after = new_plan(1'b1, 16, 4090);
+      mbist_start();
+      wait_cycles(1000);
+      rst_n = 1'b0;
+      repeat (4) @(posedge coef_clk);
+      coef.flush();
+      repeat (4) @(posedge coef_clk);
+      config_end = send_config(plan_after) + CONFIG_SPAN;
+      void'(send_rows(plan_after, 0, last_row(16)));
+      @(posedge coef_clk);
+      #2.9;
+      rst_n = 1'b1;
+      wait_sent(config_end);
+      wait_cycles(40);
+      first = frames_begun() + 1;
+      send_frame(plan_after, 3, 0, 16);
+      wait_drained(20000);
+      check_frame(first, 16 * STRIPE_WIDTH, 1'b1);
+      check_mbist_idle(1'b0, "after rst_n in a BIST run");
+    end
+
     // In test mode, with scan_en low, the reset synchronizers are bypassed,
     // so the register that drives pix_in_ready leaves reset at the first clk
     // edge after rst_n rises
@@ -737,17 +766,20 @@ module dmu_tb;
     end
   endtask
 
-  // Rows stream on through a long vertical blanking, and the start of frame comes late
+  // Rows stream on through a long vertical blanking, and the start of frame
+  // comes late; then a pause before the last pixels of a frame
   task automatic run_blanking();
     int lines;
     int first;
-    int plan [2];
+    int plan [4];
     int unsigned config_end;
     int unsigned stalled;
     int unsigned stalled_at;
+    int tail;
+    int count;
     lines = 40;
-    for (int f = 0; f < 2; f++)
-      plan[f] = new_plan(1'b1, lines, 5000 + f);
+    for (int f = 0; f < 4; f++)
+      plan[f] = new_plan(1'b1, f < 2 ? lines : (f == 2 ? 24 : 16), 5000 + f);
     config_end = send_config(plan[0]) + CONFIG_SPAN;
     void'(send_rows(plan[0], 0, last_row(lines)));
     void'(send_rows(plan[1], 0, 0));
@@ -770,12 +802,42 @@ module dmu_tb;
     for (int s = 0; s < STRIPES; s++)
       pixels.push_pixels(s, plan[1], 9, 0, 0, 50 + 10 * s, 1'b0);
     send_frame(plan[1], 2, 0, lines);
+
+    // A 24-line frame whose source holds back its last four pixels. Once
+    // the prefetch has read its last line, every row of the next frame (16
+    // lines) loads during the pause.
+    void'(send_rows(plan[2], 0, 0));
+    void'(send_config(plan[2]));
+    void'(send_rows(plan[2], 1, last_row(24)));
+    void'(send_rows(plan[3], 0, 0));
+    void'(send_config(plan[3]));
+    void'(send_rows(plan[3], 1, last_row(16)));
+    tail = 24 * STRIPE_WIDTH - 4;
+    for (int s = 0; s < STRIPES; s++)
+      pixels.push_pixels(s, plan[2], 10, 0, 0, tail, 1'b1);
+    for (int s = 0; s < STRIPES; s++)
+      wait_pixel(s, first + 2, tail - 1);
+    count = 0;
+    while (coef.sent != coef.pushed && count < 6000) begin
+      @(posedge clk);
+      count++;
+    end
+    $display("next frame's rows taken %0d cycles into the pause", count);
+    if (coef.sent != coef.pushed)
+      fail($sformatf("blanking: stream at word %0d with the last pixels of the frame held, expected all %0d words taken",
+                     coef.sent, coef.pushed));
+    for (int s = 0; s < STRIPES; s++)
+      pixels.push_pixels(s, plan[2], 10, 0, tail, 4, 1'b1);
+    send_frame(plan[3], 11, 0, 16);
     wait_drained(100000);
 
     // Checks
     check_frame(first, lines * STRIPE_WIDTH, 1'b1);
     check_frame(first + 1, lines * STRIPE_WIDTH, 1'b1);
     check_start(first + 1, 400);
+    check_frame(first + 2, 24 * STRIPE_WIDTH, 1'b0);
+    check_frame(first + 3, 16 * STRIPE_WIDTH, 1'b1);
+    check_start(first + 3, 400);
   endtask
 
   // Random gaps on every pixel source and on the coefficient stream
@@ -929,17 +991,27 @@ module dmu_tb;
     $display("BIST done and passed, seen %0d cycles after the start", sb.cycle - start);
   endtask
 
+  // Last cycle with some pix_in_ready high
+  longint ready_seen_high = 0;
+
+  always @(posedge clk)
+    if (pix_in_ready != 4'b0000)
+      ready_seen_high = sb.cycle;
+
   // Sample MBIST_RESULT's flags in the clk cycle after pixel acceptance
   // resumes at the end of a run, where a cycle between busy falling and done
   // rising would show. TCK is held low in Run-Test/Idle until then, and its
   // next rising edge, at which the TAP samples the flags, is placed in the
-  // middle of that cycle.
+  // middle of that cycle. The run itself, with nothing to drain, holds
+  // acceptance for its 10 x 256 March operations and a few cycles more.
   task automatic mbist_sample_end();
     logic [127:0] value;
     longint start;
+    longint held;
     tap.instruction(IR_MBIST_RESULT);
     tap.idle(20);
     tap.scan_dr('0, MBIST_RESULT_BITS, value);
+    held = ready_seen_high;
     if (value[0] !== 1'b0 || value[1] !== 1'b1)
       fail($sformatf("BIST: MBIST_RESULT done %b busy %b during the run, expected done 0 busy 1",
                      value[0], value[1]));
@@ -955,6 +1027,11 @@ module dmu_tb;
       @(posedge clk);
     if (pix_in_ready !== 4'b1111)
       fail("BIST: pixel acceptance did not resume 20000 cycles into the run");
+    held = sb.cycle - held - 1;
+    $display("BIST held pixel acceptance for %0d cycles", held);
+    if (held < MARCH_OPERATIONS || held > MBIST_CYCLES_MAX)
+      fail($sformatf("BIST: pixel acceptance held for %0d cycles, expected %0d to %0d",
+                     held, MARCH_OPERATIONS, MBIST_CYCLES_MAX));
     @(negedge clk);
     tck_hold = 1'b0;
     tap.scan_dr_selected('0, MBIST_RESULT_BITS, value);

@@ -43,6 +43,11 @@ package dmu_tb_pkg;
   localparam int STATUS_BITS = 72;
   localparam int SRAMS = 12;
 
+  // BIST run length: March C- makes 10 accesses to each of 256 words, one a
+  // cycle, and a run takes about 2,600 cycles
+  localparam int MARCH_OPERATIONS = 10 * 256;
+  localparam int MBIST_CYCLES_MAX = 2700;
+
   // Shadow register set
   typedef struct packed {
     logic enable;
