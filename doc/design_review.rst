@@ -69,15 +69,16 @@ the finding, and whether that coverage exists yet.
      - major
      - BIST waits for a drained stripe, keeps the guard cycles, clears every
        complete flag and ends the frame.
-     - ``mbist``; the guard-cycle assertion in ``dmu_sram``; MBIST on the final
-       netlist (not yet run)
+     - ``mbist``; the guard-cycle assertion in ``dmu_sram``; MBIST through the
+       TAP on the final netlist (``make sim-mbist``, with the pipelines idle, not
+       mid-frame)
    * - DR-8
      - Current reaches the strip only through TopMetal1, and the top's drop was
        1.3 to 2.0% against 0.9%.
      - major
      - TopMetal2 bus over the partitions' south ends with the taps; partition
        IR sources at its TopMetal1 pin ends; a script adds the two drops.
-     - IR runs at both levels (not yet run)
+     - IR runs at both levels in sign-off, and ``make ir-sum``
    * - DR-9
      - Sizing left out the scan flip-flop swap, so utilization came to 57 to
        59%.
@@ -89,15 +90,16 @@ the finding, and whether that coverage exists yet.
      - jtag_tdo launched on the falling edge cannot meet a 25 ns output delay.
      - major
      - jtag_tdo gets 12.5 ns, half of its half-period window.
-     - jtag-mode timing at both corners (not yet run); TAP simulation on the
-       final netlist (not yet run)
+     - jtag-mode timing at both corners in sign-off; TAP simulation on the final
+       netlist (``make sim-tap``)
    * - DR-11
      - SRAM input hold is 0.94 to 1.02 ns at tree slews, not 0.849 ns; the fast
        SRAM view is at -55 C.
      - minor
      - BIST data and mask come from shared nets; the fast view stands in at
        -40 C.
-     - Hold at the SRAM pins after the tree and hold-buffer area (not yet run)
+     - Hold at the SRAM pins in sign-off at both corners; hold-buffer area
+       (``make hold-buffers``)
    * - DR-12
      - A frame start waits about 8.2 us for four row loads, unstated.
      - minor

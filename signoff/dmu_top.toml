@@ -104,3 +104,9 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain enters a partition 
 # drop is measured from them and needs no listed sources.
 [power]
 mode = "func"
+
+# The kit's extra DRC rules run on one core each, and on this 6.8 mm2 die they
+# had not finished after more than two hours. The top is checked with the kit's
+# main rules, as a release of over 10,000 cells is; the partition keeps both.
+[decks]
+extra_rules = false
