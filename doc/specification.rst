@@ -295,7 +295,7 @@ synthesized cell area after scan replacement (419,620 um2 at P = 4), 12% of
 growth for the clock tree, repair and hold buffers, and the three SRAMs
 (148,465 um2), at 52% utilization: 1,189,300 um2, or 1,542.7 x 774.9 um after
 snapping to the rows (die 1,552.3 x 782.5 um). The growth figure was measured on
-the first routed run, and the final utilization is 51.5% (record of run 3).
+the first routed run, and the final utilization is 51.5% (run record "Run 3: both levels routed at P = 4").
 
 The three SRAMs sit in one row along the south edge, mirrored so that their pins
 face north into the logic, with 80 um between them and 15 um halos. The SRAM

@@ -72,22 +72,42 @@ table give the paths, the diagnosis and the fix.
      - 211,102
      - Run 3
    * - 4
-     - both
-     - first full sign-off
-     - see record
-     -
-     -
-     -
-     -
-     -
+     - dmu_stripe
+     - first whole sign-off
+     - +0.630
+     - 0
+     - +0.033
+     - 4
+     - 0
+     - 466,999
+     - Run 4
+   * - 4
+     - dmu_top
+     - first whole sign-off
+     - +0.496 (flow)
+     - 0
+     - -2.689 (shift, sign-off)
+     - 193
+     - 0
+     - 211,102
      - Run 4
    * - 5
-     - both
-     - final sign-off of this version
-     - see record
-     -
-     -
-     -
-     -
-     -
+     - dmu_stripe
+     - SIGNOFF PASS
+     - +0.630
+     - 0
+     - +0.033
+     - 4
+     - 0
+     - 466,999
+     - Run 5
+   * - 5
+     - dmu_top
+     - SIGNOFF PASS
+     - +1.001
+     - 0
+     - +0.101
+     - 193
+     - 0
+     - 213,849
      - Run 5
