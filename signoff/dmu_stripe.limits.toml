@@ -30,3 +30,10 @@ name = ["clk"]
 modes = ["func", "capture", "mbist"]
 period_ns = 7.299
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 466,999 um2 of cells and 148,465 um2 of SRAMs give a
+# 2:1 core at 51% utilization, the lower edge of 52% within one point, of
+# 1,553.6 x 776.8 um, and a die of 1,563.2 x 784.4 um with the frozen margins.
+[[goal]]
+figure = "die_area_um2"
+max = 1226000.0

@@ -104,3 +104,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 548.0
+
+# Outline at RTL freeze: the bounding box of the L, four partitions at their
+# largest outline above, with the frozen channels, margins, corridor and strip
+# (6,352.7 x 1,075.4 um).
+[[goal]]
+figure = "die_area_um2"
+max = 6832000.0
