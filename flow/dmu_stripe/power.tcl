@@ -14,7 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset $topmetal1_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep each rail's via stack to four cuts wide. A stack as wide as the strap
+# takes 12 of the 15 Metal2 tracks in every strap's column, where global
+# routing then overflowed.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE

@@ -53,6 +53,44 @@ foreach row [$db_block getRows] {
   }
 }
 
+# Take the corridor's rows out of the channel under the notch's corner. Every
+# partition 3 wire turns east into the corridor there, and the rails' via
+# stacks to the channel's TopMetal1 straps would take its Metal3 and Metal5
+# tracks. The corridor's top row stays whole, since its upper rail runs along
+# the notch and has no other strap to reach; the other rails east of the
+# channel are fed from the east margin.
+set partition_top_dbu [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]
+foreach x $partition_x {
+  if {$x + $partition_width > $notch_left} {
+    set mouth_right [ord::microns_to_dbu $x]
+    set mouth_left [ord::microns_to_dbu [expr {$x - $channel_width}]]
+    break
+  }
+}
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $partition_top_dbu || [$box yMax] >= $notch_bottom_dbu ||
+      [$box xMax] <= $mouth_left || [$box xMin] >= $mouth_right} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($mouth_left - $x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $db_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$x + (($mouth_right - $x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $db_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
 # Cover the notch on every layer that this level uses
 set notch [list $notch_left $notch_bottom $die_width $die_height]
 create_blockage -region $notch

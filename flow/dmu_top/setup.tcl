@@ -4,7 +4,9 @@
 set partition_master dmu_stripe
 set south_margin 30.0
 set channel_width 20.0
-set corridor_height 40.0
+# Partition 3's 152 control wires all pass the corridor's west end under the
+# notch, so it is one row pitch taller than the planned 40 um
+set corridor_height 44.0
 set notch_width_share 0.25
 set notch_height_share 0.20
 set partition_halo 5.0
@@ -41,7 +43,10 @@ set tap_width 30.0
 
 # Placement and routing
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 and Metal5 are the corridor's only east-west layers, and detailed
+# routing at this level is short, so Metal3 keeps less in reserve than in
+# the partition
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set placement_density 0.6
 
 # Clock tree and repair

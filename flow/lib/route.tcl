@@ -11,6 +11,12 @@ if {[info exists partition_master]} {
   source $::env(FLOW_DIR)/lib/partition_diodes.tcl
 }
 
+# Drop the placement stage's congestion markers, which a route without
+# overflow would otherwise write into its own report
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -verbose -congestion_report_file $block_dir/reports/route_congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement

@@ -230,6 +230,50 @@ if {$into_partitions} {
   }
 }
 
+# Give every run a register that can end it. A run of synchronizer stages
+# alone would end on a stage that feeds the next clock's run, so trade one of
+# its stages for a plain register of the same clock from the nearest segment
+# that has two or more, which keeps every segment's length and clocks.
+set indexes [lmap chain $chains {dict get $chain index}]
+foreach index $indexes {
+  foreach clock $scan_clocks {
+    set group [dict get $chain_groups $index]
+    set run [lsearch -all -inline -exact -index 3 $group $clock]
+    if {[llength $run] == 0 || [llength [lmap item $run {
+      if {[feeds_one_register [lindex $item 0]]} { continue }
+      set item
+    }]] > 0} {
+      continue
+    }
+    lassign [bounds $group] x0 y0 x1 y1
+    set middle [expr {($x0 + $x1) / 2}]
+    set donors {}
+    foreach other $indexes {
+      if {$other == $index} { continue }
+      set plain [lmap item [lsearch -all -inline -exact -index 3 [dict get $chain_groups $other] $clock] {
+        if {[feeds_one_register [lindex $item 0]]} { continue }
+        set item
+      }]
+      if {[llength $plain] < 2} { continue }
+      lappend donors [list $other [lindex [lsort -real -index 0 [lmap item $plain {
+        list [expr {abs([lindex $item 1] - $middle)}] $item
+      }]] 0]]
+    }
+    if {[llength $donors] == 0} {
+      error "scan: no segment can give segment $index a plain $clock register"
+    }
+    lassign [lindex [lsort -real -index {1 0} $donors] 0] donor nearest
+    set taken [lindex $nearest 1]
+    set given [lindex $run 0]
+    set donor_group [dict get $chain_groups $donor]
+    set donor_group [lreplace $donor_group [lsearch -exact $donor_group $taken] [lsearch -exact $donor_group $taken] $given]
+    set group [lreplace $group [lsearch -exact $group $given] [lsearch -exact $group $given] $taken]
+    dict set chain_groups $donor $donor_group
+    dict set chain_groups $index $group
+    puts "scan: segment $index trades [[lindex $given 0] getName] for [[lindex $taken 0] getName] of segment $donor"
+  }
+}
+
 # Order each chain, one run of registers a clock
 set orders {}
 foreach chain $chains {
