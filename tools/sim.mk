@@ -25,7 +25,7 @@ BENCH_CELL_LIB = $(BENCH_CELL_DIR)/sg13g2_udp.v -v $(BENCH_CELL_DIR)/sg13g2_stdc
 
 BENCH_BIN = $(BENCH_DIR)/verilator/Vdmu_tb
 
-.PHONY: bench bench-sim bench-build
+.PHONY: bench bench-full-frame bench-sim bench-build
 
 bench-build: $(BENCH_BIN)
 
@@ -57,6 +57,34 @@ bench: $(BENCH_BIN)
 	  $(call bench_verdict,$(BENCH_DIR)/$$test.log); \
 	done; \
 	echo "all runs: $$(( $$(date +%s%N) / 1000000 - total_start )) ms, $$failed failed"; \
+	test $$failed -eq 0
+
+# Two whole frames from the reference model, correction enabled and then
+# disabled, on the Verilator bench. The case is written at run time, because
+# its files take about 110 MB. The run passes only if the scoreboard checked
+# every pixel of both frames on all four stripes.
+PYTHON ?= python3
+FULL_FRAME_LINES ?= 2800
+FULL_FRAME_SEED ?= 2800
+FULL_FRAME_DIR ?= $(BENCH_DIR)/full_frame
+FULL_FRAME_CASE ?= $(FULL_FRAME_DIR)/frame$(FULL_FRAME_LINES)
+
+bench-full-frame: $(BENCH_BIN)
+	@mkdir -p $(FULL_FRAME_DIR)
+	@start=$$(( $$(date +%s%N) / 1000000 )); \
+	$(PYTHON) scripts/gen_vectors.py --lines $(FULL_FRAME_LINES) --seed $(FULL_FRAME_SEED) \
+	  --out $(FULL_FRAME_DIR) || exit 1; \
+	echo "case generated in $$(( $$(date +%s%N) / 1000000 - start )) ms"
+	@failed=0; test=full_frame; log=$(FULL_FRAME_DIR)/full_frame.log; \
+	start=$$(( $$(date +%s%N) / 1000000 )); \
+	{ $(BENCH_BIN) +test=full_frame +case=$(FULL_FRAME_CASE) +lines=$(FULL_FRAME_LINES) \
+	    +period_ns=$(BENCH_PERIOD_NS) 2>&1; echo $$? > $(FULL_FRAME_DIR)/status; } | tee $$log; \
+	status=$$(cat $(FULL_FRAME_DIR)/status); \
+	$(call bench_verdict,$$log); \
+	checked=$$(sed -n 's/^checked \([0-9]*\) output pixels$$/\1/p' $$log); \
+	expected=$$(( 2 * $(FULL_FRAME_LINES) * 1280 )); \
+	echo "pixels checked: $${checked:-none} of $$expected"; \
+	if [ "$${checked:-0}" != "$$expected" ]; then echo "full_frame: FAIL, not every pixel was checked"; failed=1; fi; \
 	test $$failed -eq 0
 
 # The simulator compiles and runs in one step, with the kit's own cell model
