@@ -1,5 +1,7 @@
 # Demura reference model
 
+import numpy as np
+
 PLANES = 4
 COLUMNS = 41
 WIDTH = 320
@@ -160,6 +162,83 @@ def run_frame(config, rows, pixels):
 
 def rows_for_lines(lines):
     return -(-lines // 8) + 1
+
+
+# Whole frames as arrays, for frames too large for the per-pixel functions
+
+def check_range(values, bits):
+    assert fits_signed(int(values.min()), bits) and fits_signed(int(values.max()), bits), bits
+
+
+def unpack_rgb_array(words):
+    words = np.asarray(words, dtype=np.int64)
+    return np.stack([(words >> shift) & 0x3FF for shift in CHANNEL_SHIFTS], axis=1)
+
+
+def pack_rgb_array(grays):
+    return grays[:, 0] << 20 | grays[:, 1] << 10 | grays[:, 2]
+
+
+def offset_array(rows, count):
+    # Index as [row, column, plane, channel]; a missing row raises KeyError
+    words = np.array([rows[row] for row in range(count)], dtype=np.int64)
+    fields = np.stack([(words >> shift) & 0x3FF for shift in CHANNEL_SHIFTS], axis=-1)
+    return ((fields ^ 0x200) - 0x200).reshape(count, COLUMNS, PLANES, 3)
+
+
+def corrections_array(config, rows, x, y, grays):
+    offsets = offset_array(rows, int(y.max()) // 8 + 2)
+    column, fx = x >> 3, x & 7
+    block, fy = y >> 3, y & 7
+    levels = np.array(config.plane_level)
+    curve = np.array(config.curve, dtype=np.int64)
+
+    def interpolate_array(plane, channel):
+        def horizontal(row):
+            return (offsets[row, column, plane, channel] * (8 - fx)
+                    + offsets[row, column + 1, plane, channel] * fx)
+
+        value = horizontal(block) * (8 - fy) + horizontal(block + 1) * fy
+        check_range(value, 16)
+        return value
+
+    # Plane select and gray blend of each channel at its own gray level
+    blended = np.empty_like(grays)
+    for channel in range(3):
+        gray_index = grays[:, channel] >> 4
+        count = (gray_index[:, None] >= levels).sum(axis=1)
+        low = np.clip(count - 1, 0, PLANES - 1)
+        high = np.minimum(count, PLANES - 1)
+        weight = curve[gray_index]
+        full = (interpolate_array(low, channel) * (256 - weight)
+                + interpolate_array(high, channel) * weight)
+        check_range(full, 24)
+        blended[:, channel] = (full + 512) >> 10
+        check_range(blended[:, channel], 14)
+
+    # Cross-talk mix
+    xtalk = np.array(config.xtalk, dtype=np.int64)
+    corrections = np.empty_like(grays)
+    for channel in range(3):
+        first, second = (other for other in range(3) if other != channel)
+        word = xtalk[channel, grays[:, channel] >> 7]
+        k1 = ((word & 0xFF) ^ 0x80) - 0x80
+        k2 = ((word >> 8 & 0xFF) ^ 0x80) - 0x80
+        value = 128 * blended[:, channel] + k1 * blended[:, first] + k2 * blended[:, second]
+        check_range(value, 24)
+        corrections[:, channel] = (value + 4096) >> 13
+    return corrections
+
+
+def run_frame_array(config, rows, pixels):
+    count = min(len(pixels), config.lines * WIDTH)
+    pixels = np.asarray(pixels[:count], dtype=np.int64) & 0x3FFFFFFF
+    if not config.ctrl & 1 or count == 0:
+        return pixels
+    index = np.arange(count)
+    grays = unpack_rgb_array(pixels)
+    corrections = corrections_array(config, rows, index % WIDTH, index // WIDTH, grays)
+    return pack_rgb_array(np.clip(grays + corrections, 0, 1023))
 
 
 # Packets

@@ -4,7 +4,10 @@
 import argparse
 import random
 import sys
+import time
 from pathlib import Path
+
+import numpy as np
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
@@ -21,7 +24,7 @@ FULL_NEGATIVE = [(1, 5), (2, 33)]
 FULL_POSITIVE = [(1, 30), (0, 12)]
 
 
-def make_config(rng, enabled):
+def make_config(rng, enabled, lines):
     curve = [rng.randrange(256) for _ in range(64)]
     curve[20], curve[40], curve[33] = 0, 255, 128
 
@@ -38,15 +41,15 @@ def make_config(rng, enabled):
 
     # Write junk to the unused addresses between the levels and the curve.
     unused = [0x3F, 0xFFFFFFFF, 0x12345678, 1, 0xAA, 0x55, 0x80, 0xFF, 0x10, 0x2A]
-    values = [int(enabled), LINES] + PLANE_LEVELS + unused + curve + xtalk
+    values = [int(enabled), lines] + PLANE_LEVELS + unused + curve + xtalk
     assert len(values) == dmu.ADDR_XTALK + 24
     return values
 
 
-def make_rows(rng):
+def make_rows(rng, lines):
     rows = [{} for _ in range(dmu.STRIPES)]
     for stripe in range(dmu.STRIPES):
-        for row in range(dmu.rows_for_lines(LINES)):
+        for row in range(dmu.rows_for_lines(lines)):
             words = []
             for column in range(dmu.COLUMNS):
                 for plane in range(dmu.PLANES):
@@ -61,9 +64,9 @@ def make_rows(rng):
     return rows
 
 
-def make_pixels(rng, stripe):
+def make_pixels(rng, stripe, lines):
     pixels = []
-    for index in range(LINES * dmu.WIDTH):
+    for index in range(lines * dmu.WIDTH):
         if index < 1024:
             red = (index + 97 * stripe) & 1023
             green = (1023 - index - 31 * stripe) & 1023
@@ -87,67 +90,106 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def merge_stripes(per_stripe):
-    return [sum(word << (30 * stripe) for stripe, word in enumerate(words))
-            for words in zip(*per_stripe)]
+# Write the 120-bit words {stripe 3, ..., stripe 0} through two 64-bit
+# halves, split at bit 64 inside stripe 2, because NumPy has no wider integer
+def pixel_hex(per_stripe):
+    words = [np.asarray(stripe, dtype=np.uint64) for stripe in per_stripe]
+    low = words[0] | words[1] << 30 | (words[2] & 0xF) << 60
+    high = words[2] >> 4 | words[3] << 26
+    shifts = (4 * np.arange(15, -1, -1)).astype(np.uint64)
+    digits = np.concatenate([high[:, None] >> shifts[2:], low[:, None] >> shifts], axis=1) & 0xF
+    newline = np.full((len(low), 1), 16, dtype=np.uint64)
+    text = np.frombuffer(b"0123456789abcdef\n", dtype=np.uint8)[np.concatenate([digits, newline], axis=1)]
+    return HEADER.encode() + text.tobytes()
 
 
 def count_clamps(config, rows, pixels):
-    low = high = 0
-    for index, pixel in enumerate(pixels):
-        x, y = index % dmu.WIDTH, index // dmu.WIDTH
-        grays = dmu.unpack_rgb(pixel)
-        for channel in range(3):
-            value = grays[channel] + dmu.correction(config, rows, x, y, grays, channel)
-            low += value < 0
-            high += value > 1023
-    return low, high
+    grays = dmu.unpack_rgb_array(pixels)
+    index = np.arange(len(pixels))
+    values = grays + dmu.corrections_array(config, rows, index % dmu.WIDTH, index // dmu.WIDTH, grays)
+    return int((values < 0).sum()), int((values > 1023).sum())
 
 
-def write_case(folder, stream, inputs, outputs):
+# Pixels that the per-pixel model recomputes: all of a short frame, else the
+# first and last lines, the lines on either side of node row 128 and a random set
+def check_positions(lines, seed):
+    count = lines * dmu.WIDTH
+    if lines <= 64:
+        return range(count)
+    positions = set()
+    for line in [0, 1023, 1024, lines - 1]:
+        if line < lines:
+            positions.update(range(line * dmu.WIDTH, (line + 1) * dmu.WIDTH))
+    positions.update(random.Random(seed).sample(range(count), 2000))
+    return sorted(positions)
+
+
+def check_model(config, rows, pixels, outputs, positions):
+    for index in positions:
+        expected = dmu.correct_pixel(config, rows, index % dmu.WIDTH, index // dmu.WIDTH, pixels[index])
+        assert outputs[index] == expected, (index, outputs[index], expected)
+    return len(positions)
+
+
+def write_case(folder, stream, pixels, expected, count):
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "stream.hex", stream, 8)
-    write_hex(folder / "pixels.hex", merge_stripes(inputs), 30)
-    write_hex(folder / "expected.hex", merge_stripes(outputs), 30)
-    print(f"{folder.name}: {len(stream)} stream words, {len(outputs[0])} pixel words")
+    (folder / "pixels.hex").write_bytes(pixels)
+    (folder / "expected.hex").write_bytes(expected)
+    print(f"{folder.name}: {len(stream)} stream words, {count} pixel words")
 
 
-def generate(out_dir):
-    rng = random.Random(SEED)
-    config_words = make_config(rng, enabled=True)
-    rows = make_rows(rng)
-    inputs = [make_pixels(rng, stripe) for stripe in range(dmu.STRIPES)]
+def generate(out_dir, lines, seed):
+    start = time.monotonic()
+    rng = random.Random(seed)
+    config_words = make_config(rng, True, lines)
+    rows = make_rows(rng, lines)
+    inputs = [make_pixels(rng, stripe, lines) for stripe in range(dmu.STRIPES)]
+    name = f"frame{lines}"
+    print(f"{name}: seed {seed}, node rows and pixels made in {time.monotonic() - start:.1f} s")
 
     # Build the enabled case and check it through the stream parser.
     stream = dmu.config_packet(0, config_words)
-    for row in range(dmu.rows_for_lines(LINES)):
+    for row in range(dmu.rows_for_lines(lines)):
         for stripe in range(dmu.STRIPES):
             stream += dmu.row_packet(stripe, row, rows[stripe][row])
     parser = dmu.StreamParser().feed_all(stream)
     assert not parser.busy and parser.invalid_headers == 0
     assert parser.rows == rows
 
+    # Compute each stripe in arrays, and check them against the per-pixel model.
     outputs = []
     for stripe in range(dmu.STRIPES):
-        outputs.append(dmu.run_frame(parser.config, parser.rows[stripe], inputs[stripe]))
-        low, high = count_clamps(parser.config, parser.rows[stripe], inputs[stripe])
-        print(f"stripe {stripe}: {low} subpixels clamped at 0, {high} at 1023")
+        config, stripe_rows, pixels = parser.config, parser.rows[stripe], inputs[stripe]
+        outputs.append(dmu.run_frame_array(config, stripe_rows, pixels))
+        low, high = count_clamps(config, stripe_rows, pixels)
+        checked = check_model(config, stripe_rows, pixels, outputs[-1], check_positions(lines, seed + stripe))
+        print(f"stripe {stripe}: {low} subpixels clamped at 0, {high} at 1023; "
+              f"{checked} pixels matched the per-pixel model")
         assert low and high
-    write_case(out_dir / "frame16", stream, inputs, outputs)
+    pixel_text = pixel_hex(inputs)
+    write_case(out_dir / name, stream, pixel_text, pixel_hex(outputs), len(inputs[0]))
 
     # Build the disabled case from the same set with CTRL clear.
     stream = dmu.config_packet(0, [0] + config_words[1:])
     disabled = dmu.StreamParser().feed_all(stream)
-    outputs = [dmu.run_frame(disabled.config, {}, pixels) for pixels in inputs]
-    assert outputs == inputs
-    write_case(out_dir / "frame16_disabled", stream, inputs, outputs)
+    outputs = [dmu.run_frame_array(disabled.config, {}, pixels) for pixels in inputs]
+    assert all(np.array_equal(output, pixels) for output, pixels in zip(outputs, inputs))
+    write_case(out_dir / f"{name}_disabled", stream, pixel_text, pixel_hex(outputs), len(inputs[0]))
+    print(f"{name}: written in {time.monotonic() - start:.1f} s")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the frame test vectors.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases",
                         help="folder that receives the case folders")
-    generate(parser.parse_args().out)
+    parser.add_argument("--lines", type=int, default=LINES,
+                        help=f"lines in the frame, 16 to {dmu.MAX_LINES}")
+    parser.add_argument("--seed", type=int, default=SEED, help="seed of the node rows and pixels")
+    args = parser.parse_args()
+    if not 16 <= args.lines <= dmu.MAX_LINES:
+        parser.error(f"--lines must lie in 16 to {dmu.MAX_LINES}")
+    generate(args.out, args.lines, args.seed)
 
 
 if __name__ == "__main__":

@@ -296,64 +296,114 @@ module dmu_tb;
     $display("FIGURE frame_gap_cycles %0d", gap);
   endtask
 
-  // The reference model's vectors, bit for bit
-  logic [31:0] vector_stream [0:8191];
-
-  task automatic load_stream(input string path, output int words);
-    int position;
-    for (int i = 0; i < 8192; i++)
-      vector_stream[i] = 32'hFFFF_FFFF;
-    $readmemh(path, vector_stream);
-    // Walk the packets to find the stream's length
-    position = 0;
-    while (position < 8192 && vector_stream[position] != 32'hFFFF_FFFF) begin
-      if (vector_stream[position][31:28] == TYPE_CONFIG)
-        position += 1 + int'(vector_stream[position][27:20]);
-      else if (vector_stream[position][31:28] == TYPE_ROW)
-        position += 1 + ROW_WORDS;
-      else
-        position += 1;
+  // The reference model's vectors, bit for bit. A case folder holds
+  // stream.hex, pixels.hex and expected.hex, each a title line and then one
+  // hex word a line; the files are read a line at a time, because a whole
+  // frame is too large for fixed arrays.
+  function automatic void read_hex(input string path, ref logic [119:0] words [$]);
+    int file;
+    int code;
+    string title;
+    logic [119:0] word;
+    words.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("vectors: cannot open %s", path));
+      return;
     end
-    words = position;
-    if (words == 0)
-      fail($sformatf("vectors: no words in %s", path));
-    $display("%s: %0d stream words", path, words);
-  endtask
+    if ($fgets(title, file) == 0 || title.substr(0, 1) != "//")
+      fail($sformatf("vectors: %s has no title line", path));
+    forever begin
+      code = $fscanf(file, "%h", word);
+      if (code != 1)
+        break;
+      words.push_back(word);
+    end
+    if (!$feof(file))
+      fail($sformatf("vectors: %s: line %0d is not a hex word", path, words.size() + 2));
+    $fclose(file);
+  endfunction
 
-  task automatic send_vector_frame(input string folder, input int vectors);
-    logic [119:0] pixel_words [0:16*STRIPE_WIDTH-1];
+  function automatic void check_words(string path, int count, int expected);
+    if (count != expected)
+      fail($sformatf("vectors: %s holds %0d words, expected %0d", path, count, expected));
+  endfunction
+
+  task automatic send_vector_frame(input string folder, input int lines);
+    logic [119:0] words [$];
     dmu_config_t cfg;
     int plan;
-    int words;
-    load_stream({folder, "/stream.hex"}, words);
-    for (int i = 0; i < words; i++)
-      void'(coef.push(vector_stream[i]));
-    $readmemh({folder, "/pixels.hex"}, pixel_words);
-    $readmemh({folder, "/expected.hex"}, sb.vector_expected, (vectors - 1) * 16 * STRIPE_WIDTH,
-              vectors * 16 * STRIPE_WIDTH - 1);
-    cfg = config_reset();
-    cfg.lines = 12'd16;
-    plan = sb.add_plan(cfg, 0, vectors);
+    int unsigned config_end;
 
-    // Configuration first, then the frame
-    wait_sent(coef.pushed - words + int'(vector_stream[0][27:20]));
+    // Queue the stream, whose configuration packet comes first
+    read_hex({folder, "/stream.hex"}, words);
+    if (words.size() == 0)
+      fail($sformatf("vectors: no words in %s/stream.hex", folder));
+    else
+      config_end = coef.pushed + int'(words[0][27:20]);
+    foreach (words[i])
+      void'(coef.push(words[i][31:0]));
+    $display("%s: %0d stream words", folder, words.size());
+
+    // Load the expected outputs
+    read_hex({folder, "/expected.hex"}, words);
+    check_words({folder, "/expected.hex"}, words.size(), lines * STRIPE_WIDTH);
+    cfg = config_reset();
+    cfg.lines = 12'(lines);
+    plan = sb.add_plan(cfg, 0, sb.add_vectors(words));
+    read_hex({folder, "/pixels.hex"}, words);
+    check_words({folder, "/pixels.hex"}, words.size(), lines * STRIPE_WIDTH);
+    $display("%s: %0d pixel words read", folder, words.size());
+    $fflush();
+
+    // Send the frame once the configuration is in
+    wait_sent(config_end);
     wait_cycles(40);
-    for (int i = 0; i < 16 * STRIPE_WIDTH; i++)
+    foreach (words[i])
       for (int s = 0; s < STRIPES; s++)
-        pixels.push(s, pixel_words[i][30 * s +: 30], i == 0, plan);
+        pixels.push(s, words[i][30 * s +: 30], i == 0, plan);
   endtask
 
-  task automatic run_vectors();
+  // A frame with correction enabled, then the same pixels with it disabled
+  task automatic run_vectors(input string folder, input int lines, input bit full_rate);
     int first;
     first = frames_begun() + 1;
-    send_vector_frame("tests/cases/frame16", 1);
+    send_vector_frame(folder, lines);
 
     // The disabled case follows once the first frame runs
     wait_pixel(0, first, STRIPE_WIDTH);
-    send_vector_frame("tests/cases/frame16_disabled", 2);
-    wait_drained(100000);
+    send_vector_frame({folder, "_disabled"}, lines);
+    wait_drained(100000 + 2 * lines * STRIPE_WIDTH);
     for (int f = 0; f < 2; f++)
-      check_frame(first + f, 16 * STRIPE_WIDTH, 1'b0);
+      check_frame(first + f, lines * STRIPE_WIDTH, full_rate);
+  endtask
+
+  // Print where stripe 0 stands every 100,000 cycles
+  task automatic report_progress();
+    forever begin
+      wait_cycles(100000);
+      $display("cycle %0d: stripe 0 in frame %0d at line %0d, %0d output pixels checked", sb.cycle,
+               sb.frame[0], sb.index[0] / STRIPE_WIDTH, sb.outputs_checked);
+      $fflush();
+    end
+  endtask
+
+  // Two frames of a generated case, at full rate; the folder and line count
+  // come from +case and +lines
+  task automatic run_full_frame();
+    string folder;
+    int lines;
+    if (!$value$plusargs("case=%s", folder)) begin
+      fail("full_frame: no +case=FOLDER given");
+      return;
+    end
+    if (!$value$plusargs("lines=%d", lines))
+      lines = MAX_LINES;
+    $display("full_frame: %s, %0d lines", folder, lines);
+    fork
+      report_progress();
+    join_none
+    run_vectors(folder, lines, 1'b1);
   endtask
 
   // The first output of a frame comes within limit cycles of its last start-of-frame pixel
@@ -1165,6 +1215,8 @@ module dmu_tb;
   // Watchdog
   initial begin
     #1;
+    if (test == "full_frame")
+      watchdog_ns = 20_000_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running after %0d ns", test, watchdog_ns));
@@ -1188,7 +1240,8 @@ module dmu_tb;
     reset_all();
     case (test)
       "workload": run_workload();
-      "vectors": run_vectors();
+      "vectors": run_vectors("tests/cases/frame16", 16, 1'b0);
+      "full_frame": run_full_frame();
       "frames": run_frames();
       "late_rows": run_late_rows();
       "reset_clk": run_reset(0);

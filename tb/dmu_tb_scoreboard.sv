@@ -18,7 +18,6 @@ module dmu_tb_scoreboard
 );
 
   localparam int HISTORY = 64;
-  localparam int VECTOR_PIXELS = 16 * STRIPE_WIDTH;
 
   // An output that an accepted pixel owes; a maybe pixel was accepted while
   // the end of its frame was on its way, so it is either output or discarded
@@ -44,9 +43,11 @@ module dmu_tb_scoreboard
     int     out_gaps;
   } frame_stat_t;
 
-  // Plans and vector data
+  // Plans, and the expected words of the vector cases one after another
   plan_t plans [$];
-  logic [119:0] vector_expected [0:2*VECTOR_PIXELS-1];
+  logic [119:0] vector_expected [$];
+  int vector_first [$];
+  int vector_count [$];
 
   // Frame tracking per stripe
   longint cycle = 0;
@@ -98,6 +99,15 @@ module dmu_tb_scoreboard
     return plans.size() - 1;
   endfunction
 
+  // Take the expected words of a vector case, and return its number for add_plan
+  function automatic int add_vectors(ref logic [119:0] words [$]);
+    vector_first.push_back(vector_expected.size());
+    vector_count.push_back(words.size());
+    foreach (words[i])
+      vector_expected.push_back(words[i]);
+    return vector_first.size();
+  endfunction
+
   function automatic int key(int frame_number, int stripe);
     return frame_number * STRIPES + stripe;
   endfunction
@@ -108,9 +118,11 @@ module dmu_tb_scoreboard
     int y;
     if (plans[plan].vectors != 0) begin
       logic [119:0] word;
-      if (position >= VECTOR_PIXELS)
+      int vectors;
+      vectors = plans[plan].vectors - 1;
+      if (position >= vector_count[vectors])
         return ~pixel;
-      word = vector_expected[(plans[plan].vectors - 1) * VECTOR_PIXELS + position];
+      word = vector_expected[vector_first[vectors] + position];
       return word[30 * stripe +: 30];
     end
     if (!plans[plan].cfg.enable)
