@@ -250,7 +250,7 @@ ci-flow:
 
 
 # Continuous integration: model tests, the bench, coverage and mutants of
-# both levels side by side, then the flow checks
+# both levels and the full-height frame side by side, then the flow checks
 SIGNOFF_JOBS ?= 7
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -273,39 +273,62 @@ ci:
 	@failed=""; \
 	$(MAKE) --no-print-directory function-dmu_top > $(B)/ci-function-dmu_top.out 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dmu_stripe > $(B)/ci-function-dmu_stripe.out 2>&1 & stripe=$$!; \
+	$(MAKE) --no-print-directory bench-full-frame > $(B)/ci-full-frame.out 2>&1 & frame=$$!; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	wait $$top || failed="$$failed function-dmu_top"; \
 	wait $$stripe || failed="$$failed function-dmu_stripe"; \
+	wait $$frame || failed="$$failed bench-full-frame"; \
 	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out; \
+	grep -E '^(full_frame|pixels checked|case generated)' $(B)/ci-full-frame.out; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
 # Supply feed points of the partition, from its final DEF
 signoff/dmu_stripe.sources.toml: $(B)/dmu_stripe/final.odb scripts/power_sources.py
 	@$(PYTHON) scripts/power_sources.py --def $(B)/dmu_stripe/final.def --out $@
 
-# Full sign-off: both levels from the RTL to GDS, the partition first
-.PHONY: signoff
+# Full sign-off: both levels from the RTL to GDS, the partition first, then the
+# own checks on the sign-off reports. The netlist simulations and the
+# full-height frame run beside the sign-off runs. Every step runs, and the
+# summary at the end fails the target on any miss.
+SIGNOFF_RUN = $(B)/signoff-run
+SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame
+SIGNOFF_STEPS = $(OWN_CHECKS) $(SIGNOFF_SIMS)
+
+# Run one step into its own log and status file
+define signoff_step
+	$(MAKE) --no-print-directory $(1) > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).status
+endef
+
+.PHONY: signoff signoff-sims
 signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
-	@echo "sign-off of dmu_stripe"
-	@signoff run signoff/dmu_stripe.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_stripe.log 2>&1; \
-	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_stripe.log
-	@echo "sign-off of dmu_top"
-	@signoff run signoff/dmu_top.toml -j $(SIGNOFF_JOBS) > $(B)/signoff-dmu_top.log 2>&1; \
-	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(B)/signoff-dmu_top.log
-	@mkdir -p $(FIGURES); rm -f $(OWN_FAILED)
-	@$(MAKE) --no-print-directory flat-timing || echo flat-timing >> $(OWN_FAILED)
-	@$(MAKE) --no-print-directory clock-skew || echo clock-skew >> $(OWN_FAILED)
-	@$(MAKE) --no-print-directory hold-buffers || echo hold-buffers >> $(OWN_FAILED)
-	@$(MAKE) --no-print-directory utilization || echo utilization >> $(OWN_FAILED)
-	@$(MAKE) --no-print-directory ir-sum || echo ir-sum >> $(OWN_FAILED)
-	@if [ -s $(OWN_FAILED) ]; then echo "own checks failed:" $$(cat $(OWN_FAILED)); exit 1; fi
-	@grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_stripe.log && grep -q '^SIGNOFF PASS' $(B)/signoff-dmu_top.log
+	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN)
+	@echo "netlist simulations and the full-height frame, in the background"
+	@$(MAKE) --no-print-directory signoff-sims > $(SIGNOFF_RUN)/sims.out 2>&1 & sims=$$!; \
+	for level in $(BLOCKS); do \
+	  echo "sign-off of $$level"; start=$$(date +%s); \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_RUN)/$$level.log 2>&1; \
+	  grep -E '^(FAIL|OPEN)|^SIGNOFF' $(SIGNOFF_RUN)/$$level.log; \
+	  echo "sign-off of $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	mkdir -p $(FIGURES); \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  $(call signoff_step,$$check); \
+	done; \
+	wait $$sims
+	@$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_RUN) --levels $(BLOCKS) --steps $(SIGNOFF_STEPS)
+
+signoff-sims:
+	@mkdir -p $(SIGNOFF_RUN)
+	@for step in $(SIGNOFF_SIMS); do \
+	  echo "$$step"; \
+	  $(call signoff_step,$$step); \
+	done
 
 # Own checks of the targets that sign-off leaves out, on the final layouts and
 # the sign-off reports of both levels
 FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
-OWN_FAILED = $(FIGURES)/failed
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
 OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum
@@ -359,6 +382,13 @@ doc/%.png: $(B)/%/final.odb flow/lib/picture.tcl
 
 .PHONY: pictures
 pictures: doc/dmu_top.png doc/dmu_stripe.png
+
+# Global-route overflow of the top around the notch's corner
+CONGESTION_AREA = 4450 650 5250 1080
+$(B)/dmu_top/route_congestion.png: $(B)/dmu_top/route.odb scripts/congestion_picture.py
+	@$(PYTHON) scripts/congestion_picture.py --def $(B)/dmu_top/route.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_dmu_top) --report $(B)/dmu_top/reports/route_congestion.rpt \
+	  --area $(CONGESTION_AREA) --out $@
 
 # Hand-off views of both levels
 HANDOFF = $(B)/handoff
