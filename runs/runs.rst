@@ -111,3 +111,23 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 213,849
      - Run 5
+   * - 6
+     - dmu_stripe
+     - routed, via stacks of four cuts
+     - +1.033 (flow, before ECO)
+     - 0
+     - -0.879 (flow, before ECO)
+     - 0
+     - 0
+     - 466,486
+     - Run 6
+   * - 6
+     - dmu_top
+     - routed, corridor 44 um, Metal3 reserve 0.3
+     - +1.538 (flow, before ECO)
+     - 0
+     - -0.243 (flow, before ECO)
+     - 0
+     - 0
+     - 215,598
+     - Run 6
