@@ -390,32 +390,154 @@ $(B)/dmu_top/route_congestion.png: $(B)/dmu_top/route.odb scripts/congestion_pic
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_dmu_top) --report $(B)/dmu_top/reports/route_congestion.rpt \
 	  --area $(CONGESTION_AREA) --out $@
 
-# Hand-off views of both levels
+# Hand-off views of both levels, made from the final layouts as they stand. The
+# hand-off rebuilds no stage of the flow: make gds-dmu_stripe views-stripe
+# gds-dmu_top first.
 HANDOFF = $(B)/handoff
 TOP_VIEWS = $(B)/dmu_top/views
+HANDOFF_BLOCKS = $(addprefix handoff-,$(BLOCKS))
+RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 
-$(TOP_VIEWS)/dmu_top.lef: $(B)/dmu_top/final.odb flow/lib/abstract.tcl
-	$(call run_stage,dmu_top,abstract,VIEW_STAGE=final)
+# Parasitics of each hand-off corner. The kit's rules are nominal, so the slow
+# and fast corners scale their capacitance by 1.12 and 0.88, as sign-off does.
+# Extraction runs in OpenROAD from the final DEF, as at sign-off, because the
+# router's own extractor reads about 5% more capacitance. The kit's separate
+# minimum and maximum rule files give 2.2 to 2.8 times the capacitance of the
+# nominal ones and agree with no sign-off corner, so they are not used.
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_typ = 1
+CAPACITANCE_SCALE_fast = 0.88
 
-$(TOP_VIEWS)/dmu_top_%.lib: $(B)/dmu_top/final.odb flow/lib/views.tcl
-	$(call run_stage,dmu_top,views,VIEW_STAGE=final CORNER=$*,_$*)
+# Partition views that the top's hand-off reads, from the partition's hand-off
+HANDOFF_LEFS_dmu_stripe = $(SRAM_LEF)
+HANDOFF_LEFS_dmu_top = $(SRAM_LEF) $(HANDOFF)/dmu_stripe/dmu_stripe.lef
+$(foreach corner,$(CORNERS),$(eval HANDOFF_LIBS_dmu_stripe_$(corner) = $(CELL_LIB_$(corner)) $(SRAM_LIB_$(corner))))
+$(foreach corner,$(CORNERS),$(eval HANDOFF_LIBS_dmu_top_$(corner) = \
+  $(CELL_LIB_$(corner)) $(SRAM_LIB_$(corner)) $(HANDOFF)/dmu_stripe/dmu_stripe_$(corner).lib))
+HANDOFF_DEPS_dmu_top = handoff-files-dmu_stripe
+
+# Run a hand-off script of a level in the router, or in the timer given as the
+# fifth argument, with its log in the level's work folder; one shell command,
+# to be used within a loop
+handoff_run = BLOCK=$(1) BLOCK_DIR=$(B)/$(1) FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(HANDOFF_LEFS_$(1))" \
+  LIBS_slow="$(HANDOFF_LIBS_$(1)_slow)" LIBS_typ="$(HANDOFF_LIBS_$(1)_typ)" LIBS_fast="$(HANDOFF_LIBS_$(1)_fast)" \
+  $(3) $(or $(5),$(PNR)) -log $(B)/$(1)/handoff-work/$(4).log flow/lib/$(2).tcl > /dev/null \
+  || { tail -20 $(B)/$(1)/handoff-work/$(4).log; exit 1; }
+
+# The router's timer takes the early latency of a port delay's reference pin
+# where sign-off's takes the late one, which moved the top's port paths by up
+# to 0.28 ns, so the hand-off views are timed in OpenROAD as at sign-off, the
+# modes side by side with a thread each
+HANDOFF_STA = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: handoff $(HANDOFF_BLOCKS) $(addprefix handoff-files-,$(BLOCKS)) $(addprefix handoff-compare-,$(BLOCKS))
+
+# Parasitics of the final layout, then one copy a corner with its capacitance scale
+$(B)/%/handoff-work/spef.sum: FORCE $$(HANDOFF_DEPS_$$*)
+	$(call content_sum,$(B)/$*/final.def $(RCX_RULES) flow/lib/handoff_spef.tcl $(TECH_LEF) $(CELL_LEF) $(HANDOFF_LEFS_$*))
+
+$(B)/%/handoff-work/spef.done: $(B)/%/handoff-work/spef.sum
+	@mkdir -p $(HANDOFF)/$*
+	@echo "parasitics of $*"
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(HANDOFF_LEFS_$*)" DEF_FILE=$(B)/$*/final.def \
+	  RCX_RULES=$(RCX_RULES) SPEF_FILE=$(@D)/nominal.spef \
+	  $(HANDOFF_STA) -log $(@D)/spef.log flow/lib/handoff_spef.tcl > /dev/null || { tail -20 $(@D)/spef.log; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF$$' $(@D)/nominal.spef || { echo "$(@D)/nominal.spef has no C_UNIT of 1 PF"; exit 1; }
+	@$(foreach corner,$(CORNERS),sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAPACITANCE_SCALE_$(corner)) PF/' \
+	  $(@D)/nominal.spef > $(HANDOFF)/$*/$*_$(corner).spef;)
+	@touch $@
+
+# Abstract and timing views of the top, each corner in a session of its own
+$(B)/dmu_top/handoff-work/views.sum: FORCE handoff-files-dmu_stripe
+	$(call content_sum,$(B)/dmu_top/final.odb $(SDC_dmu_top) flow/lib/flow.tcl flow/lib/handoff_lef.tcl \
+	  flow/lib/views.tcl flow/dmu_top/setup.tcl $(HANDOFF_LEFS_dmu_top) $(foreach corner,$(CORNERS),$(HANDOFF_LIBS_dmu_top_$(corner))))
+
+$(B)/dmu_top/handoff-work/views.done: $(B)/dmu_top/handoff-work/views.sum
+	@echo "abstract of dmu_top"
+	@$(call handoff_run,dmu_top,handoff_lef,LEF_FILE=$(TOP_VIEWS)/dmu_top.lef,abstract)
+	@$(foreach corner,$(CORNERS),echo "$(corner) timing view of dmu_top"; \
+	  $(call handoff_run,dmu_top,views,VIEW_STAGE=final CORNER=$(corner),views_$(corner));)
+	@touch $@
+
+# Constraints of every mode with all values resolved
+$(B)/%/handoff-work/sdc.sum: FORCE $(B)/%/handoff-work/spef.done $$(HANDOFF_DEPS_$$*)
+	$(call content_sum,$(B)/$*/final.odb $(SDC_$*) /opt/signoff/sdc.tcl flow/lib/flow.tcl flow/lib/handoff_sdc.tcl \
+	  $(foreach corner,$(CORNERS),$(HANDOFF)/$*/$*_$(corner).spef $(HANDOFF_LIBS_$*_$(corner))) $(HANDOFF_LEFS_$*),$(MODES_$*))
+
+$(B)/%/handoff-work/sdc.done: $(B)/%/handoff-work/sdc.sum
+	@$(foreach mode,$(MODES_$*),echo "$(mode) constraints of $*"; \
+	  $(call handoff_run,$*,handoff_sdc,HANDOFF_MODE=$(mode) HANDOFF_SDC=$(HANDOFF)/$*/$*_$(mode).sdc \
+	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(HANDOFF)/$*/$*_$(corner).spef),sdc_$(mode));)
+	@touch $@
+
+# Timing of the hand-off netlist, parasitics and constraints in every mode, and
+# of sign-off's own parasitics where its run left them
+SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(2)_*.spef)
+SIGNOFF_SPEFS = $(strip $(foreach corner,$(CORNERS),$(call SIGNOFF_SPEF,$(1),$(corner))))
+
+$(B)/%/handoff-work/timing.sum: FORCE $(B)/%/handoff-work/sdc.done handoff-files-%
+	$(call content_sum,$(foreach mode,$(MODES_$*),$(HANDOFF)/$*/$*_$(mode).sdc) $(HANDOFF)/$*/$*.v \
+	  $(foreach corner,$(CORNERS),$(HANDOFF)/$*/$*_$(corner).spef $(HANDOFF_LIBS_$*_$(corner))) $(HANDOFF_LEFS_$*) \
+	  flow/lib/flow.tcl flow/lib/handoff_timing.tcl $(call SIGNOFF_SPEFS,$*),$(MODES_$*) $(HANDOFF_STA))
+
+$(B)/%/handoff-work/timing.done: $(B)/%/handoff-work/timing.sum
+	@rm -f $(@D)/timing_*.tsv
+	@echo "timing of $* in $(MODES_$*)"
+	@printf '%s\n' $(MODES_$*) | xargs -P $(NUM_THREADS) -I {} sh -c '$(call handoff_run,$*,handoff_timing,\
+	  HANDOFF_MODE={} HANDOFF_SDC=$(HANDOFF)/$*/$*_{}.sdc NETLIST=$(HANDOFF)/$*/$*.v \
+	  RESULT_FILE=$(@D)/timing_{}.tsv FULL_ANNOTATION=1 \
+	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(HANDOFF)/$*/$*_$(corner).spef),timing_{},$(HANDOFF_STA))'
+	@$(if $(call SIGNOFF_SPEFS,$*),echo "timing of $* in $(MODES_$*) on sign-off's parasitics"; \
+	  printf '%s\n' $(MODES_$*) | xargs -P $(NUM_THREADS) -I {} sh -c '$(call handoff_run,$*,handoff_timing,\
+	  HANDOFF_MODE={} HANDOFF_SDC=$(HANDOFF)/$*/$*_{}.sdc NETLIST=$(HANDOFF)/$*/$*.v \
+	  RESULT_FILE=$(@D)/timing_{}_signoff.tsv FULL_ANNOTATION=0 \
+	  $(foreach corner,$(CORNERS),SPEF_$(corner)=$(call SIGNOFF_SPEF,$*,$(corner))),timing_{}_signoff,$(HANDOFF_STA))',true)
+	@{ head -1 $(@D)/timing_$(firstword $(MODES_$*)).tsv; \
+	  for mode in $(MODES_$*); do tail -n +2 $(@D)/timing_$$mode.tsv; done; } > $(HANDOFF)/$*/$*_slack.tsv
+	@touch $@
+
+# Layout, netlist, views, scan chains and the TAP description of a level; the
+# GDS and views must be newer than the final layout that they come from
+HANDOFF_VIEWS_dmu_top = $(B)/dmu_top/handoff-work/views.done
+SCAN_PARTITION_dmu_top = --partition dmu_stripe --partition-chains $(B)/dmu_stripe/scan_chains.txt \
+  --partition-netlist $(B)/dmu_stripe/final.v
+
+$(addprefix handoff-files-,$(BLOCKS)): handoff-files-%: $$(HANDOFF_VIEWS_$$*)
+	@for file in $(B)/$*/final.gds $(B)/$*/views/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/views/$*_$(corner).lib); do \
+	  test $$file -nt $(B)/$*/final.odb || { echo "$$file is older than $(B)/$*/final.odb"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF)/$*
+	@cp $(B)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(B)/$*/final.v $(HANDOFF)/$*/$*.v
+	@cp $(B)/$*/views/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/views/$*_$(corner).lib) $(HANDOFF)/$*/
+	@$(PYTHON) scripts/handoff_scan.py --level $* --chains $(B)/$*/scan_chains.txt --netlist $(B)/$*/final.v \
+	  $(SCAN_PARTITION_$*) --csv $(HANDOFF)/$*/$*_scan_chains.csv --summary $(HANDOFF)/$*/$*_scan_chains.txt
+	@$(if $(filter dmu_top,$*),$(PYTHON) scripts/handoff_tap.py --out $(HANDOFF)/dmu_top/dmu_top_tap.txt)
+
+# Whole hand-off of a level
+$(HANDOFF_BLOCKS): handoff-%: handoff-files-% $(B)/%/handoff-work/timing.done
+
+# Worst slack of the last hand-off views against the sign-off run of the same layout
+$(addprefix handoff-compare-,$(BLOCKS)): handoff-compare-%:
+	@$(PYTHON) scripts/handoff_slack.py --block $* --report $(SIGNOFF_OUT_$*)/report.json --layout $(B)/$*/final.def \
+	  --handoff $(foreach mode,$(MODES_$*),$(B)/$*/handoff-work/timing_$(mode).tsv) \
+	  $(if $(call SIGNOFF_SPEFS,$*),--signoff-parasitics $(foreach mode,$(MODES_$*),$(B)/$*/handoff-work/timing_$(mode)_signoff.tsv)) \
+	  --out $(B)/$*/handoff-work/slack_compare.txt
+
+# Both levels and the manifest, then the comparison of each level, which runs
+# for both even when the first fails
+handoff: $(HANDOFF_BLOCKS)
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' \
+	  | while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$$file"; \
+	  done > manifest.txt
+	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+	@failed=""; for block in $(BLOCKS); do \
+	  $(MAKE) --no-print-directory handoff-compare-$$block || failed="$$failed $$block"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off timing differs from sign-off or cannot be compared:$$failed"; exit 1; fi
 
 $(B)/%/final.spef: $(B)/%/final.odb flow/lib/spef.tcl
 	$(call run_stage,$*,spef,SPEF_FILE=$@)
-
-.PHONY: handoff
-handoff: $(B)/dmu_stripe/final.gds $(B)/dmu_top/final.gds views-stripe $(TOP_VIEWS)/dmu_top.lef \
-  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmu_top_$(corner).lib) $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
-	@mkdir -p $(HANDOFF)
-	@for block in $(BLOCKS); do \
-	  cp $(B)/$$block/final.gds $(HANDOFF)/$$block.gds; \
-	  cp $(B)/$$block/final.v $(HANDOFF)/$$block.v; \
-	  cp $(B)/$$block/final.spef $(HANDOFF)/$$block.spef; \
-	  cp $(B)/$$block/views/$$block.lef $(B)/$$block/views/$${block}_*.lib $(HANDOFF)/; \
-	  cp constraints/$$block.sdc $(HANDOFF)/; \
-	  cp $(B)/$$block/scan_chains.txt $(HANDOFF)/$${block}_scan_chains.txt; \
-	done
-	@echo "hand-off views in $(HANDOFF)"; ls $(HANDOFF)
 
 clean:
 	rm -rf $(addprefix $(B)/,$(BLOCKS))
