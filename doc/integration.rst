@@ -1,91 +1,477 @@
-Integration notes
+Integration guide
 =================
 
-This page is for the chip team that places ``dmu_top`` in the display driver. It
-covers the views you receive, how to connect clocks, resets, power and test, and
-how the host must drive the coefficient stream.
+You receive ``dmu_top`` as a hard block of 6,309.1 x 1,077.3 um in the shape of
+an L. Four ``dmu_stripe`` partitions stand in a row along its south edge, and
+the top's own logic fills the strip above them west of the notch. The notch at
+the northeast corner is left empty for the OTP trim macro and the charge pump.
+This page gives what you need to place the block, connect it and run its test.
+The ports and their behaviour are described in the interface page.
 
-Views
------
+Measured figures on this page come from the final layouts of run record "Run 7:
+release sign-off". Figures that rest on the typical corner alone are marked as
+estimates.
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - View
-     - Contents
-   * - GDS
-     - ``dmu_top.gds`` with the four partitions and twelve SRAMs merged in, and
-       ``dmu_stripe.gds``
-   * - LEF
-     - Abstracts of ``dmu_top`` and ``dmu_stripe``
-   * - Liberty
-     - Timing views of both levels at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C, each written in a session with that corner alone
-   * - Netlist
-     - Final Verilog of both levels, with scan
-   * - SPEF
-     - Extracted parasitics of both levels with the kit's nominal rules; the
-       sign-off run scales them by 1.12 and 0.88 for the slow and fast corners
-   * - SDC
-     - ``dmu_top.sdc`` and ``dmu_stripe.sdc``, one file a level for every mode
-       (set SIGNOFF_MODE)
-   * - Scan
-     - ``dmu_top_scan_chains.txt`` and ``dmu_stripe_scan_chains.txt``: each
-       chain's flip-flops and lockup latches in shift order
-   * - TAP
-     - The instruction and data register description in the interface page
+   * - Item
+     - Size or position (um, origin at the southwest corner)
+   * - Die, bounding box
+     - 6,309.12 x 1,077.30 (6,796,815 um2)
+   * - Notch
+     - x 4,731.84 to 6,309.12, y 858.06 to 1,077.30 (1,577.28 x 219.24)
+   * - Partitions ``u_stripe0`` to ``u_stripe3``
+     - 1,552.32 x 782.46 each, at x = 19.68, 1,592.16, 3,164.64 and 4,736.64,
+       y = 30.24, orientation R0
+   * - Channels and east and west margins
+     - 20.16 (19.68 at the west margin)
+   * - South margin
+     - 30.24, for the pixel outputs and the supply buses
+   * - Routing corridor above the partitions
+     - y 812.70 to 858.06 (45.36), running under the notch to ``u_stripe3``
+   * - Top logic strip
+     - y 858.06 to 1,077.30, west of the notch
 
-Placement in the chip
----------------------
+In ``dmu_top.lef`` the macro's SIZE is the bounding box. The OVERLAP layer and
+the obstruction of every routing layer are one polygon each, the L without the
+notch: (0, 0), (6,309.12, 0), (6,309.12, 858.06), (4,731.84, 858.06),
+(4,731.84, 1,077.30), (0, 1,077.30). On Metal4 the polygon also leaves a slot
+above each of stripe 3's pixel inputs (see Pins). You can therefore place your
+own macros in the notch and route there on any layer. Nothing of the block (no cell, pin,
+wire or supply strap) lies in the notch, which the hand-off checks when it
+writes the LEF.
 
-The block is an L: the northeast quarter of its width and the top 20% of its
-height are left free for the OTP trim macro and the charge pump. Nothing of the
-block is drawn there, and the block has routing blockages over it on every
-layer. Pixel inputs enter on the north edge, stripe 3's on the notch's inner
-(lower) edge. Pixel outputs leave on the south edge in the source driver's column
-order, stripe 0 at the west end. The coefficient stream, JTAG and scan pins are
-on the west edge.
+Pins
+----
 
-Signals of the block use Metal1 to Metal5. Its power grid uses TopMetal1 and
-TopMetal2, and it is fed from five taps per rail on the TopMetal2 bus along the
-south edge. Connect the chip's supply to those taps alone. The block's static
-drop was budgeted with sources there.
+Signal pins are 0.2 um wide and 0.72 um deep, on Metal4 on the north and south
+edges and on Metal3 on the west edge. Pixel bits of stripe s are bits
+[30s+29:30s] of the data buses and bit s of the valid, ready and start-of-frame
+buses.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 22 36
+
+   * - Pins
+     - Edge
+     - Position (um)
+     - Order
+   * - clk, rst_n
+     - north
+     - x 3,154.56 and 3,156.96
+     - clk to the west
+   * - Pixel inputs, stripes 0, 1 and 2
+     - north
+     - x 382.08 to 458.88, 1,954.56 to 2,031.36 and 3,527.04 to 3,603.84
+     - West to east at a 2.4 um pitch: pix_in_data (low bit first),
+       pix_in_ready, pix_in_sof, pix_in_valid
+   * - Pixel inputs, stripe 3
+     - notch's lower edge
+     - x 5,099.04 to 5,175.84, pin centre y 857.28
+     - As for the other stripes
+   * - Pixel outputs, stripes 0 to 3
+     - south
+     - x 524.16 to 568.80, 2,096.64 to 2,141.28, 3,669.12 to 3,713.76 and
+       5,241.12 to 5,285.76
+     - West to east at a 1.44 um pitch: pix_out_valid, pix_out_sof,
+       pix_out_data (low bit first)
+   * - Coefficient stream, JTAG, scan and test
+     - west
+     - y 1,071.42 down to 899.22
+     - North to south at a 2.1 um pitch: coef_clk, coef_in_data[0] to [31],
+       coef_in_ready, coef_in_valid, coef_rst_n, jtag_tck, jtag_tdi, jtag_tdo,
+       jtag_tms, jtag_trst_n, scan_en, scan_in[0] to [19], scan_out[0] to
+       [19], test_mode
+
+Each stripe's pixel pins lie right above and below the pins of its partition,
+and the top adds no logic between them. The pixel outputs are therefore in the
+source driver's column order, stripe 0 at the west end.
+
+Every pin touches the outline except stripe 3's pixel inputs, which end
+0.42 um below the notch's lower edge so that they keep their spacing to the
+block's own notch blockage. The LEF's Metal4 obstruction leaves a slot from each
+of them to the notch's edge, as wide as the pin plus the Metal4 spacing on
+each side (0.62 um). Reach them from the notch on Metal4 through those slots.
+The hand-off checks that no wire of the block lies in a slot.
+
+Power and layers
+----------------
+
+The block uses all seven routing layers of the kit. Its signals use Metal1 to
+Metal5, and its supply grid uses Metal1 rails, TopMetal1 and TopMetal2. No layer
+is left free over the block, so route your own wires around it or through the
+notch.
+
+Each rail has a 15 um TopMetal2 bus along the south edge, over the partitions'
+south ends and joined to every TopMetal1 supply pin of the partitions. Five
+taps on each bus are the block's only supply pins. Connect your supply to those
+taps alone, because the block's drop was measured with ideal sources there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Rail
+     - Bus (y, um)
+     - Taps (each 30 x 15 um, TopMetal2)
+     - Tap centres (x, um)
+   * - VSS
+     - 27.74 to 42.74
+     - y 27.74 to 42.74
+     - 633.72, 1,892.16, 3,150.60, 4,409.04, 5,667.48
+   * - VDD
+     - 47.74 to 62.74
+     - y 47.74 to 62.74
+     - 638.72, 1,897.16, 3,155.60, 4,414.04, 5,672.48
+
+Above the buses, 6 um TopMetal2 straps of alternating rails cross the
+partitions and the strip at a 30 um pitch. TopMetal1 strap pairs in the
+channels and margins carry the current north to the strip.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 2% of the supply at 1.25 times the power of the
+full-rate workload, which is 1.6% at the workload's power. It is split as 0.7%
+inside the partition, measured from the south ends of its TopMetal1 straps, and
+0.9% at the top, measured from the taps. The two drops add, so their sum at
+each partition is held to 1.6%. The two budgets take the whole limit, measured
+from the taps, so no share of it is left for your grid. The drop in your grid
+up to the taps comes on top. The block draws 151.4 mW at the workload
+(estimate: typical corner), of which the four partitions take 133.7 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Drop at workload power
+     - Budget
+     - Measured (estimate: typical corner)
+   * - Partition
+     - 0.7%
+     - 0.23% on VDD, 0.22% on VSS
+   * - Top, from the taps
+     - 0.9%
+     - 0.71% on VDD, 0.64% on VSS
+   * - Sum at the worst partition (``u_stripe0``)
+     - 1.6%
+     - 0.35% on VDD, 0.31% on VSS
+
+Clocks
+------
 
 ``clk`` (137 MHz), ``coef_clk`` (100 MHz) and ``jtag_tck`` (20 MHz) are
-asynchronous to each other, and the block needs no phase relation between them.
+asynchronous to each other, and the block needs no phase relation between them
+in functional use. Each has its own tree inside the block. The tree of clk
+reaches the top's registers and, through each partition's clk pin, the
+partition's own tree.
+
+The table gives each clock's insertion delay from the block's clock pin to its
+sinks in mode func. The insertion delay of a sink is the mean of its early and
+late arrival, so the symmetric 5% derates on the clock paths cancel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - clk
+     - Top flip-flops (1,493)
+     - 4.691 to 4.814
+     - 1.953 to 1.985
+   * - clk
+     - Partition flip-flops (16,048)
+     - 4.805 to 5.009
+     - 1.990 to 2.086
+   * - clk
+     - Top lockup latches (20)
+     - 4.710 to 4.778
+     - 1.967 to 1.983
+   * - clk
+     - SRAM clock pins (24)
+     - 4.795 to 4.935
+     - 1.987 to 2.060
+   * - coef_clk
+     - Top flip-flops (312)
+     - 1.766 to 1.792
+     - 0.724 to 0.740
+   * - coef_clk
+     - Top lockup latches (5)
+     - 1.790
+     - 0.738
+   * - jtag_tck
+     - Top flip-flops (209)
+     - 4.461 to 4.631
+     - 1.856 to 1.898
+
+Skew is the spread of the insertion delay over a clock's flip-flops of both
+levels. Latches and SRAM clock pins are left out of it. The skew with derates
+takes the latest late arrival less the earliest early arrival over the same
+flip-flops. It compares pins one by one and so also counts the derates on the
+part of the tree that two pins share. The timing checks remove that common
+path's pessimism, so the skew with derates is an upper bound that no timed path
+sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Skew, slow (ns)
+     - With derates, slow
+     - Skew, fast (ns)
+     - With derates, fast
+   * - clk
+     - 0.318
+     - 0.803
+     - 0.132
+     - 0.334
+   * - coef_clk
+     - 0.026
+     - 0.204
+     - 0.016
+     - 0.090
+   * - jtag_tck
+     - 0.170
+     - 0.625
+     - 0.042
+     - 0.230
+
+The specification's limit of 0.6 ns applies to clk, measured flat across both
+levels. Balance your tree so that the registers that drive or capture the
+block's ports are clocked as late as the block's registers. The Liberty views
+give each clock pin's insertion delay as min_clock_tree_path and
+max_clock_tree_path arcs, which your tree builder can take as the pin's
+latency.
+
+Port budgets
+------------
+
+Every port delay below counts from the clock edge as it arrives at a register
+of the block near the mean insertion delay of its clock, not from the clock
+pin. The hand-off constraints name that register with ``-reference_pin``. Each
+minimum delay is 0 ns. Inputs are timed with an sg13g2_buf_4 driver, and
+outputs with a 10 fF load (20 fF on the pixel outputs). Setup uncertainty is
+0.22 ns and hold uncertainty 50 ps on every clock, with 5% derates on early
+and late paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 26 30
+
+   * - Ports
+     - Clock
+     - Modes
+     - Maximum delay outside the block
+   * - pix_in_valid, pix_in_data, pix_in_sof
+     - clk
+     - every mode
+     - 2.9 ns input
+   * - pix_in_ready
+     - clk
+     - every mode
+     - 2.9 ns output
+   * - pix_out_valid, pix_out_data, pix_out_sof
+     - clk
+     - every mode
+     - 3.65 ns output
+   * - coef_in_valid, coef_in_data
+     - coef_clk
+     - every mode
+     - 4.5 ns input
+   * - coef_in_ready
+     - coef_clk
+     - every mode
+     - 4.5 ns output
+   * - scan_in, scan_en, test_mode
+     - clk
+     - shift
+     - 20 ns input (half the 40 ns period)
+   * - scan_out
+     - clk
+     - shift
+     - 20 ns output
+   * - jtag_tms, jtag_tdi
+     - jtag_tck
+     - every mode
+     - 25 ns input
+   * - jtag_tdo
+     - jtag_tck
+     - every mode
+     - 12.5 ns output from the rising edge
+   * - rst_n, coef_rst_n, jtag_trst_n
+     - none
+     - func, mbist, jtag
+     - Asynchronous. Inside the block each is bounded to 7.299 ns, and its
+       removal is not checked.
+
+The modes are those of the specification (func, shift, capture, mbist and jtag).
+jtag_tdo changes on the falling edge of jtag_tck and is sampled on the next
+rising edge, so its window is half a period and its budget is half of that
+window. In shift and capture the three resets are held released and are not
+timed.
+
+Resets and start-up
+-------------------
+
 Each reset is asserted asynchronously and released inside the block through a
-synchronizer, so you can drive it from any source. Hold each reset low for at
-least three cycles of the slower clock that it reaches. After power-up, release
-rst_n and coef_rst_n, then send the configuration and the node rows.
+two-flop synchronizer of its own domain, so you can drive it from any source.
+The clock of a domain must run for its reset to be released. What every port
+does during and after each reset is given in the interface page, under
+Resets.
 
-The scan ports, scan_en and test_mode must be held low in functional use. In
-test_mode the reset synchronizers are bypassed.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
 
-Host sequence
--------------
+   * - Reset
+     - Domain
+     - Sequence
+   * - rst_n
+     - clk
+     - Hold low for at least three coef_clk cycles, because it also reaches
+       the coef_clk side of the coefficient FIFO. It is released at the top
+       and again inside each partition.
+   * - coef_rst_n
+     - coef_clk
+     - Hold low for at least three coef_clk cycles. It also reaches the clk
+       side of the FIFO and the parser. The shadow registers keep their
+       values.
+   * - jtag_trst_n
+     - jtag_tck
+     - Hold low for at least three jtag_tck cycles. It resets the TAP alone.
+       While you do not use the TAP, you can keep it low.
+
+After power-up, start the clocks, release rst_n and coef_rst_n in either
+order, and then load the block:
 
 1. Send a configuration packet with CTRL, LINES, PLANE_LEVEL, CURVE and XTALK.
-2. Send node rows 0 and 1 for all four stripes, then keep sending rows in
-   ascending order, row r for stripes 0 to 3 before row r+1. The stream may stall
-   while a stripe cannot take a row; keep it valid.
-3. Start the pixel streams with pix_in_sof on the first pixel of each stripe.
-   A frame starts once every stripe holds its start-of-frame pixel.
-4. At the end of a frame, go on sending the next frame's rows 0, 1 and 2. Cover
+2. Send node rows 0 and 1 for all four stripes, then go on in ascending order,
+   row r for stripes 0 to 3 before row r+1. Keep the stream valid while it
+   stalls.
+3. Start each pixel stream with pix_in_sof on the first pixel. A frame starts
+   once every stripe holds its start-of-frame pixel.
+4. Near the end of a frame, send the next frame's rows 0, 1 and 2, and cover
    the frame start pause (interface page, Frames) with vertical blanking.
 
-After a memory BIST run, a coef_rst_n or an rst_n, send the configuration again
+After a memory BIST run, an rst_n or a coef_rst_n, send the configuration again
 and restart at node row 0. For frames with correction disabled, send no rows.
 
 Test
 ----
 
-Scan has 20 chains from scan_in[i] to scan_out[i], shifted at 25 MHz with
-test_mode and scan_en high. The TAP is not on the chains. Memory BIST runs from
-the TAP: load MBIST_START, write 1, wait about 2,700 cycles of clk, then read
-MBIST_RESULT.
+In functional use, hold scan_en and test_mode low and drive scan_in to a
+constant.
+
+Scan has 20 chains from scan_in[i] to scan_out[i], each of 892 to 894
+flip-flops. Chain i runs through the top's segment i and then through segment
+(i mod 5) of partition (i div 5). Lockup latches sit where a chain enters a
+partition or passes between clk and coef_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Mode
+     - test_mode, scan_en
+     - Clocks
+   * - shift
+     - 1, 1
+     - clk and coef_clk at 25 MHz (40 ns), both from one tester source,
+       because the chains pass between them through lockup latches
+   * - capture
+     - 1, 0
+     - clk at 137 MHz and coef_clk at 100 MHz
+
+In test_mode the reset synchronizers are bypassed, and every clock gate is
+enabled by scan_en. Keep rst_n, coef_rst_n and jtag_trst_n released during
+shift and capture, and move a reset only with the clocks stopped. The TAP and
+the rest of the jtag_tck domain are not on the chains, so jtag_trst_n may also
+stay asserted during a scan test. The order of every chain, with its lockup
+latches and each register's clock, is in ``dmu_top_scan_chains.csv``. Bit 1 of
+a chain is next to its scan input.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and IDCODE reads
+0x1D3A0001. Memory BIST is started and read through the TAP and runs at speed
+on clk. Load MBIST_START and shift in a 1, wait about 2,600 cycles of clk after
+the pipelines have drained, then read MBIST_RESULT. It holds a done bit, a busy
+bit, and a fail flag and first failing address for each of the 12 SRAMs. A
+BIST run ends the frame in progress and clears the node rows. The
+instructions, register lengths and bit positions are in ``dmu_top_tap.txt``
+and in the interface page, under Test access port.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/dmu_top/`` and ``build/handoff/dmu_stripe/``, and lists every
+file with its SHA-256 and size in ``build/handoff/manifest.txt``. It rebuilds
+no step of the flow, so run ``make gds-dmu_stripe views-stripe gds-dmu_top``
+first. It then times the hand-off netlist, parasitics and constraints in every
+mode and compares the worst slack with the sign-off run of the same layout,
+and fails where the two disagree. The partition's files carry the same names
+with ``dmu_stripe``. You need them only to time the block flat. The partition
+has no jtag mode and no TAP file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``dmu_top.gds``
+     - Layout, with the four partitions and the twelve SRAMs merged in
+   * - ``dmu_top.v``
+     - Final netlist with scan, the partitions as instances of ``dmu_stripe``
+   * - ``dmu_top.lef``
+     - Abstract with the L outline and obstructions described under Outline
+   * - ``dmu_top_slow.lib``, ``dmu_top_typ.lib``, ``dmu_top_fast.lib``
+     - Timing views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+       each written in a session with that corner alone
+   * - ``dmu_top_slow.spef``, ``dmu_top_typ.spef``, ``dmu_top_fast.spef``
+     - Parasitics of the top level, extracted from the final layout with the
+       kit's nominal rules, capacitance scaled by 1.12 (slow) and 0.88 (fast)
+       as in sign-off
+   * - ``dmu_top_func.sdc``, ``_shift``, ``_capture``, ``_mbist``, ``_jtag``
+     - One file a mode, with every value resolved and the reason of each
+       exception
+   * - ``dmu_top_scan_chains.csv``, ``dmu_top_scan_chains.txt``
+     - Chain order, and a summary of each chain's length and segments
+   * - ``dmu_top_tap.txt``
+     - TAP instructions and the bits of every data register
+   * - ``dmu_top_slack.tsv``
+     - Worst setup and hold slack of the hand-off views in every mode and
+       corner
+
+Open points
+-----------
+
+- The top's DRC runs the kit's main rules only, because the extra rules had
+  not finished after more than two hours on this die. The partition is checked
+  with both.
+- Memory BIST on the final netlist is simulated with idle pipelines. BIST
+  started in mid-frame is tested on the RTL only.
+- Some mutants survive the testbench. In the partition 4 of 30 mutants and 2
+  of 20 control mutants survive, and at the top 2 of 30 and 3 of 20. Both
+  levels meet the required catch rates of 85% and 70%.
+- The SPEF comes from the kit's nominal extraction rules, scaled per corner as
+  sign-off does. The kit's separate minimum and maximum rule files give 2.2 to
+  2.8 times the nominal capacitance and agree with no sign-off corner, so they
+  are not used. A flow that extracts with them sees far more wire
+  capacitance than sign-off did.
+- No chip-level connection to the supply taps has been drawn. TopMetal2 is the
+  kit's top routing layer, and on it a feed from the south edge would cross the
+  other rail. The VSS bus lies south of the VDD bus, and 3.75 um TopMetal2
+  strips of both rails run along the south margin (VSS at y = 6.0 um, VDD at
+  y = 14.0 um).
+- No chip-level route to stripe 3's pixel inputs through their Metal4 slots
+  has been tried.

@@ -271,6 +271,64 @@ The partition has the modes func, shift, capture and mbist. Every mode is closed
 the slow (slow_1p08V_125C, maximum RC) and fast (fast_1p32V_m40C, minimum RC)
 corners.
 
+Clock insertion delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree must balance to the block's insertion delays, because the
+port budgets count from the clock at the block's registers. The table gives
+them from each clock pin of ``dmu_top`` in mode func, measured flat across both
+levels on the release layouts (run record "Run 7: release sign-off"). A sink's
+insertion delay is the mean of its early and late arrival, so the symmetric 5%
+derates cancel. Skew is the spread of that delay over a clock's flip-flops of
+both levels, and latches and SRAM clock pins are left out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 21 21
+
+   * - Clock
+     - Sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - clk
+     - Partition flip-flops
+     - 4.805 to 5.009
+     - 1.990 to 2.086
+   * - clk
+     - Top flip-flops
+     - 4.691 to 4.814
+     - 1.953 to 1.985
+   * - clk
+     - SRAM clock pins
+     - 4.795 to 4.935
+     - 1.987 to 2.060
+   * - clk
+     - Skew (with derates)
+     - 0.318 (0.803)
+     - 0.132 (0.334)
+   * - coef_clk
+     - Top flip-flops
+     - 1.766 to 1.792
+     - 0.724 to 0.740
+   * - coef_clk
+     - Skew (with derates)
+     - 0.026 (0.204)
+     - 0.016 (0.090)
+   * - jtag_tck
+     - Top flip-flops
+     - 4.461 to 4.631
+     - 1.856 to 1.898
+   * - jtag_tck
+     - Skew (with derates)
+     - 0.170 (0.625)
+     - 0.042 (0.230)
+
+The skew limit of 0.6 ns applies to clk. The skew with derates is the latest
+late arrival less the earliest early arrival over the same flip-flops, compared
+pin by pin, so it also counts the derates on the part of the tree that two pins
+share. The timing checks remove that common-path pessimism, so no timed path
+sees the figure in parentheses.
+
 Test
 ----
 
@@ -306,13 +364,31 @@ the ``ld_``, ``cfg_``, ``seq_``, ``bist_`` and scan pins at its west end, the
 pixel inputs after them, and clk at the middle.
 
 The block is an L. The four partitions stand in a row along the south edge with
-20 um channels, a 30 um south margin for the pixel outputs and the supply taps,
-and a 40 um routing corridor above them. The notch for the OTP trim macro and
-charge pump is the east quarter of the width and the top 20% of the height,
-1,577.3 x 219.2 um of a 6,309.1 x 1,073.5 um die. Its lower edge lies on top of
-the corridor, so partition 3's wires run under it. The notch has no rows and is
-blocked on every layer. The top's logic fills the strip above the corridor west
-of the notch.
+20 um channels and a 30 um south margin for the pixel outputs and the supply
+buses. The routing corridor above them is set to 44 um, and the 3.78 um row grid
+makes it 45.4 um, from the partitions' top at 812.70 um to the notch's lower
+edge at 858.06 um. The notch for the OTP trim macro and charge pump is the east
+quarter of the width and the top 20% of the height, 1,577.3 x 219.2 um of a
+6,309.1 x 1,077.3 um die, with its west edge at 4,731.84 um. The corridor runs
+under it, so partition 3's wires reach their pins there. The notch has no rows
+and is blocked on every layer. The top's logic fills the strip above the
+corridor west of the notch.
+
+All 152 control wires of partition 3 come down from the strip west of the notch
+and turn east into the corridor at the channel between partitions 2 and 3. The
+corridor's only east-west layers there are Metal3 and Metal5. At the planned
+40 um (41.6 um after snapping) global routing overflowed at that corner, so the
+corridor is one row pitch taller, the top keeps 30% of Metal3 in reserve
+against 50% in the partition, and the corridor's rows stop short of that
+channel. Their rails' via stacks to the channel's TopMetal1 straps would
+otherwise take tracks in exactly that column. The corridor's top row stays
+whole, because its upper rail runs along the notch and has no other strap to
+reach, and the other rails east of the channel are fed from the east margin
+(run record "Run 6: global-route overflow at both levels").
+
+The outline goals are a die area of at most 1,226,000 um2 for the partition and
+6,832,000 um2 for the top's bounding box. The release layouts have
+1,214,628 um2 and 6,796,815 um2 (run record "Run 7: release sign-off").
 
 Power and layers
 ----------------
@@ -325,6 +401,11 @@ edge, over the partitions' south ends and joined to every TopMetal1 pin there,
 with five 30 um taps per rail as the block's only supply pins. TopMetal2 straps
 at a 60 um pitch cross the partitions and the strip, and the top's own TopMetal1
 strap pairs in the channels and margins carry current north to the strip.
+
+In the partition, each rail's via stack to a TopMetal1 strap has at most four
+cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks
+under it, and global routing overflowed in those columns (run record "Run 6:
+global-route overflow at both levels").
 
 The static drop limit of 2% at 1.25 times the workload's power is 1.6% at the
 workload's power. It is split as 0.7% inside the partition, measured from the
