@@ -82,3 +82,10 @@ reason = "scan flip-flops are swapped in and stitched into five chains after the
 # scripts/power_sources.py.
 [power]
 mode = "func"
+
+# The full-height frame catches a loader that takes node rows from 128 up for
+# rows 0 to 127, which the sign-off bench's short frames can't show
+[[fault]]
+patch = "tests/faults/row_number_bit7.patch"
+command = "make bench-full-frame"
+says = "full_frame: FAIL"
