@@ -21,13 +21,13 @@ dmu_top,bench_mpixel_per_s,548
 dmu_top,cell_area_um2,213849
 dmu_top,core_area_um2,6.71504e+06
 dmu_top,die_area_um2,6.77297e+06
-dmu_top,excepted_endpoints,3655
+dmu_top,excepted_endpoints,3671
 dmu_top,exceptions,15
-dmu_top,hold_slack_ns,0.101011
+dmu_top,hold_slack_ns,0.064714
 dmu_top,max_delays_ns,7.299
 dmu_top,period_ns,7.299
 dmu_top,power_mw,151.032
-dmu_top,setup_slack_ns,1.00077
+dmu_top,setup_slack_ns,0.821311
 dmu_top,synth_cells,8510
 dmu_top,timed_endpoints,27665
 dmu_top,wire_length_um,1.36316e+06
