@@ -9,6 +9,8 @@ from pathlib import Path
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b.*")
 CHECK_LINE = re.compile(r"^(PASS|FAIL|OPEN|N/A)\s+(\S+)")
 STEP_LINE = re.compile(r"^\s*(?:(PASS|FAIL) (\S+): (.*)|([\w-]+): (PASS|FAIL)\b(.*))$")
+# Lines of the simulations that carry their figures
+FIGURE_LINE = re.compile(r"^\s*(SCAN PASS: .*|after all resets: .*|SRAM .*: fail, .*|pixels checked: .*)$")
 
 
 def commit_line(root):
@@ -48,6 +50,10 @@ def step_result(log, status_file):
     status = status_file.read_text().strip()
     lines, passes, fails = [], 0, 0
     for line in log.read_text(errors="replace").splitlines():
+        figure = FIGURE_LINE.match(line)
+        if figure:
+            lines.append(figure.group(1))
+            continue
         match = STEP_LINE.match(line)
         if not match:
             continue
