@@ -131,3 +131,23 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,598
      - Run 6
+   * - 7
+     - dmu_stripe
+     - release 1.0, SIGNOFF PASS and release
+     - +0.541
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 467,266
+     - Run 7
+   * - 7
+     - dmu_top
+     - release 1.0, SIGNOFF PASS and release
+     - +0.821
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 215,754
+     - Run 7
