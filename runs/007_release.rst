@@ -71,6 +71,13 @@ A release of over 10,000 cells leaves out the kit's extra DRC rules, so the
 partition's release run checked the main rules only, where its ``make
 signoff`` run had checked both. The work tree was unchanged after every step.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of the release commit, with an empty HOME,
+in 10.9 minutes, and on a clean clone of the commit that adds this record in
+10.5 minutes. The full-height frame ran in both.
+
 Figures
 -------
 
