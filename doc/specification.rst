@@ -397,10 +397,89 @@ Signals of both levels use Metal1 to Metal5. The partition's grid has Metal1
 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and 6 um TopMetal1
 straps at a 60 um pitch, which run the full height and are the partition's
 supply pins. The top adds a 15 um TopMetal2 bus for each rail along the south
-edge, over the partitions' south ends and joined to every TopMetal1 pin there,
-with five 30 um taps per rail as the block's only supply pins. TopMetal2 straps
-at a 60 um pitch cross the partitions and the strip, and the top's own TopMetal1
-strap pairs in the channels and margins carry current north to the strip.
+edge, over the partitions' south ends and joined to every TopMetal1 pin there:
+VSS at y 27.74 to 42.74 um and VDD at y 47.74 to 62.74 um. TopMetal2 straps
+at a 60 um pitch cross the partitions and the strip, and the top's own
+TopMetal1 strap pairs in the channels and margins carry current north to the
+strip. Two 3.75 um TopMetal2 strips along the south margin (VSS at y 6.0 um,
+VDD at y 14.0 um) feed the rows under the partitions.
+
+Supply taps
+~~~~~~~~~~~
+
+Ten taps on TopMetal2 are the block's only supply pins. They stand along the
+south edge, VSS and VDD alternating from the west, each a 24 um wide
+TopMetal2 column from the die's edge up to the top of its own rail's bus. A
+VDD column passes the VSS margin strip and the VSS bus, and a VSS column the
+VDD margin strip, through gaps cut 5 um clear of the column on each side, so
+that no tap crosses the other rail on TopMetal2 and the chip can reach every
+tap from the south. The 5 um clearance is the kit's recommended spacing for
+TopMetal2 lines over 5 um wide with a parallel run over 50 um. Each tap's pin
+is its southmost 10 um, and a chip-level TopMetal2 feed of up to 24 um width
+can land on it from the south.
+
+The taps start from an even pitch of one tenth of the die's width, and each
+is moved by up to 40 um to a place where its gaps cut no TopVia2 of the other
+rail. No partition pin, strap or strip therefore loses a via: the buses and
+strips are cut only between vias, and a VSS partition pin under a VDD gap
+keeps its TopVia2 cuts. The gaps lie midway between the other rail's taps,
+where the current along its bus is smallest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 52
+
+   * - Tap
+     - Rail
+     - Column (x, um)
+     - Crosses, cut around it
+   * - 0
+     - VSS
+     - 294.72 to 318.72
+     - VDD margin strip
+   * - 1
+     - VDD
+     - 912.48 to 936.48
+     - VSS margin strip, VSS bus
+   * - 2
+     - VSS
+     - 1,552.80 to 1,576.80
+     - VDD margin strip
+   * - 3
+     - VDD
+     - 2,176.32 to 2,200.32
+     - VSS margin strip, VSS bus
+   * - 4
+     - VSS
+     - 2,810.40 to 2,834.40
+     - VDD margin strip
+   * - 5
+     - VDD
+     - 3,497.76 to 3,521.76
+     - VSS margin strip, VSS bus
+   * - 6
+     - VSS
+     - 4,105.92 to 4,129.92
+     - VDD margin strip
+   * - 7
+     - VDD
+     - 4,729.44 to 4,753.44
+     - VSS margin strip, VSS bus
+   * - 8
+     - VSS
+     - 5,363.52 to 5,387.52
+     - VDD margin strip
+   * - 9
+     - VDD
+     - 5,987.52 to 6,011.52
+     - VSS margin strip, VSS bus
+
+VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
+The taps were moved to the south edge in release 1.1 by a metal-only ECO of
+release 1.0, whose pins stood on the buses, VDD north of VSS, where no chip
+wire could reach VDD from the south without crossing VSS. The ECO changes
+TopMetal2 alone: cells, their places, signal wiring and every layer below
+TopMetal2 are those of release 1.0.
 
 In the partition, each rail's via stack to a TopMetal1 strap has at most four
 cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks
