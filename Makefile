@@ -53,7 +53,8 @@ MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
 SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
-.PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe
+.PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe \
+  gds-dmu_top-1.0
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -144,10 +145,32 @@ $(B)/%/final.sum: FORCE $(B)/%/eco.odb
 $(B)/%/final.odb: $(B)/%/final.sum
 	$(call run_stage,$*,finish)
 
+# GDS of a level's layout, from its DEF and the cells' and macros' layouts
+define merge_gds
+	@echo "GDS of $(1)"
+	@$(PYTHON) scripts/merge_gds.py --def $(2) --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) --out $@
+endef
+
 $(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
-	@echo "GDS of $*"
-	@$(PYTHON) scripts/merge_gds.py --def $(B)/$*/final.def --tech-lef $(TECH_LEF) \
-	  --lef $(CELL_LEF) $(MACRO_LEFS_$*) --gds $(CELL_GDS) $(MACRO_GDS_$*) --out $@
+	$(call merge_gds,$*,$(B)/$*/final.def)
+
+# The top's layout of release 1.0, from the unchanged flow, is the base of
+# release 1.1, whose supply ECO changes only supply metal on it
+$(B)/dmu_top/base.sum: FORCE $(B)/dmu_top/eco.odb
+	$(call content_sum,$(B)/dmu_top/eco.odb $(SDC_dmu_top) $(call stage_scripts,dmu_top,finish.tcl))
+
+$(B)/dmu_top/base.odb: $(B)/dmu_top/base.sum
+	$(call run_stage,dmu_top,finish,FINISH_STAGE=base)
+
+$(B)/dmu_top/base.gds: $(B)/dmu_top/base.odb scripts/merge_gds.py
+	$(call merge_gds,dmu_top,$(B)/dmu_top/base.def)
+
+$(B)/dmu_top/final.sum: FORCE $(B)/dmu_top/base.odb
+	$(call content_sum,$(B)/dmu_top/base.odb $(SDC_dmu_top) $(call stage_scripts,dmu_top,supply.tcl,supply.tcl))
+
+$(B)/dmu_top/final.odb: $(B)/dmu_top/final.sum
+	$(call run_stage,dmu_top,supply)
 
 # ECO round on the routed block
 $(B)/%/eco.sum: FORCE $(B)/%/route.odb
@@ -182,6 +205,7 @@ $(addprefix place-,$(BLOCKS)): place-%: $(B)/%/place.odb
 $(addprefix cts-,$(BLOCKS)): cts-%: $(B)/%/cts.odb
 $(addprefix route-,$(BLOCKS)): route-%: $(B)/%/route.odb
 $(addprefix gds-,$(BLOCKS)): gds-%: $(B)/%/final.gds
+gds-dmu_top-1.0: $(B)/dmu_top/base.gds
 $(addprefix eco-,$(BLOCKS)): eco-%: $(B)/%/eco.odb
 $(addprefix picture-,$(BLOCKS)): picture-%: $(B)/%/place.png
 views-stripe: $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
@@ -331,7 +355,7 @@ FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
-OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum
+OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum supply-taps supply-taps-1.0
 FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \
@@ -364,6 +388,23 @@ utilization:
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --partition-report $(SIGNOFF_OUT_dmu_stripe) --top-report $(SIGNOFF_OUT_dmu_top) \
 	  --partition-def $(B)/dmu_stripe/final.def --top-def $(B)/dmu_top/final.def --figures $(FIGURES)
+
+# Supply taps of the top on its abstract and GDS: release 1.1 must pass, and
+# the layout of release 1.0, whose taps stand on the buses, must fail
+TAP_CHECK = $(PYTHON) scripts/check_supply_taps.py --cell dmu_top --taps-per-rail 5
+
+$(B)/dmu_top/taps/%.lef: $(B)/dmu_top/%.odb flow/lib/handoff_lef.tcl flow/lib/flow.tcl
+	@mkdir -p $(@D) $(B)/dmu_top/handoff-work
+	@$(call handoff_run,dmu_top,handoff_lef,LAYOUT_STAGE=$* LEF_FILE=$@,abstract_$*)
+
+supply-taps: $(B)/dmu_top/taps/final.lef $(B)/dmu_top/final.gds
+	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/final.gds
+
+supply-taps-1.0: $(B)/dmu_top/taps/base.lef $(B)/dmu_top/base.gds
+	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/base.gds > $(B)/dmu_top/taps/base.txt; status=$$?; \
+	cat $(B)/dmu_top/taps/base.txt; \
+	if [ $$status -eq 1 ]; then echo "PASS supply-taps-1.0: the check fails on the layout of release 1.0"; \
+	else echo "FAIL supply-taps-1.0: the check gave exit $$status on the layout of release 1.0, not a failure"; exit 1; fi
 
 # Every own check runs, and any failure fails the whole
 own-checks:

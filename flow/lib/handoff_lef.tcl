@@ -1,6 +1,8 @@
-# Abstract of a level with its outline
+# Abstract of a level with its outline, from its final layout or from the
+# stage named in LAYOUT_STAGE
 source $::env(FLOW_DIR)/lib/flow.tcl
-read_db $block_dir/final.odb
+set layout_stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "final"}]
+read_db $block_dir/$layout_stage.odb
 set db_block [ord::get_db_block]
 set lef_file $::env(LEF_FILE)
 
