@@ -1,7 +1,7 @@
 Run 7: release sign-off
 =======================
 
-Release 1.0 is commit 2153c4b (tag ``release-1.0``). A clean checkout of it,
+Release 1.0 is commit 2153c4b. A clean checkout of it,
 with ``build/`` an empty folder, ran ``make signoff``, then ``make handoff``,
 then ``signoff run --release`` on each level, on 15 cores with the flow at four
 threads. Nothing was built before the run and nothing is on the pending lists.
