@@ -355,7 +355,7 @@ FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
-OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum supply-taps supply-taps-1.0
+OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps supply-taps-1.0
 FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \
@@ -389,6 +389,12 @@ ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --partition-report $(SIGNOFF_OUT_dmu_stripe) --top-report $(SIGNOFF_OUT_dmu_top) \
 	  --partition-def $(B)/dmu_stripe/final.def --top-def $(B)/dmu_top/final.def --figures $(FIGURES)
 
+# Current of each supply tap and TopVia2 cut at 1.25 times the workload's power
+tap-currents:
+	@mkdir -p $(FIGURES)
+	@$(PYTHON) scripts/tap_currents.py --ir-dir $(SIGNOFF_OUT_dmu_top)/ir --def $(B)/dmu_top/final.def \
+	  --tech-lef $(TECH_LEF) --scale 1.25 --out $(FIGURES)/tap_currents.csv
+
 # Supply taps of the top on its abstract and GDS: release 1.1 must pass, and
 # the layout of release 1.0, whose taps stand on the buses, must fail
 TAP_CHECK = $(PYTHON) scripts/check_supply_taps.py --cell dmu_top --taps-per-rail 5
@@ -402,7 +408,7 @@ supply-taps: $(B)/dmu_top/taps/final.lef $(B)/dmu_top/final.gds
 
 supply-taps-1.0: $(B)/dmu_top/taps/base.lef $(B)/dmu_top/base.gds
 	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/base.gds > $(B)/dmu_top/taps/base.txt; status=$$?; \
-	cat $(B)/dmu_top/taps/base.txt; \
+	sed 's/^/  on 1.0 | /' $(B)/dmu_top/taps/base.txt; \
 	if [ $$status -eq 1 ]; then echo "PASS supply-taps-1.0: the check fails on the layout of release 1.0"; \
 	else echo "FAIL supply-taps-1.0: the check gave exit $$status on the layout of release 1.0, not a failure"; exit 1; fi
 
