@@ -486,11 +486,14 @@ cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks
 under it, and global routing overflowed in those columns (run record "Run 6:
 global-route overflow at both levels").
 
-The static drop limit of 2% at 1.25 times the workload's power is 1.6% at the
-workload's power. It is split as 0.7% inside the partition, measured from the
-south ends of its TopMetal1 straps, and 0.9% at the top, measured from the taps.
-Because the two drops add, the sum of the partition's worst drop and the top's
-drop at that partition's pins must stay within 1.6%.
+The block draws about 151 mW at the full-rate workload, of which each
+partition takes about 33 mW (estimate: typical corner, run record "Run 7:
+release sign-off"). The static drop limit of 2% at 1.25 times the workload's
+power is 1.6% at the workload's power. It is split as 0.7% inside the
+partition, measured from the south ends of its TopMetal1 straps, and 0.9% at
+the top, measured from the taps. Because the two drops add, the sum of the
+partition's worst drop and the top's drop at that partition's pins must stay
+within 1.6%.
 
 Budgets
 -------
