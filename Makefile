@@ -282,7 +282,7 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 model-test:
 	@echo "model tests"
-	@$(PYTHON) -m pytest -q tests/test_model.py
+	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py
 
 $(addprefix function-,$(BLOCKS)): function-%:
 	@echo "sign-off of $* in $(CI_FUNCTION)"
@@ -436,6 +436,21 @@ $(B)/dmu_top/route_congestion.png: $(B)/dmu_top/route.odb scripts/congestion_pic
 	@$(PYTHON) scripts/congestion_picture.py --def $(B)/dmu_top/route.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_dmu_top) --report $(B)/dmu_top/reports/route_congestion.rpt \
 	  --area $(CONGESTION_AREA) --out $@
+
+# Supply metal at the south edge around the first two taps, before and after
+# the supply ECO
+SUPPLY_AREA = 250 -5 980 115
+SUPPLY_PICTURE = $(PYTHON) scripts/supply_picture.py --lef $(CHECK_LEFS_dmu_top) \
+  --partition-lef $(VIEWS)/dmu_stripe.lef --area $(SUPPLY_AREA)
+
+runs/008_taps_1.0.png: $(B)/dmu_top/base.odb scripts/supply_picture.py
+	@$(SUPPLY_PICTURE) --def $(B)/dmu_top/base.def --out $@
+
+runs/008_taps_1.1.png: $(B)/dmu_top/final.odb scripts/supply_picture.py
+	@$(SUPPLY_PICTURE) --def $(B)/dmu_top/final.def --out $@
+
+.PHONY: supply-pictures
+supply-pictures: runs/008_taps_1.0.png runs/008_taps_1.1.png
 
 # Hand-off views of both levels, made from the final layouts as they stand. The
 # hand-off rebuilds no stage of the flow: make gds-dmu_stripe views-stripe

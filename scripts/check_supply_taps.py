@@ -88,8 +88,25 @@ def parse_gds(path, cell_name, layers):
         box = shape.dbbox()
         names = sorted({name for name, position in labels if box.contains(position)})
         if len(names) != 1:
-            raise CannotRun(f"{path}: pin shape {box} has labels {names or 'none'}")
-        pins.append((names[0], "top", box))
+            pins.append(("+".join(names) or "unlabelled", "top", box))
+        else:
+            pins.append((names[0], "top", box))
+
+    # Pins of other layers, with the labels of their own layer
+    pin_datatype, label_datatype = layers["pin"][1], layers["label"][1]
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if info.datatype != pin_datatype or (info.layer, info.datatype) == layers["pin"]:
+            continue
+        other_label = layout.find_layer(info.layer, label_datatype)
+        other_labels = []
+        if other_label is not None:
+            other_labels = [(shape.text_string, shape.dtext.position())
+                            for shape in cell.shapes(other_label).each() if shape.is_text()]
+        for shape in cell.shapes(layer_index).each():
+            box = shape.dbbox()
+            for name in sorted({name for name, position in other_labels if box.contains(position)}):
+                pins.append((name, f"layer {info.layer}/{info.datatype}", box))
     metal = db.Region(cell.begin_shapes_rec(index["metal"])).merged()
     return die, pins, metal, labels, layout.dbu
 
@@ -99,6 +116,9 @@ def judge(view, die, pins, supply_names, taps_per_rail, metal=None, labels=(), d
     failures = []
     taps = []
     for name, layer, box in pins:
+        if "+" in name and set(name.split("+")) & supply_names:
+            failures.append(f"{view}: pin shape {box} carries the labels of {name.replace('+', ' and ')}")
+            continue
         if name not in supply_names:
             continue
         if layer != "top":
@@ -169,9 +189,10 @@ def main():
         print(f"FAIL supply-taps: cannot run: {error}")
         return 2
     supplies = set(args.supplies)
-    if not any(name in supplies for name, _, _ in lef_pins):
-        print(f"FAIL supply-taps: cannot run: the LEF has no pin of {', '.join(args.supplies)}")
-        return 2
+    for view, pins in (("LEF", lef_pins), ("GDS", gds_pins)):
+        if not any(set(name.split("+")) & supplies for name, _, _ in pins):
+            print(f"FAIL supply-taps: cannot run: the {view} has no pin of {', '.join(args.supplies)}")
+            return 2
 
     failures = []
     lef_failures, lef_taps = judge("LEF", lef_die, lef_pins, supplies, args.taps_per_rail)

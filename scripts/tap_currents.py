@@ -9,12 +9,18 @@ resistors that join its TopMetal1 and TopMetal2 nodes, shared evenly by its
 cuts. Both are scaled from the workload's power to the power that the limit
 is stated at, and held to the technology LEF's DCCURRENTDENSITY: per um of
 width on TopMetal2, per cut on TopVia2.
+
+Exit 0 on a pass, 1 on a failed check, 2 where an input can't be read.
 """
 import argparse
 import csv
 import re
 import sys
 from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
 
 
 def lef_limits(path, layers):
@@ -25,7 +31,7 @@ def lef_limits(path, layers):
         body = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.M | re.S)
         value = body and re.search(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", body.group(1))
         if not value:
-            raise SystemExit(f"{path}: no DC current limit for {layer}")
+            raise CannotRun(f"{path}: no DC current limit for {layer}")
         limits[layer] = float(value.group(1))
     return limits
 
@@ -52,7 +58,7 @@ def def_supply(path, nets, layer):
         name, rows, columns = match.groups()
         size = re.match(r"via6_7_(\d+)_(\d+)_", name)
         if not size:
-            raise SystemExit(f"{path}: cannot read the size of via {name}")
+            raise CannotRun(f"{path}: cannot read the size of via {name}")
         shapes[name] = (int(size.group(1)) / units, int(size.group(2)) / units,
                         int(rows or 1) * int(columns or 1))
     arrays = []
@@ -68,11 +74,31 @@ def def_supply(path, nets, layer):
     return pins, arrays
 
 
+def nearest_array(arrays, net, x, y, reach):
+    """Index of the net's array nearest to a point, within reach um, or None."""
+    best, best_distance = None, reach
+    for index, (array_net, box, _) in enumerate(arrays):
+        if array_net != net:
+            continue
+        distance = max(box[0] - x, x - box[2], 0.0) + max(box[1] - y, y - box[3], 0.0)
+        if distance <= best_distance:
+            best, best_distance = index, distance
+    return best
+
+
 def inside(box, x, y, slack=1e-3):
     return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
 
 
 def main():
+    try:
+        return run()
+    except (CannotRun, OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        print(f"FAIL tap-currents: cannot run: {type(error).__name__}: {error}")
+        return 2
+
+
+def run():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--ir-dir", required=True, help="sign-off's ir folder of the level")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -80,6 +106,9 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--layer", default="TopMetal2")
     parser.add_argument("--cut-layer", default="TopVia2")
+    parser.add_argument("--taps-per-rail", type=int, default=5)
+    parser.add_argument("--reach", type=float, default=5.0,
+                        help="how far from a TopVia2 array the solver's via nodes may stand, um")
     parser.add_argument("--scale", type=float, default=1.25, help="power of the limit over the workload's")
     parser.add_argument("--out", help="table of the taps, as CSV")
     args = parser.parse_args()
@@ -87,16 +116,17 @@ def main():
     limits = lef_limits(args.tech_lef, [args.layer, args.cut_layer])
     pins, arrays = def_supply(args.def_file, set(args.nets), args.layer)
     if len(pins) == 0:
-        raise SystemExit(f"{args.def_file}: no supply pin on {args.layer}")
+        raise CannotRun(f"{args.def_file}: no supply pin on {args.layer}")
     rows = []
     failures = []
     worst_cut = None
     for net in args.nets:
         path = Path(args.ir_dir) / f"{net}.current.csv"
         if not path.exists():
-            raise SystemExit(f"{path}: missing")
+            raise CannotRun(f"{path}: missing")
         crossing = {index: 0.0 for index, pin in enumerate(pins) if pin[0] == net}
         through = [0.0] * len(arrays)
+        stray = 0.0
         resistors = 0
         with open(path) as file:
             for row in csv.DictReader(file):
@@ -110,13 +140,20 @@ def main():
                         if inside(pins[index][1], x0, y0) != inside(pins[index][1], x1, y1):
                             crossing[index] += current
                 elif set(layers) == {"TopMetal1", args.layer}:
-                    x, y = (x0, y0) if layers[0] == "TopMetal1" else (x1, y1)
-                    for index, (array_net, box, _) in enumerate(arrays):
-                        if array_net == net and inside(box, x, y):
-                            through[index] += current
-                            break
+                    # The solver's nodes of a via may stand a little outside its
+                    # array, so take the nearest array of the net
+                    index = nearest_array(arrays, net, (x0 + x1) / 2, (y0 + y1) / 2, args.reach)
+                    if index is None:
+                        stray += current
+                    else:
+                        through[index] += current
         if resistors == 0:
-            raise SystemExit(f"{path}: no resistor")
+            raise CannotRun(f"{path}: no resistor")
+        if len(crossing) != args.taps_per_rail:
+            failures.append(f"{net} has {len(crossing)} taps on {args.layer}, expected {args.taps_per_rail}")
+        if stray > 0.0:
+            failures.append(f"{stray * 1e3:.3f} mA of {net} passes between TopMetal1 and {args.layer} "
+                            f"outside every {args.cut_layer} array of the DEF")
         for index, current in crossing.items():
             name, box = pins[index]
             width = box[2] - box[0]
@@ -144,7 +181,7 @@ def main():
         print(f"{net} total {total:.2f} mA at the workload")
     print(f"limits: {args.layer} {limits[args.layer]} mA/um, {args.cut_layer} {limits[args.cut_layer]} mA a cut")
     if worst_cut is None:
-        raise SystemExit(f"no {args.cut_layer} array found in the current reports")
+        raise CannotRun(f"no {args.cut_layer} array found in the current reports")
     per_cut, net, box, cuts, array = worst_cut
     print(f"worst {args.cut_layer} array: {net} at ({box[0]:.2f}, {box[1]:.2f}), {cuts} cuts, "
           f"{array:.2f} mA at x{args.scale}, {per_cut:.3f} mA a cut")
