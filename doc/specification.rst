@@ -408,22 +408,25 @@ Supply taps
 ~~~~~~~~~~~
 
 Ten taps on TopMetal2 are the block's only supply pins. They stand along the
-south edge, VSS and VDD alternating from the west, each a 24 um wide
+south edge, VDD and VSS alternating from the west, each a 24 um wide
 TopMetal2 column from the die's edge up to the top of its own rail's bus. A
 VDD column passes the VSS margin strip and the VSS bus, and a VSS column the
-VDD margin strip, through gaps cut 5 um clear of the column on each side, so
+VDD margin strip, through gaps cut 3 um clear of the column on each side, so
 that no tap crosses the other rail on TopMetal2 and the chip can reach every
-tap from the south. The 5 um clearance is the kit's recommended spacing for
-TopMetal2 lines over 5 um wide with a parallel run over 50 um. Each tap's pin
-is its southmost 10 um, and a chip-level TopMetal2 feed of up to 24 um width
-can land on it from the south.
+tap from the south. A cut end faces the column over 15 um at most, so the
+kit's 2 um TopMetal2 spacing applies, not the 5 um that wide lines need over
+a parallel run of 50 um. Each tap's pin is its southmost 10 um, and a
+chip-level TopMetal2 feed of up to 24 um width can land on it from the south.
 
-The taps start from an even pitch of one tenth of the die's width, and each
-is moved by up to 40 um to a place where its gaps cut no TopVia2 of the other
-rail. No partition pin, strap or strip therefore loses a via: the buses and
-strips are cut only between vias, and a VSS partition pin under a VDD gap
-keeps its TopVia2 cuts. The gaps lie midway between the other rail's taps,
-where the current along its bus is smallest.
+The taps start from an even pitch of one ninth of the die's width, from the
+west edge to the east edge, so that the outer taps stand at the die's ends.
+Every piece that the cuts leave of the VSS bus and of both margin strips
+therefore holds a tap of its own rail, apart from three pieces about 3 um
+long at the die's ends, each of which only holds the via of a margin strap. Each tap is then moved, by up to
+60 um, to the nearest place where its gaps hold no TopVia2 cut of the other
+rail. No partition pin, margin or channel strap, or strip therefore loses a
+via, and no cut is left without metal above it. The VSS bus is cut midway
+between VSS taps, where the current along it is smallest.
 
 .. list-table::
    :header-rows: 1
@@ -434,52 +437,52 @@ where the current along its bus is smallest.
      - Column (x, um)
      - Crosses, cut around it
    * - 0
-     - VSS
-     - 294.72 to 318.72
-     - VDD margin strip
+     - VDD
+     - 10.56 to 34.56
+     - VSS margin strip, VSS bus
    * - 1
-     - VDD
-     - 912.48 to 936.48
-     - VSS margin strip, VSS bus
+     - VSS
+     - 688.80 to 712.80
+     - VDD margin strip
    * - 2
-     - VSS
-     - 1,552.80 to 1,576.80
-     - VDD margin strip
+     - VDD
+     - 1,389.60 to 1,413.60
+     - VSS margin strip, VSS bus
    * - 3
-     - VDD
-     - 2,176.32 to 2,200.32
-     - VSS margin strip, VSS bus
+     - VSS
+     - 2,090.88 to 2,114.88
+     - VDD margin strip
    * - 4
-     - VSS
-     - 2,810.40 to 2,834.40
-     - VDD margin strip
+     - VDD
+     - 2,786.88 to 2,810.88
+     - VSS margin strip, VSS bus
    * - 5
-     - VDD
-     - 3,497.76 to 3,521.76
-     - VSS margin strip, VSS bus
+     - VSS
+     - 3,492.96 to 3,516.96
+     - VDD margin strip
    * - 6
-     - VSS
-     - 4,105.92 to 4,129.92
-     - VDD margin strip
+     - VDD
+     - 4,179.36 to 4,203.36
+     - VSS margin strip, VSS bus
    * - 7
-     - VDD
-     - 4,729.44 to 4,753.44
-     - VSS margin strip, VSS bus
-   * - 8
      - VSS
-     - 5,363.52 to 5,387.52
+     - 4,895.04 to 4,919.04
      - VDD margin strip
-   * - 9
+   * - 8
      - VDD
-     - 5,987.52 to 6,011.52
+     - 5,607.84 to 5,631.84
      - VSS margin strip, VSS bus
+   * - 9
+     - VSS
+     - 6,271.68 to 6,295.68
+     - VDD margin strip
 
 VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
 The taps were moved to the south edge in release 1.1 by a metal-only ECO of
 release 1.0, whose pins stood on the buses, VDD north of VSS, where no chip
 wire could reach VDD from the south without crossing VSS. The ECO changes
 TopMetal2 alone: cells, their places, signal wiring and every layer below
-TopMetal2 are those of release 1.0.
+TopMetal2 are those of release 1.0, which sign-off's frozen check holds.
 
 In the partition, each rail's via stack to a TopMetal1 strap has at most four
 cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks

@@ -4,21 +4,24 @@
 # of VDD, so that no chip-level wire could reach a VDD pin from the south edge
 # without crossing VSS on the same layer. This ECO leaves cells, their places
 # and every signal wire as they are, and changes only supply metal on
-# TopMetal2 and the TopVia2 cuts under it:
-# - ten taps along the south edge, VSS and VDD alternating from the west, each
+# TopMetal2:
+# - ten taps along the south edge, VDD and VSS alternating from the west, each
 #   a TopMetal2 column from the die's edge up to the top of its own rail's bus;
-# - the other rail's TopMetal2 wires that a column crosses (VSS: the VDD margin
-#   strip; VDD: the VSS margin strip and the VSS bus) are cut around it, with
-#   the clearance below on each side;
-# - each tap is moved from its even place along the edge to the nearest place
-#   where that cut takes no TopVia2 cut of the other rail, so that no partition
-#   pin or strap loses a via and no cut is left without metal above it;
+# - the other rail's TopMetal2 wires that a column crosses (VDD: the VSS margin
+#   strip and the VSS bus; VSS: the VDD margin strip) are cut around it, with
+#   the clearance below on each side, which is TopMetal2's spacing rule with
+#   a margin, since a cut end runs parallel to the column for 15 um at most;
+# - the taps start at an even pitch from the west edge to the east edge, so
+#   that the outer taps stand at the die's ends and every piece of a cut wire
+#   keeps a tap of its own; each tap then moves to the nearest place where its
+#   cut takes no TopVia2 cut of the other rail, so that no partition pin or
+#   strap loses a via and no cut is left without metal above it;
 # - the rails' old pins on the buses are replaced by one pin a tap, at the edge.
 
-set supply_tap_order {VSS VDD}
+set supply_tap_order {VDD VSS}
 set supply_tap_count 10
 set supply_tap_width 24.0
-set supply_tap_clearance 5.0
+set supply_tap_clearance 3.0
 set supply_tap_pin_height 10.0
 set supply_tap_step 0.48
 set supply_tap_reach 60.0
@@ -109,15 +112,16 @@ proc tap_blocked {name x} {
   return 0
 }
 
-# Place the taps: even places along the edge, each moved to the nearest
+# Place the taps: even places from edge to edge, each moved to the nearest
 # unblocked one in steps of the placement grid
 set step [ord::microns_to_dbu $supply_tap_step]
 set reach [ord::microns_to_dbu $supply_tap_reach]
 set taps {}
 for {set tap 0} {$tap < $supply_tap_count} {incr tap} {
   set name [lindex $supply_tap_order [expr {$tap % 2}]]
-  set centre [expr {[$die xMin] + $die_width * (2 * $tap + 1) / (2 * $supply_tap_count)}]
-  set even [expr {($centre - $tap_width / 2) / $step * $step}]
+  set centre [expr {[$die xMin] + $die_width * $tap / ($supply_tap_count - 1)}]
+  set left [expr {min(max($centre - $tap_width / 2, [$die xMin]), [$die xMax] - $tap_width)}]
+  set even [expr {($left - [$die xMin]) / $step * $step + [$die xMin]}]
   set found {}
   for {set shift 0} {$shift <= $reach && $found eq ""} {incr shift $step} {
     foreach x [list [expr {$even + $shift}] [expr {$even - $shift}]] {
