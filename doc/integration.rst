@@ -108,27 +108,63 @@ Metal5, and its supply grid uses Metal1 rails, TopMetal1 and TopMetal2. No layer
 is left free over the block, so route your own wires around it or through the
 notch.
 
-Each rail has a 15 um TopMetal2 bus along the south edge, over the partitions'
-south ends and joined to every TopMetal1 supply pin of the partitions. Five
-taps on each bus are the block's only supply pins. Connect your supply to those
-taps alone, because the block's drop was measured with ideal sources there.
+Each rail has a 15 um TopMetal2 bus along the south edge, over the
+partitions' south ends and joined to every TopMetal1 supply pin of the
+partitions: VSS at y 27.74 to 42.74 um and VDD at y 47.74 to 62.74 um. Ten
+taps on TopMetal2 are the block's only supply pins. Each is a 24 um wide
+column from the die's south edge up to its own bus, and its pin is the
+column's southmost 10 um (y 0 to 10 um). Along the edge the taps alternate,
+VDD first from the west, and no metal of the other rail lies between a tap and
+the edge, so you can feed every tap with a straight TopMetal2 wire from the
+south. Connect your supply to those pins alone, because the block's drop was
+measured with ideal sources there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 30 36
+   :widths: 20 40 40
 
    * - Rail
-     - Bus (y, um)
-     - Taps (each 30 x 15 um, TopMetal2)
-     - Tap centres (x, um)
-   * - VSS
-     - 27.74 to 42.74
-     - y 27.74 to 42.74
-     - 633.72, 1,892.16, 3,150.60, 4,409.04, 5,667.48
+     - Pins (x of the left and right edge, um)
+     - Current at the workload (estimate: typical corner)
    * - VDD
-     - 47.74 to 62.74
-     - y 47.74 to 62.74
-     - 638.72, 1,897.16, 3,155.60, 4,414.04, 5,672.48
+     - 10.56 to 34.56
+     - 14.8 mA
+   * - VSS
+     - 688.80 to 712.80
+     - 31.7 mA
+   * - VDD
+     - 1,389.60 to 1,413.60
+     - 25.6 mA
+   * - VSS
+     - 2,090.88 to 2,114.88
+     - 30.7 mA
+   * - VDD
+     - 2,786.88 to 2,810.88
+     - 27.6 mA
+   * - VSS
+     - 3,492.96 to 3,516.96
+     - 27.8 mA
+   * - VDD
+     - 4,179.36 to 4,203.36
+     - 28.8 mA
+   * - VSS
+     - 4,895.04 to 4,919.04
+     - 23.1 mA
+   * - VDD
+     - 5,607.84 to 5,631.84
+     - 29.4 mA
+   * - VSS
+     - 6,271.68 to 6,295.68
+     - 12.6 mA
+
+Keep each feed within its pin's 24 um width where it crosses the die's edge.
+The VDD columns pass the VSS bus and the VSS margin strip (y 4.13 to 7.88 um)
+through gaps that leave 3 um of TopMetal2 spacing on each side of the column,
+and the VSS columns pass the VDD margin strip (y 12.13 to 15.88 um) in the
+same way. The LEF abstract blocks TopMetal2 over the whole outline, so a
+router reaches each pin only across the die's edge. A chip that runs VDD and
+VSS trunks side by side south of the block must cross one trunk with the other
+rail's feeds on TopMetal1, with TopVia2 at each end.
 
 Above the buses, 6 um TopMetal2 straps of alternating rails cross the
 partitions and the strip at a 30 um pitch. TopMetal1 strap pairs in the
@@ -142,9 +178,12 @@ full-rate workload, which is 1.6% at the workload's power. It is split as 0.7%
 inside the partition, measured from the south ends of its TopMetal1 straps, and
 0.9% at the top, measured from the taps. The two drops add, so their sum at
 each partition is held to 1.6%. The two budgets take the whole limit, measured
-from the taps, so no share of it is left for your grid. The drop in your grid
-up to the taps comes on top. The block draws 151.4 mW at the workload
-(estimate: typical corner), of which the four partitions take 133.7 mW.
+from the taps, and the drop in your grid up to the taps comes on top. As
+measured, the block's worst cell sees 0.78% (VDD, in the strip), so your grid
+may drop up to 0.82% of the supply at the workload's power (1.02% at 1.25
+times that power) before any cell of the block is past the limit. The block
+draws 151.4 mW at the workload (estimate: typical corner), of which the four
+partitions take 133.7 mW.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +197,15 @@ up to the taps comes on top. The block draws 151.4 mW at the workload
      - 0.23% on VDD, 0.22% on VSS
    * - Top, from the taps
      - 0.9%
-     - 0.71% on VDD, 0.64% on VSS
-   * - Sum at the worst partition (``u_stripe0``)
+     - 0.78% on VDD, 0.67% on VSS
+   * - Sum at the worst partition (``u_stripe2`` on VDD, ``u_stripe0`` on VSS)
      - 1.6%
-     - 0.35% on VDD, 0.31% on VSS
+     - 0.42% on VDD, 0.34% on VSS
+
+At 1.25 times the workload's power the most loaded tap carries 39.7 mA, which
+is 1.65 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
+the most loaded TopVia2 array carries 0.97 mA a cut against 10 mA. Figures
+come from run record "Run 8: supply taps on the south edge".
 
 Clocks
 ------

@@ -478,6 +478,12 @@ between VSS taps, where the current along it is smallest.
      - VDD margin strip
 
 VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
+At 1.25 times the workload's power the taps carry 15.8 to 39.7 mA each. The
+most loaded one, the VSS tap at x 688.80 um, uses 1.65 mA per um of its width
+against TopMetal2's DC limit of 16 mA/um, and the most loaded TopVia2 array
+under the buses and straps carries 0.97 mA a cut against the limit of 10 mA
+(run record "Run 8: supply taps on the south edge"). ``make tap-currents``
+checks both on every sign-off run.
 The taps were moved to the south edge in release 1.1 by a metal-only ECO of
 release 1.0, whose pins stood on the buses, VDD north of VSS, where no chip
 wire could reach VDD from the south without crossing VSS. The ECO changes
