@@ -171,3 +171,88 @@ the finding, and whether that coverage exists yet.
      - minor
      - Four-phase handshakes start on the request's rising edge alone.
      - ``reset_jtag``
+
+Supply taps on the south edge
+-----------------------------
+
+The move of the supply taps to the south edge (release 1.1) was reviewed by
+reading the requirements, the specification and the plan alone, with the
+kit's technology LEF and DRC decks for layer figures, before the ECO layout
+was judged. The review worked each case with hand figures and small resistor
+models. The plan under review put the taps at the middles of ten even shares
+of the edge, VSS first, with 5 um of clearance. Drop and current figures in
+the last column come from the top's sign-off ir check on the ECO layout and
+``make tap-currents`` (run record "Run 8: supply taps on the south edge").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R3-1
+     - The five VDD columns cut the VSS bus and strip into six pieces for five
+       VSS taps. The piece east of the last VDD tap (x 6,016.5 to 6,309.1 um)
+       kept no tap, over 4 to 5 of partition 3's VSS pins (about 5 mA), and the
+       VDD strip west of the first VSS tap had none either. The claim that every
+       gap lies midway between the other rail's taps was false at both ends.
+     - major
+     - The taps start at an even pitch of a ninth of the die's width from edge
+       to edge, VDD first, so that the outer columns stand at the die's ends.
+       Every piece left holds a tap of its own rail, apart from three pieces
+       about 3 um long that hold only a margin strap's via.
+     - ``flow/dmu_top/supply.tcl`` log (tap places); ``check_power_grid`` in
+       the supply stage; sign-off ir
+   * - R3-2
+     - The specification said that a VSS partition pin under a VDD gap keeps
+       its TopVia2 cuts. With no VSS metal left above a gap, such a cut would
+       be bare or would short to the VDD column.
+     - minor (text)
+     - No gap holds a TopVia2 of the other rail, which the stage asserts when
+       it places a tap; the text now says so.
+     - sign-off frozen (TopVia2 unchanged), drc and lvs
+   * - R3-3
+     - Partition pins on a piece without a tap are fed from the north only,
+       while the partition's budget counts from the south ends of its straps.
+     - risk
+     - Removed with R3-1. ``make ir-sum`` adds the partition's worst drop to
+       the top's worst drop at that partition's pins.
+     - sign-off ir (top 0.78% VDD, 0.67% VSS); ``ir-sum`` (0.42%, 0.34%)
+   * - R3-4
+     - With the first VDD tap at x 912 um, the VDD bus ran 915 um one-sided to
+       partition 0's west edge; a bus-only model put the drop there at 0.87%,
+       and the sum 0.4 mV under 1.6%.
+     - risk
+     - The outer taps now stand at the ends; no point of a bus is more than
+       700 um from a tap of its rail.
+     - sign-off ir; ``ir-sum``
+   * - R3-5
+     - Under the notch, the channel between partitions 2 and 3 feeds the east
+       end of the strip; a gap beside it could take its VSS strap's vias.
+     - question
+     - The tap search refuses any place whose gaps hold a TopVia2 of the other
+       rail, channel straps included.
+     - supply stage log; sign-off frozen (TopVia2 unchanged)
+   * - R3-6
+     - The chip's cost of alternating taps (one trunk crossed by the other
+       rail's feeds on TopMetal1) and the feed width that a pin accepts were
+       not stated.
+     - question
+     - The integration guide gives the pins, the 24 um feed width, the cut ends
+       beside each pin and the crossing.
+     - ``make supply-taps`` on the hand-off LEF and GDS
+   * - R3-7
+     - No run was named for release 1.1.
+     - question
+     - Run record 8 and the release record give the ECO's sign-off runs.
+     - sign-off of release 1.1
+
+The review found sound, with wide margins: the most loaded tap's current
+against TopMetal2's limit, the TopVia2 current a cut (either reading of the
+LEF's cut-layer unit), the bus currents, TopMetal2 spacing at the cut ends,
+and the wide-metal and slot rules on a column joined to a bus. It also noted
+that the 5 um clearance first chosen was more than the rules need, which the
+3 um clearance now uses.
