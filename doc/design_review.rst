@@ -227,7 +227,7 @@ the last column come from the top's sign-off ir check on the ECO layout and
        and the sum 0.4 mV under 1.6%.
      - risk
      - The outer taps now stand at the ends; no point of a bus is more than
-       700 um from a tap of its rail.
+       715 um from a tap of its rail.
      - sign-off ir; ``ir-sum``
    * - R3-5
      - Under the notch, the channel between partitions 2 and 3 feeds the east
