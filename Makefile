@@ -342,6 +342,17 @@ signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
 	wait $$sims
 	@$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_RUN) --levels $(BLOCKS) --steps $(SIGNOFF_STEPS)
 
+# The top's whole sign-off with the kit's extra DRC rules as well, in a folder
+# of its own; run it after make signoff, whose partition report it reads
+.PHONY: signoff-extra
+signoff-extra:
+	@echo "sign-off of dmu_top with the kit's extra DRC rules"
+	@start=$$(date +%s); \
+	signoff run signoff/dmu_top_extra.toml -j $(NUM_THREADS) --out $(B)/signoff-extra/dmu_top \
+	  > $(B)/signoff-extra.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(B)/signoff-extra.log; \
+	echo "sign-off with the extra rules took $$(( $$(date +%s) - start )) s"; exit $$status
+
 signoff-sims:
 	@mkdir -p $(SIGNOFF_RUN)
 	@for step in $(SIGNOFF_SIMS); do \
