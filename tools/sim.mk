@@ -25,7 +25,7 @@ BENCH_CELL_LIB = $(BENCH_CELL_DIR)/sg13g2_udp.v -v $(BENCH_CELL_DIR)/sg13g2_stdc
 
 BENCH_BIN = $(BENCH_DIR)/verilator/Vdmu_tb
 
-.PHONY: bench bench-full-frame bench-sim bench-build
+.PHONY: bench bench-full-frame bench-sim bench-build bench-stripe
 
 bench-build: $(BENCH_BIN)
 
@@ -49,15 +49,42 @@ define bench_verdict
 	echo "$$test: $$verdict in $$(( $$(date +%s%N) / 1000000 - start )) ms"
 endef
 
-bench: $(BENCH_BIN)
+# Run each test of a Verilator bench: binary, tests, log folder
+define bench_runs
 	@failed=0; total_start=$$(( $$(date +%s%N) / 1000000 )); \
-	for test in $(BENCH_TESTS); do \
+	for test in $(2); do \
 	  start=$$(( $$(date +%s%N) / 1000000 )); \
-	  $(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; status=$$?; \
-	  $(call bench_verdict,$(BENCH_DIR)/$$test.log); \
+	  $(1) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(3)/$$test.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$(3)/$$test.log); \
 	done; \
 	echo "all runs: $$(( $$(date +%s%N) / 1000000 - total_start )) ms, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+bench: $(BENCH_BIN)
+	$(call bench_runs,$(BENCH_BIN),$(BENCH_TESTS),$(BENCH_DIR))
+
+# The partition bench drives dmu_stripe alone. Its stuck SRAM cells are
+# bound into the kit's behavioral SRAM core, so it needs no model of its own.
+# The 2,056-line frame runs here only, because it would take the partition's
+# sign-off runs past their 40 seconds.
+STRIPE_BENCH_TESTS ?= tall_frame late_row line_limit mbist_fault frame_2056
+STRIPE_BENCH_FILES = tb/dmu_tb_pkg.sv tb/dmu_sram_fault.sv tb/dmu_stripe_tb.sv
+STRIPE_BENCH_DIR = $(BENCH_DIR)/stripe
+STRIPE_BENCH_BIN = $(STRIPE_BENCH_DIR)/verilator/Vdmu_stripe_tb
+
+$(STRIPE_BENCH_BIN): $(BENCH_RTL) $(STRIPE_BENCH_FILES) $(BENCH_CELL_MODEL)
+	@mkdir -p $(STRIPE_BENCH_DIR)/verilator
+	@echo "building the partition bench in Verilator"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  +define+FUNCTIONAL -j $(BENCH_THREADS) --top-module dmu_stripe_tb \
+	  -Mdir $(STRIPE_BENCH_DIR)/verilator -o Vdmu_stripe_tb \
+	  $(BENCH_KIT_MODELS) $(BENCH_CELL_MODEL) $(BENCH_RTL) $(STRIPE_BENCH_FILES) \
+	  > $(STRIPE_BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -E '^%Error' $(STRIPE_BENCH_DIR)/verilator/build.log | head -20; exit 1; }
+
+bench-stripe: $(STRIPE_BENCH_BIN)
+	$(call bench_runs,$(STRIPE_BENCH_BIN),$(STRIPE_BENCH_TESTS),$(STRIPE_BENCH_DIR))
 
 # Two whole frames from the reference model, correction enabled and then
 # disabled, on the Verilator bench. The case is written at run time, because
