@@ -89,3 +89,11 @@ mode = "func"
 patch = "tests/faults/row_number_bit7.patch"
 command = "make bench-full-frame"
 says = "full_frame: FAIL"
+
+# Partition bench: BIST with stuck SRAM cells, a node row that arrives late,
+# the line limit lowered in mid-line, and a 1,032-line frame with node rows
+# up to 129
+[[extra_bench]]
+top = "dmu_stripe_tb"
+files = ["tb/dmu_tb_pkg.sv", "tb/dmu_sram_fault.sv", "tb/dmu_stripe_tb.sv"]
+plusargs = ["+test=tall_frame", "+test=late_row", "+test=line_limit", "+test=mbist_fault"]
