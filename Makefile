@@ -272,13 +272,24 @@ ci-flow:
 	done; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; echo "ci-flow passed"
 
-
 # Continuous integration: model tests, the bench, coverage and mutants of
-# both levels and the full-height frame side by side, then the flow checks
+# both levels, the full-height frame, the partition bench and the mutant
+# proofs side by side, then the flow checks
 SIGNOFF_JOBS ?= 7
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci model-test function-dmu_stripe function-dmu_top
+.PHONY: ci model-test function-dmu_stripe function-dmu_top prove-mutants
+
+# Proofs of the mutants that no test at the ports can tell apart, each with a
+# control that must fail; the script's own lines are printed with a prefix, so
+# that a control's expected FAIL is not read as the step's verdict
+prove-mutants:
+	@mkdir -p $(B)
+	@echo "mutant proofs"
+	@$(PYTHON) tests/formal/prove_mutants.py --out $(B)/formal > $(B)/formal.log 2>&1; status=$$?; \
+	grep -E ': (PASS|FAIL)|passed' $(B)/formal.log | sed 's/^/  proof | /'; \
+	if [ $$status -eq 0 ]; then echo "PASS prove-mutants: $$(tail -1 $(B)/formal.log)"; \
+	else echo "FAIL prove-mutants: exit $$status, see $(B)/formal.log"; exit 1; fi
 
 model-test:
 	@echo "model tests"
@@ -298,11 +309,14 @@ ci:
 	$(MAKE) --no-print-directory function-dmu_top > $(B)/ci-function-dmu_top.out 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dmu_stripe > $(B)/ci-function-dmu_stripe.out 2>&1 & stripe=$$!; \
 	$(MAKE) --no-print-directory bench-full-frame > $(B)/ci-full-frame.out 2>&1 & frame=$$!; \
+	{ $(MAKE) --no-print-directory bench-stripe && $(MAKE) --no-print-directory prove-mutants; } \
+	  > $(B)/ci-stripe-proofs.out 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	wait $$top || failed="$$failed function-dmu_top"; \
 	wait $$stripe || failed="$$failed function-dmu_stripe"; \
 	wait $$frame || failed="$$failed bench-full-frame"; \
-	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out; \
+	wait $$proofs || failed="$$failed bench-stripe/prove-mutants"; \
+	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out $(B)/ci-stripe-proofs.out; \
 	grep -E '^(full_frame|pixels checked|case generated)' $(B)/ci-full-frame.out; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
@@ -315,7 +329,7 @@ signoff/dmu_stripe.sources.toml: $(B)/dmu_stripe/final.odb scripts/power_sources
 # full-height frame run beside the sign-off runs. Every step runs, and the
 # summary at the end fails the target on any miss.
 SIGNOFF_RUN = $(B)/signoff-run
-SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame
+SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame bench-stripe prove-mutants
 SIGNOFF_STEPS = $(OWN_CHECKS) $(SIGNOFF_SIMS)
 
 # Run one step into its own log and status file
