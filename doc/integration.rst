@@ -499,23 +499,30 @@ has no jtag mode and no TAP file.
 Open points
 -----------
 
-- The top's DRC runs the kit's main rules only, because the extra rules had
-  not finished after more than two hours on this die. The partition is checked
-  with both.
+- The top's sign-off runs the kit's main DRC rules, as any release of over
+  10,000 cells does. A whole sign-off run of the top with the extra rules as
+  well took 69 minutes on the layout of release 1.1 and found no marker (run
+  record "Run 8: supply taps on the south edge"); ``make signoff-extra``
+  repeats it. Metal density is not checked at either level.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
-- Some mutants survive the testbench. In the partition 4 of 30 mutants and 2
-  of 20 control mutants survive, and at the top 2 of 30 and 3 of 20. Both
-  levels meet the required catch rates of 85% and 70%.
+- Sign-off's mutants check catches 29 of 30 and 19 of 20 partition
+  mutants, and 28 of 30 and 17 of 20 at the top, against bars of 85% and
+  70%. Four of the top's five survivors are proved to change no output by
+  ``make prove-mutants``, one of them under a modelled rule of how the top
+  writes LINES. Three survivors are left. Bit 8 of a bank's node row number
+  (partition) shows only from row 256 up, and the 2,056-line frame of ``make
+  bench-stripe`` catches it outside sign-off. A prefetch slot whose landed
+  flag is not cleared (partition) is always refilled before it is read, by
+  reasoning; two proof attempts ended undecided. A slot marked landed after
+  plane 1 instead of plane 3 (top) releases a held pixel two cycles early with
+  every value unchanged, and no latency is specified for that release.
 - The SPEF comes from the kit's nominal extraction rules, scaled per corner as
   sign-off does. The kit's separate minimum and maximum rule files give 2.2 to
   2.8 times the nominal capacitance and agree with no sign-off corner, so they
   are not used. A flow that extracts with them sees far more wire
   capacitance than sign-off did.
-- No chip-level connection to the supply taps has been drawn. TopMetal2 is the
-  kit's top routing layer, and on it a feed from the south edge would cross the
-  other rail. The VSS bus lies south of the VDD bus, and 3.75 um TopMetal2
-  strips of both rails run along the south margin (VSS at y = 6.0 um, VDD at
-  y = 14.0 um).
+- No chip-level feed to the supply pins has been drawn. The hand-off's tap
+  check shows that each pin can be reached from the south edge.
 - No chip-level route to stripe 3's pixel inputs through their Metal4 slots
   has been tried.
