@@ -151,3 +151,34 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 7
+   * - 8
+     - dmu_top
+     - supply ECO of release 1.0; sign-off with the extra DRC rules, all
+       checks passed but record
+     - +0.821
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 215,754
+     - Run 8
+   * - 9
+     - dmu_stripe
+     - release 1.1, SIGNOFF PASS and release
+     - +0.541
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 467,266
+     - Run 9
+   * - 9
+     - dmu_top
+     - release 1.1, SIGNOFF PASS and release
+     - +0.821
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 215,754
+     - Run 9
