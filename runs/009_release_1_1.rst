@@ -90,6 +90,10 @@ CI
   pixels checked: 7168000 of 7168000
   ci passed
 
+It passed again on commit a59f7b7, in 10.6 minutes. That commit adds only
+documents to the release commit: this record, the README, the table of runs,
+the integration guide's open points and the layout picture.
+
 Before and after
 ----------------
 
