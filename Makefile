@@ -293,7 +293,7 @@ prove-mutants:
 
 model-test:
 	@echo "model tests"
-	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py
+	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py tests/test_idle_power.py
 
 $(addprefix function-,$(BLOCKS)): function-%:
 	@echo "sign-off of $* in $(CI_FUNCTION)"
@@ -367,6 +367,28 @@ signoff-extra:
 	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(B)/signoff-extra.log; \
 	echo "sign-off with the extra rules took $$(( $$(date +%s) - start )) s"; exit $$status
 
+# Power of both levels while idle, on a window of the bench's mbist run, and
+# the check that it is at most a quarter of the workload's. Each partition
+# counts at the top with its own idle run's power, which a copy of the top's
+# idle configuration under build/ states.
+IDLE_OUT = $(B)/signoff-idle
+.PHONY: signoff-idle idle-power
+signoff-idle:
+	@mkdir -p $(IDLE_OUT)
+	@signoff run signoff/dmu_stripe_idle.toml --only power --out $(IDLE_OUT)/dmu_stripe > $(IDLE_OUT)/dmu_stripe.log 2>&1; \
+	grep -E '^figures' $(IDLE_OUT)/dmu_stripe.log | sed 's/^/  dmu_stripe idle /'; \
+	grep -q '^PASS  power' $(IDLE_OUT)/dmu_stripe.log || { echo "FAIL signoff-idle: the partition's idle power run failed"; exit 1; }
+	@$(PYTHON) -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	print("include = [\"signoff/dmu_top_idle.toml\"]\n\n[power]\nmacro_mw = { dmu_stripe = %.3f }" % power)' \
+	  $(IDLE_OUT)/dmu_stripe/report.json > $(IDLE_OUT)/dmu_top_idle.toml
+	@signoff run $(IDLE_OUT)/dmu_top_idle.toml --only power --out $(IDLE_OUT)/dmu_top > $(IDLE_OUT)/dmu_top.log 2>&1; \
+	grep -E '^figures' $(IDLE_OUT)/dmu_top.log | sed 's/^/  dmu_top idle /'; \
+	grep -q '^PASS  power' $(IDLE_OUT)/dmu_top.log || { echo "FAIL signoff-idle: the top's idle power run failed"; exit 1; }; \
+	echo "PASS signoff-idle: both idle power runs passed"
+
+idle-power:
+	@$(PYTHON) scripts/idle_power.py --workload $(SIGNOFF_OUT_dmu_top)/report.json --idle $(IDLE_OUT)/dmu_top/report.json
+
 signoff-sims:
 	@mkdir -p $(SIGNOFF_RUN)
 	@for step in $(SIGNOFF_SIMS); do \
@@ -380,7 +402,8 @@ FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
-OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps supply-taps-1.0
+OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps supply-taps-1.0 \
+  signoff-idle idle-power
 FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \

@@ -14,6 +14,11 @@ and lists the registers that are clocked on most cycles while their value
 does not change: clock pin toggling at 90% or more of the clock's rate, and
 Q changing on fewer than 1% of the clock edges.
 
+Synthesis flattens the design, so combinational cells keep no unit's name.
+With the level's netlist (--netlist), each is given to the units of the
+registers, SRAMs and partitions whose input cone holds it, its power split
+evenly among them.
+
 The clock-pin share of a register is an estimate: each cell type's energy
 per clock edge is taken from the registers of that type whose D and Q never
 toggle in the run (all of their internal power is then the clock pin's), and
@@ -110,7 +115,58 @@ def unit_of(level, name):
             return unit
     if CLOCK_TREE_NAME.match(name):
         return "clock tree"
-    return "unattributed (synthesis and repair cells)"
+    return "paths to output ports, tie cells"
+
+
+OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+
+def read_netlist(path):
+    """Instance name -> (cell, {pin: net}) from a flat gate-level netlist."""
+    text = Path(path).read_text()
+    body = text[text.index(");", text.index("module ")) + 2:]
+    instances = {}
+    for match in INSTANCE.finditer(body):
+        cell, name, pins = match.groups()
+        if cell in ("wire", "input", "output", "assign", "inout"):
+            continue
+        connections = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(pins)}
+        instances[name.strip().lstrip("\\")] = (cell, connections)
+    if not instances:
+        raise ValueError(f"{path}: no instances")
+    return instances
+
+
+def cone_units(level, instances):
+    """Combinational instance -> units whose registers, SRAMs or partitions it feeds."""
+    driver = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
+                driver[net] = name
+    owners = defaultdict(set)
+
+    def walk(net, unit):
+        stack = [net]
+        while stack:
+            name = driver.get(stack.pop())
+            if name is None or unit in owners[name]:
+                continue
+            cell, pins = instances[name]
+            if SEQUENTIAL.search(cell) or SRAM.match(cell) or CLOCK_GATE.search(cell) or CLOCK_TREE_NAME.match(name):
+                continue
+            owners[name].add(unit)
+            stack.extend(net for pin, net in pins.items() if pin not in OUTPUT_PINS)
+
+    for name, (cell, pins) in instances.items():
+        if SEQUENTIAL.search(cell) or SRAM.match(cell) or CLOCK_GATE.search(cell) or cell == PARTITION:
+            unit = "paths into the partitions" if cell == PARTITION else unit_of(level, name)
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS and not pin.startswith("A_DOUT") and pin not in ("CLK", "A_CLK", "GATE_N"):
+                    walk(net, unit)
+    return owners
 
 
 def register_group(name):
@@ -119,7 +175,7 @@ def register_group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def breakdown(level, rows, activity, clock_rate):
+def breakdown(level, rows, activity, clock_rate, owners=None):
     kinds = defaultdict(float)
     units = defaultdict(lambda: defaultdict(float))
     leakage = 0.0
@@ -169,6 +225,13 @@ def breakdown(level, rows, activity, clock_rate):
             continue
         else:
             kind = "combinational"
+            if owners is not None and owners.get(name):
+                share = 1.0 / len(owners[name])
+                kinds[kind] += dynamic
+                for owner in owners[name]:
+                    units[owner][kind] += dynamic * share
+                    units[owner]["leakage"] += row["leakage"] * share
+                continue
         kinds[kind] += dynamic
         units[unit][kind] += dynamic
         units[unit]["leakage"] += row["leakage"]
@@ -181,6 +244,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(UNITS))
     parser.add_argument("--report", required=True, help="sign-off's output folder of the level (holds power/ and activity/)")
     parser.add_argument("--clock", default="clk", help="the main clock port")
+    parser.add_argument("--netlist", help="the level's final netlist, to give combinational cells to units")
     parser.add_argument("--json", help="write the figures here")
     parser.add_argument("--idle-top", type=int, default=25, help="register groups to list")
     args = parser.parse_args()
@@ -195,7 +259,8 @@ def main():
         if args.clock not in activity:
             raise KeyError(f"no activity for the clock port {args.clock}")
         clock_rate = activity[args.clock][0]
-        kinds, units, idle_groups, energy, registers = breakdown(args.level, rows, activity, clock_rate)
+        owners = cone_units(args.level, read_netlist(args.netlist)) if args.netlist else None
+        kinds, units, idle_groups, energy, registers = breakdown(args.level, rows, activity, clock_rate, owners)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"power_breakdown: cannot run: {error}", file=sys.stderr)
         sys.exit(2)
@@ -205,7 +270,7 @@ def main():
     partitions = total - own
     if partitions > 1e-6:
         kinds["partitions"] = partitions * 1e-3
-    print(f"{args.level}: {total:.2f} mW at the workload ({registers} registers, clock {clock_rate / 2e6:.1f} MHz)")
+    print(f"{args.level}: {total:.2f} mW on the run's activity ({registers} registers, clock {clock_rate / 2e6:.1f} MHz)")
     print(f"  own cells {own:.2f} mW" + (f", partitions {partitions:.2f} mW" if partitions > 1e-6 else ""))
     print("\nBy kind (leakage of every kind on its own line)")
     print(f"  {'kind':34s} {'mW':>8s} {'share':>7s}")
