@@ -114,3 +114,9 @@ start = "build/dmu_top/base.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
 reason = "the supply taps move to the south edge by an ECO that leaves the base layers and all signal wiring of release 1.0 as they were"
+
+# Power at the full-rate workload, typical corner: 15% below release 1.1's
+# 151.4 mW
+[[goal]]
+figure = "power_mw"
+max = 128.7
