@@ -51,3 +51,6 @@ set placement_density 0.6
 
 # Clock tree and repair
 set hold_margin 0.1
+
+# Inputs that case analysis holds constant, buffered and repaired as signals
+set constant_inputs {test_mode}

@@ -4,6 +4,13 @@ load_stage gpl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Buffer and repair the inputs that case analysis holds constant like any
+# other net, since both steps pass constant nets over and a long one then
+# breaks the slew limit. Later stages read the constraints afresh.
+foreach port $constant_inputs {
+  unset_case_analysis [get_ports $port]
+}
+
 # Buffer the ports, so that no port wire loads logic directly
 buffer_ports -inputs -outputs
 
