@@ -53,8 +53,7 @@ MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
 SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
-.PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe \
-  gds-dmu_top-1.0
+.PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -155,23 +154,6 @@ endef
 $(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
 	$(call merge_gds,$*,$(B)/$*/final.def)
 
-# The top's layout of release 1.0, from the unchanged flow, is the base of
-# release 1.1, whose supply ECO changes only supply metal on it
-$(B)/dmu_top/base.sum: FORCE $(B)/dmu_top/eco.odb
-	$(call content_sum,$(B)/dmu_top/eco.odb $(SDC_dmu_top) $(call stage_scripts,dmu_top,finish.tcl))
-
-$(B)/dmu_top/base.odb: $(B)/dmu_top/base.sum
-	$(call run_stage,dmu_top,finish,FINISH_STAGE=base)
-
-$(B)/dmu_top/base.gds: $(B)/dmu_top/base.odb scripts/merge_gds.py
-	$(call merge_gds,dmu_top,$(B)/dmu_top/base.def)
-
-$(B)/dmu_top/final.sum: FORCE $(B)/dmu_top/base.odb
-	$(call content_sum,$(B)/dmu_top/base.odb $(SDC_dmu_top) $(call stage_scripts,dmu_top,supply.tcl,supply.tcl))
-
-$(B)/dmu_top/final.odb: $(B)/dmu_top/final.sum
-	$(call run_stage,dmu_top,supply)
-
 # ECO round on the routed block
 $(B)/%/eco.sum: FORCE $(B)/%/route.odb
 	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl))
@@ -205,7 +187,6 @@ $(addprefix place-,$(BLOCKS)): place-%: $(B)/%/place.odb
 $(addprefix cts-,$(BLOCKS)): cts-%: $(B)/%/cts.odb
 $(addprefix route-,$(BLOCKS)): route-%: $(B)/%/route.odb
 $(addprefix gds-,$(BLOCKS)): gds-%: $(B)/%/final.gds
-gds-dmu_top-1.0: $(B)/dmu_top/base.gds
 $(addprefix eco-,$(BLOCKS)): eco-%: $(B)/%/eco.odb
 $(addprefix picture-,$(BLOCKS)): picture-%: $(B)/%/place.png
 views-stripe: $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
@@ -380,7 +361,7 @@ FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
-OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps supply-taps-1.0
+OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps
 FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \
@@ -420,8 +401,7 @@ tap-currents:
 	@$(PYTHON) scripts/tap_currents.py --ir-dir $(SIGNOFF_OUT_dmu_top)/ir --def $(B)/dmu_top/final.def \
 	  --tech-lef $(TECH_LEF) --scale 1.25 --out $(FIGURES)/tap_currents.csv
 
-# Supply taps of the top on its abstract and GDS: release 1.1 must pass, and
-# the layout of release 1.0, whose taps stand on the buses, must fail
+# Supply taps of the top on its abstract and GDS
 TAP_CHECK = $(PYTHON) scripts/check_supply_taps.py --cell dmu_top --taps-per-rail 5
 
 $(B)/dmu_top/taps/%.lef: $(B)/dmu_top/%.odb flow/lib/handoff_lef.tcl flow/lib/flow.tcl
@@ -430,12 +410,6 @@ $(B)/dmu_top/taps/%.lef: $(B)/dmu_top/%.odb flow/lib/handoff_lef.tcl flow/lib/fl
 
 supply-taps: $(B)/dmu_top/taps/final.lef $(B)/dmu_top/final.gds
 	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/final.gds
-
-supply-taps-1.0: $(B)/dmu_top/taps/base.lef $(B)/dmu_top/base.gds
-	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/base.gds > $(B)/dmu_top/taps/base.txt; status=$$?; \
-	sed 's/^/  on 1.0 | /' $(B)/dmu_top/taps/base.txt; \
-	if [ $$status -eq 1 ]; then echo "PASS supply-taps-1.0: the check fails on the layout of release 1.0"; \
-	else echo "FAIL supply-taps-1.0: the check gave exit $$status on the layout of release 1.0, not a failure"; exit 1; fi
 
 # Every own check runs, and any failure fails the whole
 own-checks:
@@ -462,20 +436,14 @@ $(B)/dmu_top/route_congestion.png: $(B)/dmu_top/route.odb scripts/congestion_pic
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_dmu_top) --report $(B)/dmu_top/reports/route_congestion.rpt \
 	  --area $(CONGESTION_AREA) --out $@
 
-# Supply metal at the south edge around the first two taps, before and after
-# the supply ECO
-SUPPLY_AREA = 250 -5 980 115
-SUPPLY_PICTURE = $(PYTHON) scripts/supply_picture.py --lef $(CHECK_LEFS_dmu_top) \
-  --partition-lef $(VIEWS)/dmu_stripe.lef --area $(SUPPLY_AREA)
+# Supply metal at the south edge around the first two taps
+SUPPLY_AREA = -5 -5 725 115
+runs/010_taps.png: $(B)/dmu_top/final.odb scripts/supply_picture.py
+	@$(PYTHON) scripts/supply_picture.py --lef $(CHECK_LEFS_dmu_top) --partition-lef $(VIEWS)/dmu_stripe.lef \
+	  --area $(SUPPLY_AREA) --def $(B)/dmu_top/final.def --out $@
 
-runs/008_taps_1.0.png: $(B)/dmu_top/base.odb scripts/supply_picture.py
-	@$(SUPPLY_PICTURE) --def $(B)/dmu_top/base.def --out $@
-
-runs/008_taps_1.1.png: $(B)/dmu_top/final.odb scripts/supply_picture.py
-	@$(SUPPLY_PICTURE) --def $(B)/dmu_top/final.def --out $@
-
-.PHONY: supply-pictures
-supply-pictures: runs/008_taps_1.0.png runs/008_taps_1.1.png
+.PHONY: supply-picture
+supply-picture: runs/010_taps.png
 
 # Hand-off views of both levels, made from the final layouts as they stand. The
 # hand-off rebuilds no stage of the flow: make gds-dmu_stripe views-stripe

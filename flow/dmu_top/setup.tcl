@@ -38,8 +38,17 @@ set topmetal2_width 6.0
 set topmetal2_pitch 60.0
 set bus_width 15.0
 set bus_spacing 5.0
-set taps_per_rail 5
-set tap_width 30.0
+
+# Supply taps at the south edge
+set tap_rails {VDD VSS}
+set tap_count 10
+set tap_width 24.0
+set tap_pin_height 10.0
+set tap_step 0.48
+# A cut end faces a tap over 15 um at most, so TopMetal2's 2 um spacing applies
+# and not the 5 um of wide lines; 3 um keeps a margin on it
+set tap_clearance 3.0
+set tap_reach 60.0
 
 # Placement and routing
 set signal_layers Metal2-Metal5
