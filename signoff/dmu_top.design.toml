@@ -99,18 +99,9 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain enters a partition or passes between clk and coef_clk"
 
-# Supply feeds. Each rail is fed from five taps on its TopMetal2 bus along
-# the south edge. The flow makes the taps the level's only supply pins, so the
-# drop is measured from them and needs no listed sources.
+# Supply feeds. Each rail is fed from five taps at the south edge, TopMetal2
+# columns from the die's edge up to the rail's own bus, which the power grid
+# stage draws and makes the level's only supply pins, so the drop is measured
+# from them and needs no listed sources.
 [power]
 mode = "func"
-
-# Release 1.1 is a metal-only ECO of release 1.0 that changes only supply
-# wires and pins on TopMetal2. The cells, their places, the clock tree, the
-# signal pins and every layer below TopMetal2 are held to the layout of
-# release 1.0, which the unchanged flow rebuilds as base.def
-[frozen]
-start = "build/dmu_top/base.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
-reason = "the supply taps move to the south edge by an ECO that leaves the base layers and all signal wiring of release 1.0 as they were"
