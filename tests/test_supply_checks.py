@@ -135,6 +135,8 @@ RAISED = replace(GOOD_TAPS, 1, bottom=12.0)
 ON_TOPMETAL1 = replace(GOOD_TAPS, 3, layer="TopMetal1")
 VSS_UNDER_RAISED = Pin("VSS", "TopMetal2", (186.0, 0.0, 198.0, 6.0))
 TOPMETAL1_PIN = Pin("VDD", "TopMetal1", (500.0, 0.0, 506.0, 10.0))
+# Pins on the buses, VDD north of VSS at the same places, as release 1.0 had them
+ON_BUSES = [Tap("VSS", 60.0, 27.74), Tap("VDD", 60.0, 47.74), Tap("VSS", 300.0, 27.74), Tap("VDD", 300.0, 47.74)]
 
 TAP_CASES = {
     "good": (dict(taps=GOOD_TAPS), dict(taps=GOOD_TAPS), [], 0,
@@ -168,6 +170,11 @@ TAP_CASES = {
                                         "between it and the edge"]),
     "gds_strip_without_gap": (dict(taps=GOOD_TAPS), dict(taps=GOOD_TAPS, gapless=[180.0]), [], 1,
                               ["GDS: the metal of the VDD tap at x 180.00 um carries the label VSS"]),
+    "pins_on_buses": (dict(taps=ON_BUSES), dict(taps=ON_BUSES), [], 1,
+                      ["LEF: VDD pin at x 60.00 to 84.00 um stops 47.74 um short of the south edge",
+                       "LEF: VSS pin shape (60,27.74;84,37.74) lies between the VDD tap at x 60.00 um and the edge",
+                       "GDS: VSS tap at x 60.00 and VDD tap at x 60.00 um overlap along the edge",
+                       "GDS: top-layer metal not joined to the VDD tap at x 60.00 um lies between it and the edge"]),
     "lef_gds_disagree": (dict(taps=GOOD_TAPS), dict(taps=replace(GOOD_TAPS, 3, x=424.0)), [], 1,
                          ["LEF and GDS disagree on the taps"]),
     "lef_missing": (None, dict(taps=GOOD_TAPS), [], 2, ["cannot run"]),
