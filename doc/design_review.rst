@@ -204,8 +204,8 @@ the last column come from the top's sign-off ir check on the ECO layout and
        to edge, VDD first, so that the outer columns stand at the die's ends.
        Every piece left holds a tap of its own rail, apart from three pieces
        about 3 um long that hold only a margin strap's via.
-     - ``flow/dmu_top/supply.tcl`` log (tap places); ``check_power_grid`` in
-       the supply stage; sign-off ir
+     - power grid stage log (tap places); ``check_power_grid`` in the power
+       grid stage; sign-off ir
    * - R3-2
      - The specification said that a VSS partition pin under a VDD gap keeps
        its TopVia2 cuts. With no VSS metal left above a gap, such a cut would
@@ -213,7 +213,8 @@ the last column come from the top's sign-off ir check on the ECO layout and
      - minor (text)
      - No gap holds a TopVia2 of the other rail, which the stage asserts when
        it places a tap; the text now says so.
-     - sign-off frozen (TopVia2 unchanged), drc and lvs
+     - the power grid stage's check of each column; sign-off drc and lvs
+       (release 1.1: sign-off frozen, TopVia2 unchanged)
    * - R3-3
      - Partition pins on a piece without a tap are fed from the north only,
        while the partition's budget counts from the south ends of its straps.
@@ -235,7 +236,8 @@ the last column come from the top's sign-off ir check on the ECO layout and
      - question
      - The tap search refuses any place whose gaps hold a TopVia2 of the other
        rail, channel straps included.
-     - supply stage log; sign-off frozen (TopVia2 unchanged)
+     - power grid stage log and its check of each column (release 1.1:
+       sign-off frozen, TopVia2 unchanged)
    * - R3-6
      - The chip's cost of alternating taps (one trunk crossed by the other
        rail's feeds on TopMetal1) and the feed width that a pin accepts were

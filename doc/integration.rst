@@ -117,7 +117,9 @@ column's southmost 10 um (y 0 to 10 um). Along the edge the taps alternate,
 VDD first from the west, and no metal of the other rail lies between a tap and
 the edge, so you can feed every tap with a straight TopMetal2 wire from the
 south. Connect your supply to those pins alone, because the block's drop was
-measured with ideal sources there.
+measured with ideal sources there. The block's power grid stage draws the taps
+together with the grid, so every layout that the flow builds has them. In
+release 1.1 an ECO of the release 1.0 layout drew them, at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +127,7 @@ measured with ideal sources there.
 
    * - Rail
      - Pins (x of the left and right edge, um)
-     - Current at the workload (estimate: typical corner)
+     - Current at the workload, release 1.1 (estimate: typical corner)
    * - VDD
      - 10.56 to 34.56
      - 14.8 mA
@@ -179,9 +181,10 @@ inside the partition, measured from the south ends of its TopMetal1 straps, and
 0.9% at the top, measured from the taps. The two drops add, so their sum at
 each partition is held to 1.6%. The two budgets take the whole limit, measured
 from the taps, and the drop in your grid up to the taps comes on top. As
-measured, the block's worst cell sees 0.78% (VDD, in the strip), so your grid
-may drop up to 0.82% of the supply at the workload's power (1.02% at 1.25
-times that power) before any cell of the block is past the limit. The block
+measured in release 1.1, the block's worst cell sees 0.78% (VDD, in the
+strip), so your grid may drop up to 0.82% of the supply at the workload's
+power (1.02% at 1.25 times that power) before any cell of the block is past
+the limit. The block
 draws 151.4 mW at the workload (estimate: typical corner), of which the four
 partitions take 133.7 mW.
 
@@ -191,7 +194,7 @@ partitions take 133.7 mW.
 
    * - Drop at workload power
      - Budget
-     - Measured (estimate: typical corner)
+     - Release 1.1 (estimate: typical corner)
    * - Partition
      - 0.7%
      - 0.23% on VDD, 0.22% on VSS
@@ -202,10 +205,10 @@ partitions take 133.7 mW.
      - 1.6%
      - 0.42% on VDD, 0.34% on VSS
 
-At 1.25 times the workload's power the most loaded tap carries 39.7 mA, which
-is 1.65 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
-the most loaded TopVia2 array carries 0.97 mA a cut against 10 mA. Figures
-come from run record "Run 8: supply taps on the south edge".
+At 1.25 times the workload's power the most loaded tap of release 1.1 carries
+39.7 mA, which is 1.65 mA per um of its width against TopMetal2's DC limit of
+16 mA/um, and the most loaded TopVia2 array carries 0.97 mA a cut against
+10 mA. Figures come from run record "Run 8: supply taps on the south edge".
 
 Clocks
 ------

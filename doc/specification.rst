@@ -418,15 +418,20 @@ kit's 2 um TopMetal2 spacing applies, not the 5 um that wide lines need over
 a parallel run of 50 um. Each tap's pin is its southmost 10 um, and a
 chip-level TopMetal2 feed of up to 24 um width can land on it from the south.
 
-The taps start from an even pitch of one ninth of the die's width, from the
-west edge to the east edge, so that the outer taps stand at the die's ends.
+The top's power grid stage draws the taps right after pdngen, so the final
+layout comes straight from the flow. It starts each tap from an even pitch of
+one ninth of the die's width, from the west edge to the east edge, so that the
+outer taps stand at the die's ends.
 Every piece that the cuts leave of the VSS bus and of both margin strips
 therefore holds a tap of its own rail, apart from three pieces about 3 um
-long at the die's ends, each of which only holds the via of a margin strap. Each tap is then moved, by up to
-60 um, to the nearest place where its gaps hold no TopVia2 cut of the other
-rail. No partition pin, margin or channel strap, or strip therefore loses a
-via, and no cut is left without metal above it. The VSS bus is cut midway
-between VSS taps, where the current along it is smallest.
+long at the die's ends, each of which only holds the via of a margin strap.
+Each tap is then moved, by up to 60 um, to the nearest place where its gaps
+hold no TopVia2 cut of the other rail. No partition pin, margin or channel
+strap, or strip therefore loses a via, and no cut is left without metal above
+it. The VSS bus is cut midway between VSS taps, where the current along it is
+smallest. The stage stops with an error if any metal or TopVia2 of the other
+rail is left within a column's clearance, or if ``check_power_grid`` finds a
+shape of either rail that its pins do not reach.
 
 .. list-table::
    :header-rows: 1
@@ -478,17 +483,18 @@ between VSS taps, where the current along it is smallest.
      - VDD margin strip
 
 VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
-At 1.25 times the workload's power the taps carry 15.8 to 39.7 mA each. The
-most loaded one, the VSS tap at x 688.80 um, uses 1.65 mA per um of its width
-against TopMetal2's DC limit of 16 mA/um, and the most loaded TopVia2 array
-under the buses and straps carries 0.97 mA a cut against the limit of 10 mA
-(run record "Run 8: supply taps on the south edge"). ``make tap-currents``
-checks both on every sign-off run.
-The taps were moved to the south edge in release 1.1 by a metal-only ECO of
-release 1.0, whose pins stood on the buses, VDD north of VSS, where no chip
-wire could reach VDD from the south without crossing VSS. The ECO changes
-TopMetal2 alone: cells, their places, signal wiring and every layer below
-TopMetal2 are those of release 1.0, which sign-off's frozen check holds.
+At 1.25 times the workload's power the taps of release 1.1 carry 15.8 to
+39.7 mA each. The most loaded one, the VSS tap at x 688.80 um, uses 1.65 mA
+per um of its width against TopMetal2's DC limit of 16 mA/um, and the most
+loaded TopVia2 array under the buses and straps carries 0.97 mA a cut against
+the limit of 10 mA (run record "Run 8: supply taps on the south edge").
+``make tap-currents`` checks both on every sign-off run.
+
+Release 1.0 had five pins on each bus, VDD north of VSS, where no chip wire
+could reach VDD from the south without crossing VSS. Release 1.1 drew the
+same ten taps by a metal-only ECO of the release 1.0 layout. From release 1.2
+the power grid stage draws them, since the cells change and the top is laid
+out anew.
 
 In the partition, each rail's via stack to a TopMetal1 strap has at most four
 cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks
