@@ -488,7 +488,12 @@ At 1.25 times the workload's power the taps of release 1.1 carry 15.8 to
 per um of its width against TopMetal2's DC limit of 16 mA/um, and the most
 loaded TopVia2 array under the buses and straps carries 0.97 mA a cut against
 the limit of 10 mA (run record "Run 8: supply taps on the south edge").
-``make tap-currents`` checks both on every sign-off run.
+``make tap-currents`` checks both on every sign-off run. Built by the power
+grid stage from the release 1.1 RTL, the taps stand at the same places, and
+the top's drop (0.781% on VDD, 0.674% on VSS) and the most loaded tap
+(39.65 mA) and TopVia2 cut (0.974 mA) agree with release 1.1 to the
+precision that its figures give (run record "Run 10: supply taps from the
+power grid").
 
 Release 1.0 had five pins on each bus, VDD north of VSS, where no chip wire
 could reach VDD from the south without crossing VSS. Release 1.1 drew the
