@@ -182,3 +182,14 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 9
+   * - 10
+     - dmu_top
+     - taps from the power grid, release 1.1 RTL; sign-off grid, ir,
+       routing and drc passed, the rest not run
+     - +1.538 (flow)
+     - 0
+     - not run
+     - 2
+     - 0
+     - 215,774
+     - Run 10
