@@ -461,12 +461,12 @@ $(B)/dmu_top/route_congestion.png: $(B)/dmu_top/route.odb scripts/congestion_pic
 
 # Supply metal at the south edge around the first two taps
 SUPPLY_AREA = -5 -5 725 115
-runs/010_taps.png: $(B)/dmu_top/final.odb scripts/supply_picture.py
+runs/012_taps.png: $(B)/dmu_top/final.odb scripts/supply_picture.py
 	@$(PYTHON) scripts/supply_picture.py --lef $(CHECK_LEFS_dmu_top) --partition-lef $(VIEWS)/dmu_stripe.lef \
 	  --area $(SUPPLY_AREA) --def $(B)/dmu_top/final.def --out $@
 
 .PHONY: supply-picture
-supply-picture: runs/010_taps.png
+supply-picture: runs/012_taps.png
 
 # Hand-off views of both levels, made from the final layouts as they stand. The
 # hand-off rebuilds no stage of the flow: make gds-dmu_stripe views-stripe

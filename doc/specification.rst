@@ -492,7 +492,7 @@ the limit of 10 mA (run record "Run 8: supply taps on the south edge").
 grid stage from the release 1.1 RTL, the taps stand at the same places, and
 the top's drop (0.781% on VDD, 0.674% on VSS) and the most loaded tap
 (39.65 mA) and TopVia2 cut (0.974 mA) agree with release 1.1 to the
-precision that its figures give (run record "Run 10: supply taps from the
+precision that its figures give (run record "Run 12: supply taps from the
 power grid").
 
 Release 1.0 had five pins on each bus, VDD north of VSS, where no chip wire

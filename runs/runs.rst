@@ -183,6 +183,28 @@ table give the paths, the diagnosis and the fix.
      - 215,754
      - Run 9
    * - 10
+     - both
+     - release 1.1 layouts, sign-off power at the workload and idle only:
+       151.4 and 91.5 mW
+     - +0.541 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 215,754
+     - Run 10
+   * - 11
+     - both
+     - new clock trees, release 1.1 RTL; sign-off power, timing and clocks
+       only: partition 30.4 mW, top's own 14.6 mW
+     - +0.909 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - not recorded
+     - Run 11
+   * - 12
      - dmu_top
      - taps from the power grid, release 1.1 RTL; sign-off grid, ir,
        routing and drc passed, the rest not run
@@ -192,4 +214,4 @@ table give the paths, the diagnosis and the fix.
      - 2
      - 0
      - 215,774
-     - Run 10
+     - Run 12

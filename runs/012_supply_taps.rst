@@ -1,4 +1,4 @@
-Run 10: supply taps from the power grid
+Run 12: supply taps from the power grid
 =======================================
 
 Release 1.1 drew the supply taps by a metal-only ECO of the release 1.0
@@ -37,7 +37,7 @@ The first two taps at the west end (pins framed in black, VDD red, VSS blue;
 TopMetal1 and the partitions' pins in light hatching; ``make
 supply-picture``):
 
-.. image:: 010_taps.png
+.. image:: 012_taps.png
    :alt: A VDD column at the west end through gaps in the VSS bus and margin
          strip, and a VSS column at x 688.80 um through a gap in the VDD
          margin strip
