@@ -4,6 +4,7 @@ module dmu_shadow_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // writes from configuration packets
   input  logic        write_valid,
@@ -45,11 +46,22 @@ module dmu_shadow_regs
   logic [2:0]  settle;
   logic [15:0] read_value;
 
+  logic        write_clock;
+  logic        copy_clock;
+
   assign register_space = write_valid && (write_address[8:7] == 2'b00);
   assign register_address = write_address[6:0];
 
+  // Clock the register map only on a write to it
+  dmu_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(register_space || !rst_n),
+    .scan_en(scan_en),
+    .gclk(write_clock)
+  );
+
   // Write the register map
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       control <= 1'b0;
       lines <= 12'(MAX_LINES);
@@ -64,7 +76,7 @@ module dmu_shadow_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < PLANES; p++) begin
         plane_level[p] <= plane_level_reset(p);
@@ -78,7 +90,7 @@ module dmu_shadow_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       curve <= '{default: '0};
       xtalk <= '{default: '0};
@@ -130,8 +142,6 @@ module dmu_shadow_regs
       copy_address <= '0;
       settle <= '0;
       cfg_valid <= 1'b0;
-      cfg_addr <= '0;
-      cfg_data <= '0;
     end else begin
       cfg_valid <= 1'b0;
       if (!copy_busy) begin
@@ -142,8 +152,6 @@ module dmu_shadow_regs
         end
       end else if (copy_issue) begin
         cfg_valid <= 1'b1;
-        cfg_addr <= copy_address;
-        cfg_data <= read_value;
         if (copy_address == LAST_PLANE) begin
           copy_address <= REG_CURVE;
         end else begin
@@ -165,6 +173,24 @@ module dmu_shadow_regs
       if (write_valid || frame_start) begin
         copy_done <= 1'b0;
       end
+    end
+  end
+
+  // Clock the broadcast word only while the copy issues
+  dmu_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable((copy_busy && copy_issue) || !rst_n),
+    .scan_en(scan_en),
+    .gclk(copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else begin
+      cfg_addr <= copy_address;
+      cfg_data <= read_value;
     end
   end
 
