@@ -2,6 +2,7 @@
 module dmu_mbist_seq (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // handshakes from the TAP
   input  logic         bist_request,
@@ -34,6 +35,10 @@ module dmu_mbist_seq (
   logic [3:0] stripe_busy_seen;
   logic [3:0] stripe_done_seen;
   logic       run_finished;
+  logic       result_load;
+  logic       result_clock;
+  logic       snapshot_load;
+  logic       snapshot_clock;
 
   dmu_sync #(.WIDTH(2)) u_request_sync (
     .clk(clk),
@@ -85,10 +90,19 @@ module dmu_mbist_seq (
   end
 
   // Collect the results as done rises; they then stay until the next run
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_load = bist_busy && run_finished;
+
+  dmu_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_result <= '0;
-    end else if (bist_busy && run_finished) begin
+    end else begin
       for (int k = 0; k < 12; k++) begin
         bist_result[9*k] <= stripe_bist_fail[k];
         bist_result[9*k+1 +: 8] <= stripe_bist_fail_address[8*k +: 8];
@@ -100,12 +114,25 @@ module dmu_mbist_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
-      status_snapshot <= '0;
     end else begin
       status_acknowledge <= status_request_sync;
-      if (status_request_sync && !status_acknowledge) begin
-        status_snapshot <= status_value;
-      end
+    end
+  end
+
+  assign snapshot_load = status_request_sync && !status_acknowledge;
+
+  dmu_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(snapshot_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_snapshot <= '0;
+    end else begin
+      status_snapshot <= status_value;
     end
   end
 
