@@ -2,6 +2,7 @@
 module dmu_line_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // stripe status
   input  logic [3:0]  stripe_in_frame,
@@ -142,12 +143,24 @@ module dmu_line_seq (
     end
   end
 
-  // Discard counters, saturating
+  // Discard counters, saturating, each on its own gated clock
   for (genvar s = 0; s < 4; s++) begin : g_discard
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_up;
+    logic count_clock;
+
+    assign count_up = discard_seen[s] && discard_count[16*s +: 16] != '1;
+
+    dmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(count_up || !rst_n),
+      .scan_en(scan_en),
+      .gclk(count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
       if (!rst_n) begin
         discard_count[16*s +: 16] <= '0;
-      end else if (discard_seen[s] && discard_count[16*s +: 16] != '1) begin
+      end else begin
         discard_count[16*s +: 16] <= discard_count[16*s +: 16] + 1'b1;
       end
     end
