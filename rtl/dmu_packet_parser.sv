@@ -4,6 +4,7 @@ module dmu_packet_parser
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stream_active,
 
   // FIFO read side
@@ -44,6 +45,12 @@ module dmu_packet_parser
   logic [3:0] header_type;
   logic       config_header;
   logic       header_pop;
+  logic       write_next;
+  logic       write_clock;
+  logic       step;
+  logic       step_clock;
+  logic       invalid_header;
+  logic       invalid_clock;
 
   assign header_type = word_data[31:28];
   assign config_header = (state == HEADER) && (header_type == TYPE_CONFIG);
@@ -62,13 +69,31 @@ module dmu_packet_parser
 
   // Register the configuration writes, which keeps the FIFO read out of the
   // range checks
+  assign write_next = stream_active && (state == CONFIG) && word_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_write <= 1'b0;
+    end else begin
+      config_write <= write_next;
+    end
+  end
+
+  // Load the write's address and data only with the write. They used to be
+  // loaded in every cycle, and the shadow registers read them only while
+  // config_write is set, so the values that the gate keeps are never used.
+  dmu_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_next || !rst_n),
+    .scan_en(scan_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
       config_address <= '0;
       config_data <= '0;
     end else begin
-      config_write <= stream_active && (state == CONFIG) && word_valid;
       config_address <= address;
       config_data <= word_data;
     end
@@ -78,7 +103,18 @@ module dmu_packet_parser
   assign row_valid = (state == ROW) && word_valid;
   assign row_data = word_data[29:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Step the parser only on a FIFO pop or a stream reset, the only cycles in
+  // which its registers load
+  assign step = word_pop || !stream_active;
+
+  dmu_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step || !rst_n),
+    .scan_en(scan_en),
+    .gclk(step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= HEADER;
       remaining <= '0;
@@ -126,11 +162,20 @@ module dmu_packet_parser
   end
 
   // Count invalid headers, saturating; only rst_n clears the count
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign invalid_header = stream_active && header_pop && header_type != TYPE_CONFIG
+                       && header_type != TYPE_ROW && invalid_count != '1;
+
+  dmu_clock_gate u_invalid_gate (
+    .clk(clk),
+    .enable(invalid_header || !rst_n),
+    .scan_en(scan_en),
+    .gclk(invalid_clock)
+  );
+
+  always_ff @(posedge invalid_clock or negedge rst_n) begin
     if (!rst_n) begin
       invalid_count <= '0;
-    end else if (stream_active && header_pop && header_type != TYPE_CONFIG
-                 && header_type != TYPE_ROW && invalid_count != '1) begin
+    end else begin
       invalid_count <= invalid_count + 1'b1;
     end
   end
