@@ -6,6 +6,7 @@ module dmu_coef_cdc (
   input  logic        coef_in_valid,
   output logic        coef_in_ready,
   input  logic [31:0] coef_in_data,
+  input  logic        scan_en,
 
   // clk side
   input  logic        clk,
@@ -49,6 +50,13 @@ module dmu_coef_cdc (
   pointer_t    read_gray;
   pointer_t    write_gray_sync;
   pointer_t    write_gray_seen;
+  logic        write_active;
+  logic        input_take;
+  logic        input_clock;
+  logic        write_step;
+  logic        write_clock;
+  logic        read_step;
+  logic        read_clock;
 
   // Carry each reset into the other domain, and echo each view back. Either
   // side works only while both resets are released as seen from both sides,
@@ -83,8 +91,21 @@ module dmu_coef_cdc (
 
   assign stream_active = stream_active_echo && main_active_echo;
 
-  // Register the stream at the pins
-  always_ff @(posedge coef_clk) begin
+  assign write_active = main_active && coef_side_active;
+
+  // Register the stream at the pins, only for a word that is taken. The FIFO
+  // writes input_data only in the cycle after such a word, so the value that
+  // the gate keeps in other cycles is never used.
+  assign input_take = coef_in_valid && coef_in_ready;
+
+  dmu_clock_gate u_input_gate (
+    .clk(coef_clk),
+    .enable(input_take),
+    .scan_en(scan_en),
+    .gclk(input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     input_data <= coef_in_data;
   end
 
@@ -97,27 +118,51 @@ module dmu_coef_cdc (
     if (!coef_rst_n) begin
       input_valid <= 1'b0;
       coef_in_ready <= 1'b0;
-      write_pointer <= '0;
-      write_gray <= '0;
-    end else if (!(main_active && coef_side_active)) begin
+    end else if (!write_active) begin
       input_valid <= 1'b0;
       coef_in_ready <= 1'b0;
-      write_pointer <= '0;
-      write_gray <= '0;
     end else begin
-      input_valid <= coef_in_valid && coef_in_ready;
+      input_valid <= input_take;
       coef_in_ready <= fill < pointer_t'(DEPTH);
-      if (input_valid) begin
-        write_pointer <= write_pointer + 1'b1;
-        write_gray <= to_gray(write_pointer + 1'b1);
-      end
     end
   end
 
-  // Write the FIFO
-  always_ff @(posedge coef_clk) begin
-    if (input_valid && main_active && coef_side_active) begin
-      storage[write_pointer[POINTER_WIDTH-2:0]] <= input_data;
+  // Move the write pointer only on a write or a clear
+  assign write_step = input_valid || !write_active;
+
+  dmu_clock_gate u_write_gate (
+    .clk(coef_clk),
+    .enable(write_step || !coef_rst_n),
+    .scan_en(scan_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge coef_rst_n) begin
+    if (!coef_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (!write_active) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray <= to_gray(write_pointer + 1'b1);
+    end
+  end
+
+  // Write the FIFO, each word on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : g_storage
+    logic word_clock;
+
+    dmu_clock_gate u_gate (
+      .clk(coef_clk),
+      .enable(input_valid && write_active && write_pointer[POINTER_WIDTH-2:0] == (POINTER_WIDTH-1)'(i)),
+      .scan_en(scan_en),
+      .gclk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      storage[i] <= input_data;
     end
   end
 
@@ -151,14 +196,24 @@ module dmu_coef_cdc (
   assign read_valid = stream_active && (read_gray != write_gray_seen);
   assign read_data = storage[read_pointer[POINTER_WIDTH-2:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Move the read pointer only on a read or a clear
+  assign read_step = (read_pop && read_valid) || !stream_active;
+
+  dmu_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_step || !rst_n),
+    .scan_en(scan_en),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else if (!stream_active) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (read_pop && read_valid) begin
+    end else begin
       read_pointer <= read_pointer + 1'b1;
       read_gray <= to_gray(read_pointer + 1'b1);
     end
