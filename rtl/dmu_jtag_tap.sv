@@ -5,6 +5,7 @@ module dmu_jtag_tap (
   input  logic         jtag_tms,
   input  logic         jtag_tdi,
   output logic         jtag_tdo,
+  input  logic         scan_en,
 
   // handshakes to the clk domain
   output logic         bist_request,
@@ -55,6 +56,10 @@ module dmu_jtag_tap (
   logic                    bist_busy_sync;
   logic                    bist_done_sync;
   logic                    status_acknowledge_sync;
+  logic                    data_step;
+  logic                    data_clock;
+  logic                    status_take;
+  logic                    status_clock;
 
   // Controller
   always_comb begin
@@ -112,7 +117,16 @@ module dmu_jtag_tap (
 
   // Data registers, shifted in at the top of each one's length. The BIST
   // results are taken only while done is seen, when they are steady.
-  always_ff @(posedge jtag_tck or negedge jtag_rst_n) begin
+  assign data_step = (state == CAPTURE_DR) || (state == SHIFT_DR);
+
+  dmu_clock_gate u_data_gate (
+    .clk(jtag_tck),
+    .enable(data_step || !jtag_rst_n),
+    .scan_en(scan_en),
+    .gclk(data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge jtag_rst_n) begin
     if (!jtag_rst_n) begin
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -160,7 +174,6 @@ module dmu_jtag_tap (
     if (!jtag_rst_n) begin
       status_pending <= 1'b0;
       status_request <= 1'b0;
-      status_hold <= '0;
     end else begin
       if (state == UPDATE_IR && instruction_shift == IR_STATUS) begin
         status_pending <= 1'b1;
@@ -169,12 +182,27 @@ module dmu_jtag_tap (
       end
       if (status_request) begin
         status_request <= !status_acknowledge_sync;
-        if (status_acknowledge_sync) begin
-          status_hold <= status_snapshot;
-        end
       end else begin
         status_request <= status_pending && !status_acknowledge_sync;
       end
+    end
+  end
+
+  // Take the snapshot over once the acknowledge is seen
+  assign status_take = status_request && status_acknowledge_sync;
+
+  dmu_clock_gate u_status_gate (
+    .clk(jtag_tck),
+    .enable(status_take || !jtag_rst_n),
+    .scan_en(scan_en),
+    .gclk(status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge jtag_rst_n) begin
+    if (!jtag_rst_n) begin
+      status_hold <= '0;
+    end else begin
+      status_hold <= status_snapshot;
     end
   end
 
