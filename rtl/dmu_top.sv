@@ -125,6 +125,7 @@ module dmu_top (
     .coef_in_valid(coef_in_valid),
     .coef_in_ready(coef_in_ready),
     .coef_in_data(coef_in_data),
+    .scan_en(scan_en),
     .clk(clk),
     .rst_n(main_reset_n),
     .stream_active(stream_active),
@@ -136,6 +137,7 @@ module dmu_top (
   dmu_packet_parser u_packet_parser (
     .clk(clk),
     .rst_n(main_reset_n),
+    .scan_en(scan_en),
     .stream_active(stream_active),
     .word_valid(fifo_valid),
     .word_data(fifo_data),
@@ -157,6 +159,7 @@ module dmu_top (
   dmu_shadow_regs u_shadow_regs (
     .clk(clk),
     .rst_n(main_reset_n),
+    .scan_en(scan_en),
     .write_valid(config_write),
     .write_address(config_address),
     .write_data(config_data),
@@ -173,6 +176,7 @@ module dmu_top (
   dmu_coef_dist u_coef_dist (
     .clk(clk),
     .rst_n(main_reset_n),
+    .scan_en(scan_en),
     .stream_active(stream_active),
     .word_valid(row_valid),
     .word_ready(row_ready),
@@ -192,6 +196,7 @@ module dmu_top (
   dmu_line_seq u_line_seq (
     .clk(clk),
     .rst_n(main_reset_n),
+    .scan_en(scan_en),
     .stripe_in_frame(seq_in_frame),
     .stripe_sof_wait(seq_sof_wait),
     .stripe_idle(seq_idle),
@@ -218,6 +223,7 @@ module dmu_top (
     .jtag_tms(jtag_tms),
     .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
+    .scan_en(scan_en),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge),
     .bist_busy(bist_busy),
@@ -231,6 +237,7 @@ module dmu_top (
   dmu_mbist_seq u_mbist_seq (
     .clk(clk),
     .rst_n(main_reset_n),
+    .scan_en(scan_en),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge),
     .status_request(status_request),
