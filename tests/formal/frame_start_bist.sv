@@ -43,6 +43,7 @@ module frame_start_bist (
   dmu_line_seq line_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .stripe_in_frame(stripe_in_frame),
     .stripe_sof_wait(stripe_sof_wait),
     .stripe_idle(stripe_idle),
@@ -65,6 +66,7 @@ module frame_start_bist (
   dmu_mbist_seq mbist_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge),
     .status_request(status_request),

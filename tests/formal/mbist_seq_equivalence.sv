@@ -24,6 +24,7 @@ module mbist_seq_equivalence (
   dmu_mbist_seq original (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge[0]),
     .status_request(status_request),
@@ -44,6 +45,7 @@ module mbist_seq_equivalence (
   dmu_mbist_seq_mutant mutant (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge[1]),
     .status_request(status_request),

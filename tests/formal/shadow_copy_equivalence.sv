@@ -45,6 +45,7 @@ module shadow_copy_equivalence (
   dmu_packet_parser parser (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .stream_active(stream_active),
     .word_valid(word_valid),
     .word_data(word_data),
@@ -66,6 +67,7 @@ module shadow_copy_equivalence (
   dmu_line_seq line_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .stripe_in_frame(stripe_in_frame),
     .stripe_sof_wait(stripe_sof_wait),
     .stripe_idle(stripe_idle),
@@ -88,6 +90,7 @@ module shadow_copy_equivalence (
   dmu_shadow_regs original (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write_valid(config_write),
     .write_address(config_address),
     .write_data(config_data),
@@ -104,6 +107,7 @@ module shadow_copy_equivalence (
   dmu_shadow_regs_mutant mutant (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write_valid(config_write),
     .write_address(config_address),
     .write_data(config_data),
