@@ -41,7 +41,9 @@ module dmu_coef_cdc (
   logic        coef_side_active;
   logic        input_valid;
   logic [31:0] input_data;
-  logic [31:0] storage [DEPTH];
+  // Packed, so that the words on their own gated clocks stay flip-flops and
+  // are not read as a memory with one write port a clock
+  logic [DEPTH-1:0][31:0] storage;
   pointer_t    write_pointer;
   pointer_t    write_gray;
   pointer_t    read_gray_seen;
