@@ -143,16 +143,15 @@ module dmu_line_seq (
     end
   end
 
-  // Discard counters, saturating, each on its own gated clock
+  // Discard counters, saturating, each on a clock gated by its discard flag.
+  // The saturation test stays behind the gate, because from the gated
+  // counter to the gate's enable the clock tree leaves too little time.
   for (genvar s = 0; s < 4; s++) begin : g_discard
-    logic count_up;
     logic count_clock;
-
-    assign count_up = discard_seen[s] && discard_count[16*s +: 16] != '1;
 
     dmu_clock_gate u_gate (
       .clk(clk),
-      .enable(count_up || !rst_n),
+      .enable(discard_seen[s] || !rst_n),
       .scan_en(scan_en),
       .gclk(count_clock)
     );
@@ -160,7 +159,7 @@ module dmu_line_seq (
     always_ff @(posedge count_clock or negedge rst_n) begin
       if (!rst_n) begin
         discard_count[16*s +: 16] <= '0;
-      end else begin
+      end else if (discard_seen[s] && discard_count[16*s +: 16] != '1) begin
         discard_count[16*s +: 16] <= discard_count[16*s +: 16] + 1'b1;
       end
     end

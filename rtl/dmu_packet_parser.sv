@@ -103,9 +103,11 @@ module dmu_packet_parser
   assign row_valid = (state == ROW) && word_valid;
   assign row_data = word_data[29:0];
 
-  // Step the parser only on a FIFO pop or a stream reset, the only cycles in
-  // which its registers load
-  assign step = word_pop || !stream_active;
+  // Step the parser only while a word waits or the stream is reset, the only
+  // cycles in which its registers can load. The gate leaves the header
+  // decode to the logic behind it, because the FIFO word reaches the gate's
+  // enable too late.
+  assign step = word_valid || !stream_active;
 
   dmu_clock_gate u_step_gate (
     .clk(clk),
@@ -167,7 +169,7 @@ module dmu_packet_parser
 
   dmu_clock_gate u_invalid_gate (
     .clk(clk),
-    .enable(invalid_header || !rst_n),
+    .enable((stream_active && state == HEADER && word_valid) || !rst_n),
     .scan_en(scan_en),
     .gclk(invalid_clock)
   );
@@ -175,7 +177,7 @@ module dmu_packet_parser
   always_ff @(posedge invalid_clock or negedge rst_n) begin
     if (!rst_n) begin
       invalid_count <= '0;
-    end else begin
+    end else if (invalid_header) begin
       invalid_count <= invalid_count + 1'b1;
     end
   end
