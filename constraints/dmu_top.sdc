@@ -149,14 +149,6 @@ if {$sdc_mode ne "shift"} {
     # Cut hold from clk into the D pins of coef_clk, which scan_en = 1
     # deselects in the same way.
     set_false_path -hold -from [get_clocks clk] -to [scan_data_pins coef_clk]
-
-    # Cut hold from coef_clk into the enables of the clock gates. scan_en = 1
-    # drives each gate's SCE pin and holds every gated clock open whatever
-    # GATE is, so the packet parser's gates, whose enables decode the FIFO
-    # word, capture nothing from coef_clk in shift.
-    set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_packet_parser.*"]
-    set_false_path -hold -from [get_clocks coef_clk] \
-        -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
 }
 
 # Bound the TAP's BIST and STATUS requests into clk.
