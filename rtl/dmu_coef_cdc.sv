@@ -198,8 +198,10 @@ module dmu_coef_cdc (
   assign read_valid = stream_active && (read_gray != write_gray_seen);
   assign read_data = storage[read_pointer[POINTER_WIDTH-2:0]];
 
-  // Move the read pointer only on a read or a clear
-  assign read_step = (read_pop && read_valid) || !stream_active;
+  // Move the read pointer only on a read or a clear. The gate opens for any
+  // waiting word and leaves read_pop to the logic behind it, because read_pop
+  // decodes the FIFO word, which reaches the gate's enable too late.
+  assign read_step = read_valid || !stream_active;
 
   dmu_clock_gate u_read_gate (
     .clk(clk),
@@ -215,7 +217,7 @@ module dmu_coef_cdc (
     end else if (!stream_active) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else begin
+    end else if (read_pop && read_valid) begin
       read_pointer <= read_pointer + 1'b1;
       read_gray <= to_gray(read_pointer + 1'b1);
     end
