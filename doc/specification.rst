@@ -495,14 +495,165 @@ cuts a row. A stack as wide as the 6 um strap took 12 of the 15 Metal2 tracks
 under it, and global routing overflowed in those columns (run record "Run 6:
 global-route overflow at both levels").
 
-The block draws about 151 mW at the full-rate workload, of which each
-partition takes about 33 mW (estimate: typical corner, run record "Run 7:
-release sign-off"). The static drop limit of 2% at 1.25 times the workload's
+The block draws about 140 mW at the full-rate workload, of which each
+partition takes about 33 mW and the top's own cells 5.9 mW (estimate:
+typical corner, run record "Run 10: clock gating at the top"). Before the
+top's clock gating it drew about 151 mW, 17.7 mW of them in the top's own
+cells. The static drop limit of 2% at 1.25 times the workload's
 power is 1.6% at the workload's power. It is split as 0.7% inside the
 partition, measured from the south ends of its TopMetal1 straps, and 0.9% at
 the top, measured from the taps. Because the two drops add, the sum of the
 partition's worst drop and the top's drop at that partition's pins must stay
 within 1.6%.
+
+Clock gating at the top
+-----------------------
+
+Most of the top's registers hold configuration, results or coefficient words
+that change far less often than their clock runs. Each such group is clocked
+through a ``dmu_clock_gate`` (sg13g2_slgcp_1), as in the partition. The
+gate's SCE pin is driven by ``scan_en``, so every gate is open in scan shift.
+A gate that drives registers with an asynchronous reset is also enabled while
+its domain's reset is asserted, so that the reset values are loaded even
+where a simulation sees no reset edge.
+
+Each gate is enabled by exactly the load condition of the registers behind
+it, or by a wider condition with the full load condition kept in front of
+the registers, so the function is unchanged by construction. Two gates load
+less often than the registers did before. Their proofs (``make
+prove-mutants``) show that no output changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 24 10
+
+   * - Gate
+     - Enable
+     - Registers
+     - Bits
+   * - ``u_shadow_regs.u_write_gate``
+     - a write to the register map
+     - CTRL, LINES, PLANE_LEVEL, CURVE, XTALK
+     - 933
+   * - ``u_shadow_regs.u_copy_gate``
+     - the copy issues a register
+     - ``cfg_addr``, ``cfg_data``
+     - 23
+   * - ``u_mbist_seq.u_result_gate``
+     - a BIST run finishes
+     - ``bist_result``
+     - 108
+   * - ``u_mbist_seq.u_snapshot_gate``
+     - a new STATUS request
+     - ``status_snapshot``
+     - 72
+   * - ``u_line_seq.g_discard[s].u_gate``
+     - stripe s discards a pixel
+     - ``discard_count`` of stripe s
+     - 4 x 16
+   * - ``u_coef_dist.u_output_gate``
+     - the ld_ bus takes a word
+     - ``ld_row``, ``ld_addr``, ``ld_data``
+     - 47
+   * - ``u_coef_dist.u_skid_gate``
+     - a word stalls
+     - skid register
+     - 49
+   * - ``u_packet_parser.u_step_gate``
+     - a FIFO word waits, or the stream is reset
+     - parser state, counters and row fields
+     - 38
+   * - ``u_packet_parser.u_invalid_gate``
+     - a header word waits
+     - ``invalid_count``
+     - 8
+   * - ``u_packet_parser.u_write_gate``
+     - the next cycle writes a shadow register
+     - ``config_address``, ``config_data``
+     - 41
+   * - ``u_coef_cdc.u_read_gate``
+     - a FIFO read, or the stream is reset
+     - read pointer
+     - 8
+   * - ``u_coef_cdc.g_storage[i].u_gate``
+     - a write to FIFO word i (coef_clk)
+     - FIFO word i
+     - 8 x 32
+   * - ``u_coef_cdc.u_write_gate``
+     - a FIFO write, or a clear (coef_clk)
+     - write pointer
+     - 8
+   * - ``u_coef_cdc.u_input_gate``
+     - a word is taken at the pins (coef_clk)
+     - ``input_data``
+     - 32
+   * - ``u_jtag_tap.u_data_gate``
+     - Capture-DR or Shift-DR (jtag_tck)
+     - ``data_shift``
+     - 110
+   * - ``u_jtag_tap.u_status_gate``
+     - the STATUS acknowledge is seen (jtag_tck)
+     - ``status_hold``
+     - 72
+
+The register map of the shadow registers is clocked only by a
+configuration write to it, and the word that the frame-start copy broadcasts
+only while the copy issues. Both enables are the registers' own load
+conditions. Between configuration packets and frame starts the 956
+flip-flops receive no clock edge. The copy's own control (busy, issue, done,
+address and settle count) stays on clk, because it must see each frame
+start.
+
+The BIST results are clocked only in the cycle in which a run finishes, and
+the STATUS snapshot only in the cycle in which a new request is seen. The
+sequencer's request synchronizer, acknowledges, flags, start guard and the
+registered busy and done flags of the partitions stay on clk, so that a
+request from the TAP is seen within two cycles.
+
+Each discard counter is clocked only in a cycle in which its stripe
+discards a pixel, and the saturation test stays in front of the counter.
+The saturation test is kept out of the enable, because after the clock tree
+the gate takes the clock well before the counter and the path from the
+counter to the enable would not meet setup. The line sequencer's status
+registers, frame start and end, settle count and line limit stay on clk.
+They watch the partitions in every cycle, so that a frame starts as soon as
+every partition waits.
+
+The coefficient path is clocked per word. The packet parser steps only
+while a FIFO word waits or the stream is reset, its invalid-header count
+only while a header word waits, and the address and data of a configuration
+write only in the cycle before ``config_write`` is set. The shadow registers
+read that address and data only while ``config_write`` is set, so the values
+kept in other cycles are never used (proof ``parser_config_write``). The
+distributor's ld_ word and skid register are clocked only when they take a
+word. On the coef_clk side each FIFO word is clocked only by its own write,
+the write pointer only by a write or a clear, and the input register at the
+pins only by a word that is taken, the only value that the FIFO writes (proof
+``coef_input_register``). The pointer synchronizers, ``write_gray_seen``, the
+reset echoes, ``input_valid`` and ``coef_in_ready`` stay on their clocks.
+
+In the TAP the 110-bit data register is clocked only in Capture-DR and
+Shift-DR, and the STATUS hold only when the acknowledge is seen. The
+controller, the instruction registers, the flag synchronizer, the
+handshakes and TDO stay on jtag_tck.
+
+Idle
+~~~~
+
+With the clocks running, reset released, the configuration loaded, no pixel
+valid and no coefficient word in flight, every gate of the table is closed.
+The registers that stay clocked are the reset and pointer synchronizers, the
+line sequencer's view of the partitions, the BIST sequencer's handshake and
+flags, the copy control and the distributor's valid flags: 102 flip-flops on
+clk, 16 on coef_clk and 27 on jtag_tck, against 2,014 in all. The 20 scan
+lockup latches and the tree that carries clk to the four partitions also keep
+running. From the energy per clock edge of the top's flip-flops (26.5 fJ,
+estimate from the power report of run record "Run 10: clock gating at the
+top"), the ungated flip-flops take about 0.43 mW of clock-pin power in this
+state, against 9.5 mW for all of the top's registers at the workload in
+release 1.1. The tree to the partitions and to the gates stays, and
+at the workload it takes 3.1 mW of the top's 5.9 mW (estimate: typical
+corner).
 
 Budgets
 -------

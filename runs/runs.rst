@@ -182,3 +182,13 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 9
+   * - 10
+     - dmu_top
+     - clock gating at the top; sign-off power and timing
+     - +0.554
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 219,775
+     - Run 10
