@@ -121,9 +121,16 @@ aside) and 17 of 20 in control logic, as in release 1.1, with the same five
 survivors. ``make bench``, ``make bench-stripe`` and ``make prove-mutants``
 (14 proofs) passed.
 
-Not run on this layout: the whole sign-off run (DRC, LVS, IR drop, gatesim,
-equivalence, crossings, frozen), the own checks, the hand-off and the
+``make bench-full-frame`` checked 7,168,000 of 7,168,000 pixel words.
+Sign-off's structure, equiv, rtl and crossings checks also passed on the
+layout, and the crossings check still finds the FIFO words under
+``u_coef_cdc.storage``.
+
+Not run on this layout: the rest of the whole sign-off run (DRC, LVS, IR
+drop, gatesim, frozen and the others), the own checks, the hand-off and the
 netlist simulations. The repair after the clock tree still removes several
-hundred buffers on each run, and on one of the layouts of this run it took
-out the input buffers of jtag_trst_n and coef_rst_n and left u_stripe3's
-test_mode at a 2.833 ns slew against 2.507 ns.
+hundred buffers on each layout. On one intermediate layout of this run it
+took out the input buffers of jtag_trst_n and coef_rst_n and left
+u_stripe3's test_mode at a 2.833 ns slew against 2.507 ns, and the final
+layout passed the electrical check only because the repair found nothing
+to fix at the start.
