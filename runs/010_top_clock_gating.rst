@@ -131,6 +131,6 @@ drop, gatesim, frozen and the others), the own checks, the hand-off and the
 netlist simulations. The repair after the clock tree still removes several
 hundred buffers on each layout. On one intermediate layout of this run it
 took out the input buffers of jtag_trst_n and coef_rst_n and left
-u_stripe3's test_mode at a 2.833 ns slew against 2.507 ns, and the final
-layout passed the electrical check only because the repair found nothing
-to fix at the start.
+u_stripe3's test_mode at a 2.833 ns slew against 2.507 ns, On the final
+layout it removed 387 buffers with no failing endpoint at its start, kept
+the port buffers, and the electrical check passed.
