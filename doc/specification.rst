@@ -572,7 +572,7 @@ prove-mutants``) show that no output changes.
      - ``config_address``, ``config_data``
      - 41
    * - ``u_coef_cdc.u_read_gate``
-     - a FIFO read, or the stream is reset
+     - a FIFO word waits, or the stream is reset
      - read pointer
      - 8
    * - ``u_coef_cdc.g_storage[i].u_gate``
@@ -626,7 +626,7 @@ write only in the cycle before ``config_write`` is set. The shadow registers
 read that address and data only while ``config_write`` is set, so the values
 kept in other cycles are never used (proof ``parser_config_write``). The
 distributor's ld_ word and skid register are clocked only when they take a
-word. On the coef_clk side each FIFO word is clocked only by its own write,
+word, and the read pointer only while a word waits or the stream is reset. On the coef_clk side each FIFO word is clocked only by its own write,
 the write pointer only by a write or a clear, and the input register at the
 pins only by a word that is taken, the only value that the FIFO writes (proof
 ``coef_input_register``). The pointer synchronizers, ``write_gray_seen``, the
