@@ -2,6 +2,7 @@
 module dmu_line_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // stripe status
   input  logic [3:0]  stripe_in_frame,
@@ -142,9 +143,20 @@ module dmu_line_seq (
     end
   end
 
-  // Discard counters, saturating
+  // Discard counters, saturating, each on a clock gated by its discard flag.
+  // The saturation test stays behind the gate, because from the gated
+  // counter to the gate's enable the clock tree leaves too little time.
   for (genvar s = 0; s < 4; s++) begin : g_discard
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clock;
+
+    dmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(discard_seen[s] || !rst_n),
+      .scan_en(scan_en),
+      .gclk(count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
       if (!rst_n) begin
         discard_count[16*s +: 16] <= '0;
       end else if (discard_seen[s] && discard_count[16*s +: 16] != '1) begin

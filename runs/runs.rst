@@ -215,3 +215,13 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,774
      - Run 12
+   * - 13
+     - dmu_top
+     - clock gating at the top; sign-off power and timing
+     - +0.554
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 219,775
+     - Run 13
