@@ -36,6 +36,10 @@ proc load_stage {stage {corners {slow fast}} {tree_built 0}} {
   read_db $::block_dir/$stage.odb
   read_corners $corners
   read_constraints
+
+  # Keep every port's buffer through the repairs, which otherwise take out
+  # input buffers that they find idle, such as those of the resets
+  set_opt_config -keep_port_buffers 1
   if {$tree_built} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
