@@ -112,7 +112,8 @@ pixels itself, so a line has no marker of its own.
 
 Output pixels appear exactly 12 cycles after the cycle in which the pixel was
 accepted, in the order of acceptance, with ``pix_out_sof`` on the first pixel of
-the frame. The only exception is a pixel that the partition holds in its input
+the frame. While ``pix_out_valid`` is low, ``pix_out_data`` holds the last
+corrected pixel (0 after reset). The only exception is a pixel that the partition holds in its input
 buffer (at most two pixels), which happens only in the cases below. Its output
 appears 11 cycles after the cycle in which it leaves the buffer. pix_in_ready is
 low while a pixel is held.

@@ -13,6 +13,7 @@ module dmu_coef_loader
   import dmu_pkg::*;
 (
   input  logic             clk,
+  input  logic             core_clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
@@ -26,6 +27,8 @@ module dmu_coef_loader
 
   // registered ld_clear, for the other units
   output logic             load_clear,
+  // a word waits at the head of the buffer
+  output logic             word_waiting,
 
   // BIST: hold stops acceptance, start and finish clear every row
   input  logic             bist_hold,
@@ -104,11 +107,23 @@ module dmu_coef_loader
   // rows 0 .. ceil(LINES/8) belong to a frame (LINES is static within a
   // frame; the register follows a cfg_ write a cycle later)
   logic [8:0] last_row;
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [8:0] last_row_d;
+  logic       last_row_clock;
+  assign last_row_d = 9'((13'(lines) + 13'd7) >> 3);
+
+  // Clock the last row only when LINES moves it
+  dmu_clock_gate u_last_row_gate (
+    .clk(core_clk),
+    .enable(last_row_d != last_row || !rst_n),
+    .scan_en(scan_en),
+    .gclk(last_row_clock)
+  );
+
+  always_ff @(posedge last_row_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_row <= 9'((MAX_LINES + 7) / 8);
     end else begin
-      last_row <= 9'((13'(lines) + 13'd7) >> 3);
+      last_row <= last_row_d;
     end
   end
 
@@ -239,11 +254,21 @@ module dmu_coef_loader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the row flags and packet state only for a word that leaves the
+  // buffer, a frame end and a clear; a stalled header word changes nothing
+  logic flags_clock;
+
+  dmu_clock_gate u_flags_gate (
+    .clk(core_clk),
+    .enable((head_valid && !stall) || (frame_end && correction_enable) || clear || !rst_n),
+    .scan_en(scan_en),
+    .gclk(flags_clock)
+  );
+
+  always_ff @(posedge flags_clock or negedge rst_n) begin
     if (!rst_n) begin
       row_complete <= '0;
       row_next <= '0;
-      row_number <= '0;
       expect_row <= '0;
       expect_bank <= '0;
       expect_next <= 1'b0;
@@ -254,7 +279,6 @@ module dmu_coef_loader
     end else begin
       row_complete <= complete_d;
       row_next <= next_d;
-      row_number <= number_d;
       expect_row <= expect_row_d;
       expect_bank <= expect_bank_d;
       expect_next <= expect_next_d;
@@ -263,6 +287,30 @@ module dmu_coef_loader
       packet_bank <= packet_bank_d;
       packet_next <= packet_next_d;
     end
+  end
+
+  // Clock a bank's row number only when a packet starts in that bank
+  for (genvar b = 0; b < 3; b++) begin : g_row_number
+    logic number_clock;
+
+    dmu_clock_gate u_gate (
+      .clk(core_clk),
+      .enable((start_accept && effective_bank == 2'(b)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk(number_clock)
+    );
+
+    logic [8:0] number_q;
+
+    always_ff @(posedge number_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        number_q <= '0;
+      end else begin
+        number_q <= number_d[b];
+      end
+    end
+
+    assign row_number[b] = number_q;
   end
 
   // rows 0 and 1 of the coming frame are complete
@@ -277,20 +325,48 @@ module dmu_coef_loader
   assign write_bank = start_accept ? effective_bank : packet_bank;
   assign write_word = start_accept | data_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the write enables while a write starts or ends, and the address
+  // and data only for a word that is written. The bank reads A_ADDR and
+  // A_DIN of the write port only with write_en high, so the address and data
+  // registers may hold an old word in other cycles.
+  logic enable_clock;
+  logic word_clock;
+
+  dmu_clock_gate u_enable_gate (
+    .clk(core_clk),
+    .enable(write_word || !write_idle || !rst_n),
+    .scan_en(scan_en),
+    .gclk(enable_clock)
+  );
+
+  dmu_clock_gate u_word_gate (
+    .clk(core_clk),
+    .enable(write_word || !rst_n),
+    .scan_en(scan_en),
+    .gclk(word_clock)
+  );
+
+  always_ff @(posedge enable_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= '0;
-      write_addr <= '0;
-      write_data <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
         write_en[b] <= write_word && write_bank == 2'(b);
       end
+    end
+  end
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
       write_addr <= head_addr;
       write_data <= {2'b00, head_data};
     end
   end
 
   assign write_idle = write_en == 3'b000;
+  assign word_waiting = head_valid;
 
 endmodule

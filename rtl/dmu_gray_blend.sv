@@ -7,7 +7,7 @@
 // The weight w = CURVE[g[9:4]] is looked up in stage 4 from the gray level
 // carried down the pipeline (the curve is static within a frame).
 module dmu_gray_blend (
-  input  logic               clk,
+  input  logic [6:4]         stage_clock,
   input  logic               rst_n,
 
   input  logic [5:0]         gray_index_s4,
@@ -22,7 +22,7 @@ module dmu_gray_blend (
   // stage 4: weight lookup
   logic [7:0] weight_s5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
     if (!rst_n) begin
       weight_s5 <= '0;
     end else begin
@@ -39,7 +39,7 @@ module dmu_gray_blend (
 
   assign difference = 17'(interp_hi_s5) - 17'(interp_lo_s5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[5] or negedge rst_n) begin
     if (!rst_n) begin
       upper_product_s6 <= '0;
       lower_product_s6 <= '0;
@@ -60,7 +60,7 @@ module dmu_gray_blend (
   assign full = (26'(interp_lo_s6) <<< 8) + (26'(upper_product_s6) <<< 4) + 26'(lower_product_s6);
   assign rounded = (full + 26'sd512) >>> 10;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
     if (!rst_n) begin
       blend_s7 <= '0;
     end else begin

@@ -13,7 +13,9 @@
 // start. A start while busy is ignored.
 module dmu_mbist_engine (
   input  logic             clk,
+  input  logic             core_clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             bist_start,
   output logic             bist_busy,
@@ -34,7 +36,9 @@ module dmu_mbist_engine (
   output logic             sram_bist_ren,
   output logic [7:0]       sram_bist_addr,
   output logic             sram_bist_data,
-  input  logic [2:0][31:0] dout_q
+  input  logic [2:0][31:0] dout_q,
+  // a read reaches A_DOUT in this cycle, for the pin registers' clock
+  output logic             read_landed
 );
 
   typedef enum logic [2:0] {
@@ -94,7 +98,19 @@ module dmu_mbist_engine (
   logic [3:1]       compare_value;
   logic [3:1][7:0]  compare_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the engine only from a start to the cycle after FINISH. In IDLE
+  // the compare pipeline, the SRAM enables and A_BIST_EN are already low, so
+  // without a start and with finish low no register of the engine changes.
+  logic engine_clock;
+
+  dmu_clock_gate u_engine_gate (
+    .clk(core_clk),
+    .enable(start_q || bist_busy || finish || !rst_n),
+    .scan_en(scan_en),
+    .gclk(engine_clock)
+  );
+
+  always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       bist_busy <= 1'b0;
@@ -209,5 +225,8 @@ module dmu_mbist_engine (
       end
     end
   end
+
+  // only inside a run, so that the pin registers' clock plainly stops outside one
+  assign read_landed = bist_busy && compare_valid[2];
 
 endmodule

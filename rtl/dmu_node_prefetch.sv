@@ -47,6 +47,10 @@ module dmu_node_prefetch
   input  logic [2:0][31:0]                    sram_dout,
   output logic [2:0][31:0]                    dout_q,
   output logic                                idle,
+  // a BIST read reached A_DOUT in this cycle
+  input  logic                                bist_read,
+  // a read is issued or in flight
+  output logic                                active,
 
   // node cache: [row][slot][plane] words of {R, G, B}
   output logic [1:0][CACHE_SLOTS-1:0][PLANES-1:0][29:0] cache
@@ -57,12 +61,36 @@ module dmu_node_prefetch
   // ---------------------------------------------------------------------
   // Pin registers at the SRAM outputs: A_DOUT drives nothing else
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dout_q <= '0;
-    end else begin
-      dout_q <= sram_dout;
+  // A_DOUT changes only after a read, so clock a bank's pin register in the
+  // cycle after a functional read of that bank or a BIST read. After a
+  // restart the cycle after a read is skipped, and the old word then held is
+  // never used, because the node cache and the BIST compare take the pin
+  // registers only in the cycle after a read.
+  logic       b_valid;
+  logic [1:0] b_top;
+  logic [1:0] b_bottom;
+  assign b_bottom = (b_top == 2'd2) ? 2'd0 : b_top + 2'd1;
+
+  for (genvar b = 0; b < 3; b++) begin : g_dout
+    logic        dout_clock;
+    logic [31:0] word_q;
+
+    dmu_clock_gate u_gate (
+      .clk(clk),
+      .enable((b_valid && (b_top == 2'(b) || b_bottom == 2'(b))) || bist_read || !rst_n),
+      .scan_en(scan_en),
+      .gclk(dout_clock)
+    );
+
+    always_ff @(posedge dout_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= sram_dout[b];
+      end
     end
+
+    assign dout_q[b] = word_q;
   end
 
   // ---------------------------------------------------------------------
@@ -121,16 +149,27 @@ module dmu_node_prefetch
   logic [1:0]            a_slot;
   logic [PLANE_BITS-1:0] a_plane;
   logic [1:0]            a_top;
-  logic                  b_valid;
   logic [1:0]            b_slot;
   logic [PLANE_BITS-1:0] b_plane;
-  logic [1:0]            b_top;
   logic                  c_valid;
   logic [1:0]            c_slot;
   logic [PLANE_BITS-1:0] c_plane;
   logic [1:0]            c_top;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the read position, the slot ring and the read pipeline only while
+  // a read is issued or in flight, a slot is given back or the prefetch
+  // restarts. The slot, plane and bank of each read pipeline stage load only
+  // with that stage's valid flag, which is the only time that they are read.
+  logic control_clock;
+
+  dmu_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(restart || issue || pop_one || pop_two || a_valid || b_valid || c_valid || !rst_n),
+    .scan_en(scan_en),
+    .gclk(control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       line <= '0;
       column <= '0;
@@ -181,20 +220,24 @@ module dmu_node_prefetch
       if (issue) begin
         read_en[top_bank] <= 1'b1;
         read_en[bottom_bank] <= 1'b1;
+        read_addr <= address;
+        a_slot <= start ? tail : column_slot;
+        a_plane <= plane;
+        a_top <= top_bank;
       end
-      read_addr <= address;
       a_valid <= issue;
-      a_slot <= start ? tail : column_slot;
-      a_plane <= plane;
-      a_top <= top_bank;
       b_valid <= a_valid;
-      b_slot <= a_slot;
-      b_plane <= a_plane;
-      b_top <= a_top;
       c_valid <= b_valid;
-      c_slot <= b_slot;
-      c_plane <= b_plane;
-      c_top <= b_top;
+      if (a_valid) begin
+        b_slot <= a_slot;
+        b_plane <= a_plane;
+        b_top <= a_top;
+      end
+      if (b_valid) begin
+        c_slot <= b_slot;
+        c_plane <= b_plane;
+        c_top <= b_top;
+      end
 
       if (start) begin
         column_slot <= tail;
@@ -244,6 +287,7 @@ module dmu_node_prefetch
   end
 
   assign idle = !(busy || a_valid || b_valid || c_valid);
+  assign active = start || !idle;
 
   // ---------------------------------------------------------------------
   // Node cache: one clock gate per slot and plane, written from the pin

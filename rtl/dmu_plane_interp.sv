@@ -9,7 +9,7 @@
 module dmu_plane_interp
   import dmu_pkg::*;
 (
-  input  logic                                      clk,
+  input  logic [4:1]                                stage_clock,
   input  logic                                      rst_n,
 
   // pixel fields at their stages
@@ -57,7 +57,7 @@ module dmu_plane_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       lo_s2 <= '0;
       hi_s2 <= '0;
@@ -98,7 +98,7 @@ module dmu_plane_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
     if (!rst_n) begin
       node_s3 <= '0;
     end else begin
@@ -130,7 +130,7 @@ module dmu_plane_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
     if (!rst_n) begin
       horizontal_s4 <= '0;
     end else begin
@@ -159,7 +159,7 @@ module dmu_plane_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
     if (!rst_n) begin
       interp_lo_s5 <= '0;
       interp_hi_s5 <= '0;

@@ -73,6 +73,39 @@ module dmu_stripe
     .rst_sync_n(reset_n)
   );
 
+  // ---------------------------------------------------------------------
+  // Core clock: everything but the pin registers, the sequencing outputs
+  // and the banks runs on core_clk, which stops while nothing arrives and
+  // nothing is in flight. Every term of the request comes from a register,
+  // so the gate's latch has its enable early in the cycle. A pixel that
+  // arrives after a long gap is taken by the input buffer on clk, and the
+  // gate opens in the next cycle, when the pixel issues from the buffer. The
+  // gate stays open one cycle after the last request, for registers that
+  // follow another register a cycle later (last_row after LINES).
+
+  logic core_clk;
+  logic core_request;
+  logic core_request_q;
+  logic control_request;
+  logic word_waiting;
+  logic write_pending;
+  logic prefetch_active;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      core_request_q <= 1'b0;
+    end else begin
+      core_request_q <= core_request;
+    end
+  end
+
+  dmu_clock_gate u_core_gate (
+    .clk(clk),
+    .enable(core_request || core_request_q || !reset_n),
+    .scan_en(scan_en),
+    .gclk(core_clk)
+  );
+
   // scan chains are stitched after the floorplan
   assign scan_out = 5'b00000;
 
@@ -92,11 +125,13 @@ module dmu_stripe
 
   dmu_stripe_cfg u_cfg (
     .clk(clk),
+    .core_clk(core_clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
+    .write_pending(write_pending),
     .correction_enable(correction_enable),
     .lines(lines),
     .plane_level(plane_level),
@@ -132,11 +167,18 @@ module dmu_stripe
   logic [29:0] gray_s9;
   logic [29:0] gray_s10;
   logic [29:0] corrected_s10;
+  logic [10:0] stage_clock;
+  logic        bist_read_landed;
 
   assign sram_idle = prefetch_idle && write_idle;
 
+  // arrivals, then work in flight
+  assign core_request = control_request || word_waiting || write_pending || load_clear || bist_hold || bist_finish
+                        || prefetch_active || !write_idle;
+
   dmu_stripe_ctrl u_ctrl (
     .clk(clk),
+    .core_clk(core_clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
     .pix_in_valid(pix_in_valid),
@@ -168,6 +210,8 @@ module dmu_stripe
     .pop_two(pop_two),
     .frame_end(frame_end),
     .pipeline_empty(pipeline_empty),
+    .core_request(control_request),
+    .stage_clock(stage_clock),
     .gray_s1(gray_s1),
     .slot_s2(slot_s2),
     .fx_s3(fx_s3),
@@ -198,6 +242,7 @@ module dmu_stripe
 
   dmu_coef_loader u_loader (
     .clk(clk),
+    .core_clk(core_clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
     .ld_valid(ld_valid),
@@ -207,6 +252,7 @@ module dmu_stripe
     .ld_data(ld_data),
     .ld_clear(ld_clear),
     .load_clear(load_clear),
+    .word_waiting(word_waiting),
     .bist_hold(bist_hold),
     .bist_finish(bist_finish),
     .frame_end(frame_end),
@@ -225,7 +271,7 @@ module dmu_stripe
   );
 
   dmu_node_prefetch u_prefetch (
-    .clk(clk),
+    .clk(core_clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
     .correction_enable(correction_enable),
@@ -245,6 +291,8 @@ module dmu_stripe
     .sram_dout(sram_dout),
     .dout_q(dout_q),
     .idle(prefetch_idle),
+    .bist_read(bist_read_landed),
+    .active(prefetch_active),
     .cache(cache)
   );
 
@@ -260,7 +308,9 @@ module dmu_stripe
 
   dmu_mbist_engine u_mbist (
     .clk(clk),
+    .core_clk(core_clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
@@ -276,7 +326,8 @@ module dmu_stripe
     .sram_bist_ren(bist_ren),
     .sram_bist_addr(bist_addr),
     .sram_bist_data(bist_data),
-    .dout_q(dout_q)
+    .dout_q(dout_q),
+    .read_landed(bist_read_landed)
   );
 
   dmu_sram u_bank0 (
@@ -353,7 +404,7 @@ module dmu_stripe
     end
 
     dmu_plane_interp u_interp (
-      .clk(clk),
+      .stage_clock(stage_clock[4:1]),
       .rst_n(reset_n),
       .gray_index_s1(gray_s1[MSB -: 6]),
       .slot_s2(slot_s2),
@@ -366,7 +417,7 @@ module dmu_stripe
     );
 
     dmu_gray_blend u_blend (
-      .clk(clk),
+      .stage_clock(stage_clock[6:4]),
       .rst_n(reset_n),
       .gray_index_s4(gray_s4[MSB -: 6]),
       .curve(curve),
@@ -376,7 +427,7 @@ module dmu_stripe
     );
 
     dmu_xtalk_mix u_xtalk (
-      .clk(clk),
+      .stage_clock(stage_clock[9:6]),
       .rst_n(reset_n),
       .correction_enable(correction_enable),
       .xtalk(xtalk[c]),

@@ -10,6 +10,7 @@ module dmu_stripe_cfg
   import dmu_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        core_clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
 
@@ -17,6 +18,9 @@ module dmu_stripe_cfg
   input  logic                        cfg_valid,
   input  logic [6:0]                  cfg_addr,
   input  logic [15:0]                 cfg_data,
+
+  // a write is in the pin registers
+  output logic                        write_pending,
 
   // active registers
   output logic                        correction_enable,
@@ -43,8 +47,10 @@ module dmu_stripe_cfg
     end
   end
 
+  assign write_pending = valid_q;
+
   // CTRL: one bit, a plain enable
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_enable <= 1'b0;
     end else if (valid_q && addr_q == REG_CTRL) begin
@@ -58,7 +64,7 @@ module dmu_stripe_cfg
   assign lines_write = valid_q && addr_q == REG_LINES && data_q >= 16'd16 && data_q <= 16'(MAX_LINES);
 
   dmu_clock_gate u_lines_gate (
-    .clk(clk),
+    .clk(core_clk),
     .enable(lines_write || !rst_n),
     .scan_en(scan_en),
     .gclk(lines_clock)
@@ -76,7 +82,7 @@ module dmu_stripe_cfg
     logic       level_clock;
     logic [5:0] level_q;
     dmu_clock_gate u_gate (
-      .clk(clk),
+      .clk(core_clk),
       .enable((valid_q && addr_q == REG_PLANE_LEVEL + 7'(p)) || !rst_n),
       .scan_en(scan_en),
       .gclk(level_clock)
@@ -96,7 +102,7 @@ module dmu_stripe_cfg
     logic       curve_clock;
     logic [7:0] curve_q;
     dmu_clock_gate u_gate (
-      .clk(clk),
+      .clk(core_clk),
       .enable((valid_q && addr_q == REG_CURVE + 7'(i)) || !rst_n),
       .scan_en(scan_en),
       .gclk(curve_clock)
@@ -117,7 +123,7 @@ module dmu_stripe_cfg
       logic        xtalk_clock;
       logic [15:0] xtalk_q;
       dmu_clock_gate u_gate (
-        .clk(clk),
+        .clk(core_clk),
         .enable((valid_q && addr_q == REG_XTALK + 7'(8 * c + n)) || !rst_n),
         .scan_en(scan_en),
         .gclk(xtalk_clock)

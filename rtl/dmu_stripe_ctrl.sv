@@ -18,6 +18,7 @@ module dmu_stripe_ctrl
   import dmu_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -57,6 +58,11 @@ module dmu_stripe_ctrl
   output logic        pop_two,
   output logic        frame_end,
   output logic        pipeline_empty,
+  // a pixel or a frame end waits, or a stage still moves
+  output logic        core_request,
+
+  // stage clocks: clock k runs while a pixel is in stage k
+  output logic [10:0] stage_clock,
 
   // pipeline fields for the datapath
   output logic [29:0] gray_s1,
@@ -76,15 +82,30 @@ module dmu_stripe_ctrl
   logic        frame_start_q;
   logic        frame_end_q;
   logic [11:0] line_limit_q;
+  logic        limit_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start_q <= 1'b0;
       frame_end_q <= 1'b0;
-      line_limit_q <= '0;
     end else begin
       frame_start_q <= seq_frame_start;
       frame_end_q <= seq_frame_end;
+    end
+  end
+
+  // Clock the line limit only when the top moves it, about once a line
+  dmu_clock_gate u_limit_gate (
+    .clk(clk),
+    .enable(seq_line_limit != line_limit_q || !rst_n),
+    .scan_en(scan_en),
+    .gclk(limit_clock)
+  );
+
+  always_ff @(posedge limit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      line_limit_q <= '0;
+    end else begin
       line_limit_q <= seq_line_limit;
     end
   end
@@ -175,36 +196,42 @@ module dmu_stripe_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the pixel position on each issue and frame event, and the line
+  // number and count only at the ends of a line
+  logic position_clock;
+  logic line_clock;
+
+  dmu_clock_gate u_position_gate (
+    .clk(core_clk),
+    .enable(issue || frame_begin || frame_end || early_sof || !rst_n),
+    .scan_en(scan_en),
+    .gclk(position_clock)
+  );
+
+  dmu_clock_gate u_line_gate (
+    .clk(core_clk),
+    .enable((issue && (line_begin || line_last)) || frame_begin || frame_end || !rst_n),
+    .scan_en(scan_en),
+    .gclk(line_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
       x <= '0;
-      y <= '0;
       early_reported <= 1'b0;
-      line_count <= '0;
     end else begin
-      if (issue && line_begin) begin
-        line_count <= y + 12'd1;
-      end
       if (frame_begin) begin
         in_frame <= 1'b1;
         x <= '0;
-        y <= '0;
         early_reported <= 1'b0;
-        line_count <= '0;
       end else if (frame_end) begin
         in_frame <= 1'b0;
         x <= '0;
-        y <= '0;
         early_reported <= 1'b0;
       end else begin
         if (issue) begin
-          if (line_last) begin
-            x <= '0;
-            y <= y + 12'd1;
-          end else begin
-            x <= x + 9'd1;
-          end
+          x <= line_last ? 9'd0 : x + 9'd1;
         end
         if (early_sof) begin
           early_reported <= 1'b1;
@@ -213,60 +240,225 @@ module dmu_stripe_ctrl
     end
   end
 
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= '0;
+      line_count <= '0;
+    end else begin
+      if (issue && line_begin) begin
+        line_count <= y + 12'd1;
+      end
+      if (frame_begin) begin
+        y <= '0;
+        line_count <= '0;
+      end else if (frame_end) begin
+        y <= '0;
+      end else if (issue && line_last) begin
+        y <= y + 12'd1;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Pipeline control and pixel fields, stages 1 to 10
 
   logic [10:1]       valid_pipe;
-  logic [10:1]       sof_pipe;
-  logic [10:1][29:0] gray_pipe;
   logic [2:1][1:0]   slot_pipe;
   logic [3:1][2:0]   fx_pipe;
   logic [4:1][2:0]   fy_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock each stage only while it takes a pixel: stage k's registers load
+  // from stage k-1 (the head for stage 1) when that stage holds a pixel
+  logic [10:0] stage_load;
+  assign stage_load = {valid_pipe, issue};
+
+  for (genvar k = 0; k <= 10; k++) begin : g_stage_gate
+    dmu_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(stage_load[k] || !rst_n),
+      .scan_en(scan_en),
+      .gclk(stage_clock[k])
+    );
+  end
+
+  // Clock the valid and start-of-frame flags only when one of them changes,
+  // at the start and end of a run of pixels
+  logic control_clock;
+  logic control_change;
+  logic sof_s10;
+  assign control_change = {valid_pipe[9:1], issue} != valid_pipe || pix_out_valid != valid_pipe[10]
+                          || pix_out_sof != (valid_pipe[10] && sof_s10);
+
+  dmu_clock_gate u_control_gate (
+    .clk(core_clk),
+    .enable(control_change || !rst_n),
+    .scan_en(scan_en),
+    .gclk(control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
-      sof_pipe <= '0;
-      gray_pipe <= '0;
-      slot_pipe <= '0;
-      fx_pipe <= '0;
-      fy_pipe <= '0;
+      pix_out_valid <= 1'b0;
+      pix_out_sof <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[9:1], issue};
-      sof_pipe <= {sof_pipe[9:1], head_sof};
-      gray_pipe <= {gray_pipe[9:1], head_data};
-      slot_pipe <= {slot_pipe[1], head_slot};
-      fx_pipe <= {fx_pipe[2:1], x[2:0]};
+      pix_out_valid <= valid_pipe[10];
+      pix_out_sof <= valid_pipe[10] && sof_s10;
+    end
+  end
+
+  // Clock fy only when the line changes it, for four cycles after each change
+  logic fy_clock;
+  logic fy_moving;
+  assign fy_moving = fy_pipe != {fy_pipe[3:1], y[2:0]};
+
+  dmu_clock_gate u_fy_gate (
+    .clk(core_clk),
+    .enable(fy_moving || !rst_n),
+    .scan_en(scan_en),
+    .gclk(fy_clock)
+  );
+
+  always_ff @(posedge fy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fy_pipe <= '0;
+    end else begin
       fy_pipe <= {fy_pipe[3:1], y[2:0]};
     end
   end
 
-  assign gray_s1 = gray_pipe[1];
+  // Pixel ring: each issued pixel's gray levels and start-of-frame flag are
+  // written once, into the entry under the pointer, and read by the stages
+  // that need them, instead of moving through a register in every stage.
+  // The pointer moves on in every cycle with a pixel in stages 0 to 9, so a
+  // pixel in stage k sits k entries behind it. A pixel in stage 10 sits in
+  // the entry under the pointer and is read before the next issue
+  // overwrites it.
+  localparam int RING = 10;
+
+  logic [RING-1:0]        ring_pointer;
+  logic [RING-1:0][30:0]  ring;
+  logic                   pointer_clock;
+
+  dmu_clock_gate u_pointer_gate (
+    .clk(core_clk),
+    .enable(issue || valid_pipe[9:1] != '0 || !rst_n),
+    .scan_en(scan_en),
+    .gclk(pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_pointer <= RING'(1);
+    end else begin
+      ring_pointer <= {ring_pointer[RING-2:0], ring_pointer[RING-1]};
+    end
+  end
+
+  for (genvar e = 0; e < RING; e++) begin : g_ring
+    logic       entry_clock;
+    logic [30:0] entry;
+
+    dmu_clock_gate u_gate (
+      .clk(core_clk),
+      .enable((issue && ring_pointer[e]) || !rst_n),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {head_sof, head_data};
+      end
+    end
+
+    assign ring[e] = entry;
+  end
+
+  // Read the entry of stage k: entry e holds it when pointer bit e + k is set
+  function automatic logic [30:0] ring_stage(input logic [RING-1:0][30:0] entries,
+                                             input logic [RING-1:0] pointer, input int stage);
+    logic [30:0] word;
+    word = '0;
+    for (int e = 0; e < RING; e++) begin
+      word = word | (entries[e] & {31{pointer[(e + stage) % RING]}});
+    end
+    return word;
+  endfunction
+
+  logic [30:0] ring_s1;
+  logic [30:0] ring_s4;
+  logic [30:0] ring_s6;
+  logic [30:0] ring_s9;
+  logic [30:0] ring_s10;
+  assign ring_s1 = ring_stage(ring, ring_pointer, 1);
+  assign ring_s4 = ring_stage(ring, ring_pointer, 4);
+  assign ring_s6 = ring_stage(ring, ring_pointer, 6);
+  assign ring_s9 = ring_stage(ring, ring_pointer, 9);
+  assign ring_s10 = ring_stage(ring, ring_pointer, 10);
+  assign sof_s10 = ring_s10[30];
+
+  // Stage 1 from the head
+  always_ff @(posedge stage_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_pipe[1] <= '0;
+      fx_pipe[1] <= '0;
+    end else begin
+      slot_pipe[1] <= head_slot;
+      fx_pipe[1] <= x[2:0];
+    end
+  end
+
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_pipe[2] <= '0;
+      fx_pipe[2] <= '0;
+    end else begin
+      slot_pipe[2] <= slot_pipe[1];
+      fx_pipe[2] <= fx_pipe[1];
+    end
+  end
+
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      fx_pipe[3] <= '0;
+    end else begin
+      fx_pipe[3] <= fx_pipe[2];
+    end
+  end
+
+  assign gray_s1 = ring_s1[29:0];
   assign slot_s2 = slot_pipe[2];
   assign fx_s3 = fx_pipe[3];
   assign fy_s4 = fy_pipe[4];
-  assign gray_s4 = gray_pipe[4];
-  assign gray_s6 = gray_pipe[6];
-  assign gray_s9 = gray_pipe[9];
-  assign gray_s10 = gray_pipe[10];
+  assign gray_s4 = ring_s4[29:0];
+  assign gray_s6 = ring_s6[29:0];
+  assign gray_s9 = ring_s9[29:0];
+  assign gray_s10 = ring_s10[29:0];
 
   // ---------------------------------------------------------------------
   // Output registers (stage 11) and sequencing outputs
 
+  // pix_out_data holds the last pixel while pix_out_valid is low
+  always_ff @(posedge stage_clock[10] or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_out_data <= '0;
+    end else begin
+      pix_out_data <= corrected_s10;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pix_out_valid <= 1'b0;
-      pix_out_sof <= 1'b0;
-      pix_out_data <= '0;
       seq_sof_wait <= 1'b0;
       seq_idle <= 1'b0;
       seq_ready <= 1'b0;
       seq_early_sof <= 1'b0;
       seq_discard <= 1'b0;
     end else begin
-      pix_out_valid <= valid_pipe[10];
-      pix_out_sof <= valid_pipe[10] && sof_pipe[10];
-      pix_out_data <= corrected_s10;
       seq_sof_wait <= !in_frame && !frame_begin && head_valid && head_sof;
       seq_idle <= pipeline_empty && sram_idle && !bist_hold;
       seq_ready <= !correction_enable || (rows_ready && head_landed && !in_frame);
@@ -278,6 +470,7 @@ module dmu_stripe_ctrl
   // no pixel in stages 1 to 11, and none issuing
   assign pipeline_empty = valid_pipe == '0 && !pix_out_valid && !issue;
 
+  assign core_request = head_valid || frame_end_q || !pipeline_empty || fy_moving;
   assign seq_in_frame = in_frame;
   assign seq_line_count = line_count;
 

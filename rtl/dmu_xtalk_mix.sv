@@ -10,7 +10,7 @@
 // Stage 10: clamp to 0 .. 1023 and correction-enable select; the result goes
 // to the output register in dmu_stripe_ctrl (stage 11).
 module dmu_xtalk_mix (
-  input  logic               clk,
+  input  logic [9:6]         stage_clock,
   input  logic               rst_n,
 
   input  logic               correction_enable,
@@ -31,7 +31,7 @@ module dmu_xtalk_mix (
   // stage 6: coefficient lookup
   logic [15:0] coefficients_s7;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
     if (!rst_n) begin
       coefficients_s7 <= '0;
     end else begin
@@ -55,7 +55,7 @@ module dmu_xtalk_mix (
   assign k2_upper = signed'(coefficients_s7[15:12]);
   assign k2_lower = signed'({1'b0, coefficients_s7[11:8]});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[7] or negedge rst_n) begin
     if (!rst_n) begin
       first_upper_s8 <= '0;
       first_lower_s8 <= '0;
@@ -74,7 +74,7 @@ module dmu_xtalk_mix (
   // stage 8: sum of the partial products
   logic signed [23:0] mix_s9;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[8] or negedge rst_n) begin
     if (!rst_n) begin
       mix_s9 <= '0;
     end else begin
@@ -92,7 +92,7 @@ module dmu_xtalk_mix (
 
   assign correction = (mix_s9 + 24'sd4096) >>> 13;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[9] or negedge rst_n) begin
     if (!rst_n) begin
       sum_s10 <= '0;
     end else begin
