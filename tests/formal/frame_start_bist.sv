@@ -113,6 +113,8 @@ module frame_start_bist (
 
     dmu_mbist_engine engine (
       .clk(clk),
+      .core_clk(clk),
+      .scan_en(1'b0),
       .rst_n(stripe_reset_n[s]),
       .bist_start(bist_start),
       .bist_busy(stripe_bist_busy[s]),
@@ -129,7 +131,8 @@ module frame_start_bist (
       .sram_bist_ren(sram_bist_ren),
       .sram_bist_addr(sram_bist_addr),
       .sram_bist_data(sram_bist_data),
-      .dout_q(dout_q[s])
+      .dout_q(dout_q[s]),
+      .read_landed()
     );
   end
 

@@ -1,4 +1,4 @@
-// BIST engine status flags
+// BIST engine status flags and clock gate
 module mbist_engine_flags (
   input logic             clk,
   input logic             rst_n,
@@ -23,6 +23,8 @@ module mbist_engine_flags (
 
   dmu_mbist_engine engine (
     .clk(clk),
+    .core_clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
@@ -39,7 +41,8 @@ module mbist_engine_flags (
     .sram_bist_ren(sram_bist_ren),
     .sram_bist_addr(sram_bist_addr),
     .sram_bist_data(sram_bist_data),
-    .dout_q(dout_q)
+    .dout_q(dout_q),
+    .read_landed()
   );
 
   // Start from reset
@@ -53,5 +56,17 @@ module mbist_engine_flags (
   // Busy and done are never set together
   always_comb
     assert (!(bist_busy && bist_done));
+
+  // With the engine's gate closed, the engine is in IDLE with its compare
+  // pipeline, SRAM enables, A_BIST_EN and finish pulse low, where the RTL
+  // changes no register without a start
+  always_comb begin
+    if (!engine.u_engine_gate.enable) begin
+      assert (engine.state == 3'd0);
+      assert (engine.compare_valid == '0 && engine.compare_value == '0 && engine.compare_addr == '0);
+      assert (!sram_bist_men && !sram_bist_wen && !sram_bist_ren && !sram_bist_en);
+      assert (!finish && !engine.start_q);
+    end
+  end
 
 endmodule

@@ -14,7 +14,8 @@ module prefetch_equivalence (
   input logic [11:0]      lines_written,
   input logic             pop_one,
   input logic             pop_two,
-  input logic [2:0][31:0] sram_dout
+  input logic [2:0][31:0] sram_dout,
+  input logic             bist_read
 );
 
   logic [8:0] block_row;
@@ -58,6 +59,7 @@ module prefetch_equivalence (
 
   dmu_coef_loader loader (
     .clk(clk),
+    .core_clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
     .ld_valid(ld_valid),
@@ -67,6 +69,7 @@ module prefetch_equivalence (
     .ld_data(ld_data),
     .ld_clear(ld_clear),
     .load_clear(load_clear),
+    .word_waiting(),
     .bist_hold(bist_hold),
     .bist_finish(bist_finish),
     .frame_end(frame_end),
@@ -107,6 +110,8 @@ module prefetch_equivalence (
     .sram_dout(sram_dout),
     .dout_q(dout_q[0]),
     .idle(idle[0]),
+    .bist_read(bist_read),
+    .active(),
     .cache()
   );
 
@@ -131,6 +136,8 @@ module prefetch_equivalence (
     .sram_dout(sram_dout),
     .dout_q(dout_q[1]),
     .idle(idle[1]),
+    .bist_read(bist_read),
+    .active(),
     .cache()
   );
 

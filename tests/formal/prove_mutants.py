@@ -15,17 +15,29 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # a harness under tests/formal. Its control carries a change that does alter
 # the outputs, so the same harness must fail on it. A property proof has no
 # mutant.
+# The partition with its own units, and the harness's bank whose reads
+# return free words
+CORE_FILES = ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_reset_sync.sv",
+              "rtl/dmu_input_buffer.sv", "rtl/dmu_stripe_cfg.sv", "rtl/dmu_stripe_ctrl.sv", "rtl/dmu_coef_loader.sv",
+              "rtl/dmu_node_prefetch.sv", "rtl/dmu_mbist_engine.sv", "rtl/dmu_plane_interp.sv",
+              "rtl/dmu_gray_blend.sv", "rtl/dmu_xtalk_mix.sv", "rtl/dmu_stripe.sv", "tests/formal/core_clock_gate.sv"]
+CORE_SCRIPT = ["setundef -undriven -anyseq"]
+
 PROOFS = [
     {
         "name": "mbist_engine_flags",
         "top": "mbist_engine_flags",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_mbist_engine.sv", "tests/formal/mbist_engine_flags.sv"],
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "mbist_engine_flags_control",
         "top": "mbist_engine_flags",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_mbist_engine.sv", "tests/formal/mbist_engine_flags.sv"],
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "multiclock": True,
         "mutant": ("rtl/dmu_mbist_engine.sv", "dmu_mbist_engine",
                    "            bist_busy <= 1'b1;\n            bist_done <= 1'b0;\n",
                    "            bist_busy <= 1'b1;\n            bist_done <= 1'b1;\n", "replace"),
@@ -80,14 +92,18 @@ PROOFS = [
         "name": "frame_start_bist",
         "top": "frame_start_bist",
         "files": ["rtl/dmu_sync.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_mbist_seq.sv",
-                  "rtl/dmu_mbist_engine.sv", "tests/formal/frame_start_bist.sv"],
+                  "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/frame_start_bist.sv"],
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "frame_start_bist_control",
         "top": "frame_start_bist",
         "files": ["rtl/dmu_sync.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_mbist_seq.sv",
-                  "rtl/dmu_mbist_engine.sv", "tests/formal/frame_start_bist.sv"],
+                  "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/frame_start_bist.sv"],
+        "multiclock": True,
         "mutant": ("rtl/dmu_line_seq.sv", "dmu_line_seq",
                    "&& !bist_busy && !bist_launch;", "&& !bist_busy;", "replace"),
         "engine": "smtbmc yices",
@@ -115,6 +131,35 @@ PROOFS = [
                    "assign rows_ok = |holds_top && |holds_bottom;", "assign rows_ok = |holds_top;"),
         "engine": "smtbmc yices",
         "depth": 40,
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "mbist_engine_gate_control",
+        "top": "mbist_engine_flags",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "mutant": ("rtl/dmu_mbist_engine.sv", "dmu_mbist_engine",
+                   ".enable(start_q || bist_busy || finish || !rst_n),", ".enable(start_q || bist_busy || !rst_n),",
+                   "replace"),
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "core_clock_gate",
+        "top": "core_clock_gate",
+        "files": CORE_FILES,
+        "script": CORE_SCRIPT,
+        "multiclock": True,
+        "expect": "pass",
+    },
+    {
+        "name": "core_clock_gate_control",
+        "top": "core_clock_gate",
+        "files": CORE_FILES,
+        "script": CORE_SCRIPT,
+        "mutant": ("rtl/dmu_stripe.sv", "dmu_stripe",
+                   "|| prefetch_active || !write_idle;", "|| !write_idle;", "replace"),
         "multiclock": True,
         "expect": "fail",
     },
@@ -161,7 +206,8 @@ def write_job(proof, folder, timeout):
         f"{proof.get('engine', 'abc pdr')}\n\n"
         "[script]\n"
         f"read_slang --top {proof['top']} {names}\n"
-        f"prep -top {proof['top']}\n\n"
+        f"prep -top {proof['top']}\n"
+        + "".join(f"{line}\n" for line in proof.get("script", [])) + "\n"
         "[files]\n" + "".join(f"{source}\n" for source in sources))
     return job
 
