@@ -1,9 +1,8 @@
 // Gray blend of one channel (stages 5 and 6)
 //
 // Bf = I(lo) (256 - w) + I(hi) w, computed as 256 I(lo) + (I(hi) - I(lo)) w,
-// which is the same integer; B = (Bf + 512) >>> 10, signed 14 bits. The
-// product is split by the nibbles of w: stage 5 forms (I(hi) - I(lo)) w[7:4]
-// and (I(hi) - I(lo)) w[3:0], stage 6 adds them with 256 I(lo) and rounds.
+// which is the same integer; B = (Bf + 512) >>> 10, signed 14 bits. Stage 5
+// forms (I(hi) - I(lo)) w, and stage 6 adds 256 I(lo) and rounds.
 // The weight w = CURVE[g[9:4]] is looked up in stage 4 from the gray level
 // carried down the pipeline (the curve is static within a frame).
 module dmu_gray_blend (
@@ -30,23 +29,20 @@ module dmu_gray_blend (
     end
   end
 
-  // stage 5: partial products of I(hi) - I(lo), in [-65472, 65472], by the
-  // two nibbles of w, each in [-65472 * 15, 65472 * 15]
+  // stage 5: product of I(hi) - I(lo), in [-65472, 65472], by w, in
+  // [-65472 * 255, 65472 * 255]
   logic signed [16:0] difference;
-  logic signed [20:0] upper_product_s6;
-  logic signed [20:0] lower_product_s6;
+  logic signed [24:0] product_s6;
   logic signed [15:0] interp_lo_s6;
 
   assign difference = 17'(interp_hi_s5) - 17'(interp_lo_s5);
 
   always_ff @(posedge stage_clock[5] or negedge rst_n) begin
     if (!rst_n) begin
-      upper_product_s6 <= '0;
-      lower_product_s6 <= '0;
+      product_s6 <= '0;
       interp_lo_s6 <= '0;
     end else begin
-      upper_product_s6 <= 21'(difference) * signed'({1'b0, weight_s5[7:4]});
-      lower_product_s6 <= 21'(difference) * signed'({1'b0, weight_s5[3:0]});
+      product_s6 <= 25'(difference) * signed'({1'b0, weight_s5});
       interp_lo_s6 <= interp_lo_s5;
     end
   end
@@ -57,7 +53,7 @@ module dmu_gray_blend (
   logic signed [25:0] rounded;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign full = (26'(interp_lo_s6) <<< 8) + (26'(upper_product_s6) <<< 4) + 26'(lower_product_s6);
+  assign full = (26'(interp_lo_s6) <<< 8) + 26'(product_s6);
   assign rounded = (full + 26'sd512) >>> 10;
 
   always_ff @(posedge stage_clock[6] or negedge rst_n) begin

@@ -2,10 +2,8 @@
 //
 // Stage 6: {k2, k1} = XTALK[c][n], n = g[9:7] (band_s6) of the carried gray
 // level.
-// Stage 7: partial products of k1 B1 and k2 B2 by the nibbles of k,
-//          k = 16 k[7:4] (signed) + k[3:0] (unsigned).
-// Stage 8: X = 128 B + k1 B1 + k2 B2, signed 24 bits, from the partial
-//          products.
+// Stage 7: products k1 B1 and k2 B2.
+// Stage 8: X = 128 B + k1 B1 + k2 B2, signed 24 bits.
 // Stage 9: corr = (X + 4096) >>> 13, added to g.
 // Stage 10: clamp to 0 .. 1023 and correction-enable select; the result goes
 // to the output register in dmu_stripe_ctrl (stage 11).
@@ -39,48 +37,36 @@ module dmu_xtalk_mix (
     end
   end
 
-  // stage 7: partial products, each in [-8 * 8192, 15 * 8192]
-  logic signed [3:0]  k1_upper;
-  logic signed [3:0]  k2_upper;
-  logic signed [4:0]  k1_lower;
-  logic signed [4:0]  k2_lower;
-  logic signed [17:0] first_upper_s8;
-  logic signed [17:0] first_lower_s8;
-  logic signed [17:0] second_upper_s8;
-  logic signed [17:0] second_lower_s8;
+  // stage 7: products k1 B1 and k2 B2, each in [-128 * 8192, 127 * 8192]
+  logic signed [7:0]  k1;
+  logic signed [7:0]  k2;
+  logic signed [21:0] first_product_s8;
+  logic signed [21:0] second_product_s8;
   logic signed [13:0] own_s8;
 
-  assign k1_upper = signed'(coefficients_s7[7:4]);
-  assign k1_lower = signed'({1'b0, coefficients_s7[3:0]});
-  assign k2_upper = signed'(coefficients_s7[15:12]);
-  assign k2_lower = signed'({1'b0, coefficients_s7[11:8]});
+  assign k1 = signed'(coefficients_s7[7:0]);
+  assign k2 = signed'(coefficients_s7[15:8]);
 
   always_ff @(posedge stage_clock[7] or negedge rst_n) begin
     if (!rst_n) begin
-      first_upper_s8 <= '0;
-      first_lower_s8 <= '0;
-      second_upper_s8 <= '0;
-      second_lower_s8 <= '0;
+      first_product_s8 <= '0;
+      second_product_s8 <= '0;
       own_s8 <= '0;
     end else begin
-      first_upper_s8 <= 18'(k1_upper) * 18'(first_s7);
-      first_lower_s8 <= 18'(k1_lower) * 18'(first_s7);
-      second_upper_s8 <= 18'(k2_upper) * 18'(second_s7);
-      second_lower_s8 <= 18'(k2_lower) * 18'(second_s7);
+      first_product_s8 <= 22'(k1) * 22'(first_s7);
+      second_product_s8 <= 22'(k2) * 22'(second_s7);
       own_s8 <= blend_s7;
     end
   end
 
-  // stage 8: sum of the partial products
+  // stage 8: X = 128 B + k1 B1 + k2 B2
   logic signed [23:0] mix_s9;
 
   always_ff @(posedge stage_clock[8] or negedge rst_n) begin
     if (!rst_n) begin
       mix_s9 <= '0;
     end else begin
-      mix_s9 <= (24'(own_s8) <<< 7)
-                + (24'(first_upper_s8) <<< 4) + 24'(first_lower_s8)
-                + (24'(second_upper_s8) <<< 4) + 24'(second_lower_s8);
+      mix_s9 <= (24'(own_s8) <<< 7) + 24'(first_product_s8) + 24'(second_product_s8);
     end
   end
 
