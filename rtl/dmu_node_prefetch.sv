@@ -303,6 +303,15 @@ module dmu_node_prefetch
     endcase
   end
 
+  // Mask the landing words for each plane, so that they toggle the data pins
+  // of the four words of their plane, not of all 16
+  logic [PLANES-1:0][29:0] plane_top;
+  logic [PLANES-1:0][29:0] plane_bottom;
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane_data
+    assign plane_top[p] = top_word & {30{c_plane == PLANE_BITS'(p)}};
+    assign plane_bottom[p] = bottom_word & {30{c_plane == PLANE_BITS'(p)}};
+  end
+
   for (genvar s = 0; s < CACHE_SLOTS; s++) begin : g_slot
     for (genvar p = 0; p < PLANES; p++) begin : g_plane
       logic        word_clock;
@@ -319,8 +328,8 @@ module dmu_node_prefetch
           top_q <= '0;
           bottom_q <= '0;
         end else begin
-          top_q <= top_word;
-          bottom_q <= bottom_word;
+          top_q <= plane_top[p];
+          bottom_q <= plane_bottom[p];
         end
       end
       assign cache[0][s][p] = top_q;

@@ -356,6 +356,13 @@ module dmu_stripe_ctrl
     end
   end
 
+  // Mask the head's data for each pair of entries with their pointer bits,
+  // so that it toggles the data pins of two entries, not of all ten
+  logic [RING/2-1:0][30:0] pair_data;
+  for (genvar j = 0; j < RING / 2; j++) begin : g_pair
+    assign pair_data[j] = {head_sof, head_data} & {31{ring_pointer[2 * j] | ring_pointer[2 * j + 1]}};
+  end
+
   for (genvar e = 0; e < RING; e++) begin : g_ring
     logic       entry_clock;
     logic [30:0] entry;
@@ -371,7 +378,7 @@ module dmu_stripe_ctrl
       if (!rst_n) begin
         entry <= '0;
       end else begin
-        entry <= {head_sof, head_data};
+        entry <= pair_data[e / 2];
       end
     end
 
