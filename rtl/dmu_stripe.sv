@@ -80,8 +80,9 @@ module dmu_stripe
   // so the gate's latch has its enable early in the cycle. A pixel that
   // arrives after a long gap is taken by the input buffer on clk, and the
   // gate opens in the next cycle, when the pixel issues from the buffer. The
-  // gate stays open one cycle after the last request, for registers that
-  // follow another register a cycle later (last_row after LINES).
+  // gate stays open one cycle after the last request, for what follows a
+  // request by a cycle: a bank write, the BIST finish pulse, and last_row
+  // after LINES.
 
   logic core_clk;
   logic core_request;
@@ -173,8 +174,8 @@ module dmu_stripe
   assign sram_idle = prefetch_idle && write_idle;
 
   // arrivals, then work in flight
-  assign core_request = control_request || word_waiting || write_pending || load_clear || bist_hold || bist_finish
-                        || prefetch_active || !write_idle;
+  assign core_request = control_request || word_waiting || write_pending || load_clear || bist_hold
+                        || prefetch_active;
 
   dmu_stripe_ctrl u_ctrl (
     .clk(clk),

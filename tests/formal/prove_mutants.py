@@ -159,7 +159,7 @@ PROOFS = [
         "files": CORE_FILES,
         "script": CORE_SCRIPT,
         "mutant": ("rtl/dmu_stripe.sv", "dmu_stripe",
-                   "|| prefetch_active || !write_idle;", "|| !write_idle;", "replace"),
+                   "|| bist_hold\n                        || prefetch_active;", "|| bist_hold;", "replace"),
         "multiclock": True,
         "expect": "fail",
     },
