@@ -182,3 +182,13 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 9
+   * - 10
+     - dmu_stripe
+     - clock gating; sign-off's timing and power only
+     - +0.915 (sign-off, func); -0.111 recovery (shift)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 469,106
+     - Run 10
