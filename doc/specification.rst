@@ -329,234 +329,6 @@ pin by pin, so it also counts the derates on the part of the tree that two pins
 share. The timing checks remove that common-path pessimism, so no timed path
 sees the figure in parentheses.
 
-Clock gating
-------------
-
-Every gate in the partition is a ``dmu_clock_gate`` (sg13g2_slgcp_1) whose SCE
-pin is the partition's ``scan_en``, so scan shift clocks every register. Every
-register has an asynchronous reset, so rst_n resets the partition with every
-gate closed. Each enable also holds its gate open while the synchronized reset
-is asserted, so that a simulation that starts in reset, with no edge on the
-reset, still applies the reset values on a clock edge.
-
-Core clock
-~~~~~~~~~~
-
-The gate ``u_core_gate`` sits at the root of the partition's clock and drives
-``core_clk``, which clocks every register and gate of the partition except the
-ones below. These stay on ``clk``, because they take what arrives at the ports,
-answer at the ports, or decide the core gate's enable.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Registers on clk
-     - Purpose
-   * - ``u_reset_sync``
-     - Reset synchronizer
-   * - ``u_ctrl.u_buffer``, ``u_loader.u_buffer``
-     - Pin registers of pixels and node-row words, each entry behind its own
-       gate that opens on a transfer, with their valid flags, pointers and
-       ready registers
-   * - ``u_cfg.valid_q``, ``addr_q``, ``data_q``
-     - Pin registers of configuration writes
-   * - ``u_ctrl.frame_start_q``, ``frame_end_q``, ``line_limit_q``
-     - Pin registers of the sequencing inputs; ``line_limit_q`` is behind a
-       gate that opens when ``seq_line_limit`` differs from it
-   * - ``u_loader.load_clear``, ``u_mbist.start_q``
-     - Pin registers of ld_clear and bist_start
-   * - ``u_ctrl.seq_sof_wait``, ``seq_idle``, ``seq_ready``,
-       ``seq_early_sof``, ``seq_discard``, ``line_allowed``, ``frame_last``
-     - Sequencing outputs and the line flags of the issue decision
-   * - ``core_request_q``
-     - The core request of the cycle before
-   * - The banks' clock pins
-     - A_CLK and A_BIST_CLK. A bank draws no clock power while A_MEN and
-       A_BIST_MEN are low.
-
-The core gate is open in a cycle when any of these holds, or held in the cycle
-before (``core_request_q``):
-
-- a pixel waits at the head of the input buffer;
-- a node-row word waits at the head of the loader's buffer;
-- a configuration write is in the pin registers, or an ld_clear;
-- seq_frame_end is in its pin register;
-- BIST has a start or a run;
-- a pixel is in stages 1 to 11, or fy is still moving down its stages;
-- the prefetch can start a column, or a read is issued or in flight.
-
-Every term is decoded from registers, none from a port, so the gate's latch
-has its enable early in the cycle. A pixel that arrives after a long gap is taken by its input-buffer
-entry, whose gate runs on clk, and issues from the buffer in the next cycle,
-in which the core gate is already open. The cycle of hold-over serves
-registers that follow another register a cycle later: a bank write after its
-word, BIST's finish pulse after the run, and ``last_row`` after LINES.
-
-The gates and the one register that run directly from ``core_clk`` load only
-on conditions that the request covers, so closing the core gate changes no
-register. ``make prove-mutants`` proves it (proof ``core_clock_gate``): with
-every port of the partition free and a bank whose reads return free words, no
-gate behind the core gate is enabled, and CTRL is not written, in any cycle in
-which the core gate is closed. Its control drops the prefetch from the request
-and must fail.
-
-Gates behind the core gate
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each gate below opens on its registers' own load condition. A gate marked
-exact opens in every cycle in which one of its registers would change, so its
-registers hold the values that they had with a free clock. The registers of a
-valid-only gate hold an old value in cycles in which nothing reads them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 28 7 25 10
-
-   * - Gate
-     - Registers
-     - Bits
-     - Opens when
-     - Kind
-   * - ``u_ctrl.g_stage_gate[k]``, k = 0 to 10
-     - Stage k+1 of the pipeline in every channel, with slot and fx; stage 11
-       is ``pix_out_data``
-     - 1,011
-     - A pixel is in stage k (k = 0: a pixel issues)
-     - Valid only
-   * - ``u_ctrl.g_ring[e]``, e = 0 to 9
-     - Pixel ring entry e: gray levels and start-of-frame flag
-     - 310
-     - A pixel issues into entry e
-     - Exact
-   * - ``u_ctrl.u_pointer_gate``
-     - Ring pointer
-     - 10
-     - A pixel is in stages 0 to 9
-     - Exact
-   * - ``u_ctrl.u_control_gate``
-     - ``valid_pipe``, ``pix_out_valid``, ``pix_out_sof``
-     - 12
-     - One of them changes
-     - Exact
-   * - ``u_ctrl.u_fy_gate``
-     - ``fy_pipe``
-     - 12
-     - It differs from its shifted value
-     - Exact
-   * - ``u_ctrl.u_position_gate``
-     - ``x``, ``in_frame``, ``early_reported``
-     - 11
-     - A pixel issues, a frame begins or ends, an early start of frame
-     - Exact
-   * - ``u_ctrl.u_line_gate``
-     - ``y``, ``line_count``
-     - 24
-     - A line begins or ends, a frame begins or ends
-     - Exact
-   * - ``u_loader.u_flags_gate``
-     - Row flags, expected row and packet state
-     - 31
-     - A word leaves the buffer, a frame with correction ends, a clear
-     - Exact
-   * - ``u_loader.g_row_number[b]``
-     - ``row_number`` of bank b
-     - 9 each
-     - A row packet starts in bank b
-     - Exact
-   * - ``u_loader.u_last_row_gate``
-     - ``last_row``
-     - 9
-     - LINES moves it
-     - Exact
-   * - ``u_loader.u_enable_gate``
-     - ``write_en``
-     - 3
-     - A bank write starts or ends
-     - Exact
-   * - ``u_loader.u_word_gate``
-     - ``write_addr``, ``write_data``
-     - 40
-     - A word is written
-     - Valid only
-   * - ``u_prefetch.u_control_gate``
-     - Read position, slot ring, landed flags, read enables and the read
-       pipeline
-     - 77
-     - A read issues or is in flight, a slot is given back, a restart
-     - Exact, but for ``read_addr`` and the read pipeline's fields
-   * - ``u_prefetch.g_dout[b]``
-     - A_DOUT pin register of bank b
-     - 32 each
-     - A read of bank b or a BIST read has reached A_DOUT
-     - Valid only
-   * - ``u_prefetch.g_slot[s].g_plane[p]``
-     - Node cache word
-     - 60 each
-     - The read pipeline writes slot s, plane p
-     - Exact
-   * - ``u_mbist.u_engine_gate``
-     - Every register of the BIST engine but ``start_q``
-     - 90
-     - A start, a run, the finish pulse
-     - Exact
-   * - ``u_cfg`` register gates
-     - LINES, PLANE_LEVEL, CURVE and XTALK
-     - 932
-     - A write to the register
-     - Exact
-
-CTRL is the one register on ``core_clk`` itself, with a plain enable.
-
-The valid-only registers are read only in the cycles named here, so no output
-changes:
-
-- A stage register is read only by the next stage, and only while a pixel is
-  in it. A pixel's stage registers load at every edge at which it moves, from
-  its own earlier stages, the node cache of that cycle and the active
-  registers, which do not change in a frame. ``pix_out_data`` therefore holds
-  the last pixel while ``pix_out_valid`` is low.
-- A bank takes A_ADDR and A_DIN of the write port only with write_en high, and
-  ``read_addr`` only with its read enable, which loads with it.
-- A_DOUT changes only after a read. The node cache and the BIST compare take
-  the pin register only in the cycle after a read, so a word skipped after a
-  restart is never used.
-- The slot, plane and bank of each read pipeline stage are read only with that
-  stage's valid flag.
-
-The BIST engine's gate is exact because in IDLE its compare pipeline, SRAM
-enables, A_BIST_EN and finish pulse are already low, and without a start no
-engine register changes there. ``make prove-mutants`` proves that the engine
-is in that state whenever its gate is closed (proof ``mbist_engine_flags``).
-
-Pixel ring
-~~~~~~~~~~
-
-The pixel ring stands in for a shift register that moved each pixel's 30 gray
-bits and its start-of-frame flag through ten stages. Each issued pixel is
-written once, into the entry under a one-hot pointer, and the pointer moves on
-in every cycle with a pixel in stages 0 to 9. A pixel in stage k therefore
-sits k entries behind the pointer, and stages 1, 4, 6, 9 and 10 read their
-entries through one-hot multiplexers. Stage 10 reads the entry under the
-pointer, before the next issue overwrites it at the end of the cycle. The ring
-clocks 31 registers for each pixel where the shift register clocked 310.
-
-Data masks and products
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A register behind a closed gate still draws power when its data pin toggles.
-The head's data is therefore masked for each pair of ring entries by their
-pointer bits, and the landing words for each plane of the node cache by the
-plane, so that a write toggles the data pins of two ring entries and four
-cache words instead of all of them.
-
-Stage 7 of the cross-talk mix registers the products k1 B1 and k2 B2, 22 bits
-each, and stage 5 of the gray blend registers (I(hi) - I(lo)) w, 25 bits. Both
-used to register partial products by the nibbles of k and w. The sums are the
-same integers, and the change saves 135 registers that are clocked with every
-pixel. It also pays for the area of the gates and the ring, so the die stays
-within its goal (run record "Run 14: clock gating of the partition").
-
 Test
 ----
 
@@ -744,22 +516,334 @@ the top, measured from the taps. Because the two drops add, the sum of the
 partition's worst drop and the top's drop at that partition's pins must stay
 within 1.6%.
 
+Power management
+----------------
+
+Release 1.1 drew 151.4 mW at the full-rate workload and 91.5 mW while idle
+(typical corner, run record "Run 10: power breakdown of release 1.1"). The
+clock network took 92 mW of the workload's figure: 36 mW in the trees' cells
+and 57 mW on the registers' clock pins. The pixel pipeline carries random
+gray levels at one pixel a clock, so its data moves on about half of the
+cycles, but 1,409 of the top's 2,039 registers and 312 of each partition's
+4,012 were clocked on every cycle while their value almost never changed, and
+the partition's tree had 2,082 cells where about 800 serve. Release 1.2 must
+draw at most 128.7 mW at the workload, 15% less, and at most a quarter of
+that while idle, with the function, ports, clocks, modes and every other
+target unchanged.
+
+Idle means that the clocks run at speed, reset is released, the
+configuration is loaded, and no pixel is valid and no coefficient word is in
+flight for at least a line time. Power is measured at the typical corner from
+Liberty and extracted parasitics on the activity of the bench's workload run,
+and idle power on the window from 248,000 to 264,000 ns of its mbist run
+(``make signoff-idle``).
+
+.. list-table:: Plan
+   :header-rows: 1
+   :widths: 22 20 14 44
+
+   * - Change
+     - Breakdown line
+     - Saving (estimate)
+     - Effect on timing, scan, MBIST, clock tree and skew
+   * - Clock trees from fewer cells at both levels: 200 um clusters, cells
+       up to 500 um apart, a 0.18 ns slew aim
+     - Clock tree, 35.8 mW
+     - 15.3 mW (run 11)
+     - The partition's latency falls from 2.14 to 1.31 ns, so the top's tree
+       needs less delay to match it. Partition skew 0.164 ns, top skew
+       0.289 ns, typical clock slew 0.102 ns against 0.15. Setup slack grows.
+       Scan and MBIST are unaffected.
+   * - Clock gates on the top's quiet registers, by their own load
+       conditions
+     - Top: clock pins of registers, 9.5 mW, and the leaf buffers that feed
+       them
+     - 11.8 mW (run 13)
+     - One gate cell more in the clock path of 1,869 of 2,014 flip-flops,
+       and a clock-gating setup and hold check on each enable in every mode.
+       scan_en opens every gate in shift. The BIST result gate opens in the
+       cycle in which a run finishes.
+   * - Clock gates in the partition by load condition, the pixel ring and
+       registered products
+     - Partition: clock pins of registers 11.8 mW and other sequential
+       6.1 mW
+     - 29 mW (run 14)
+     - Two gate levels in most clock paths, which moves the mean clock
+       arrival at the partition's registers by about 0.6 ns. 136 fewer
+       registers and scan flip-flops. BIST runs through the engine's gate,
+       which its start opens.
+   * - A core clock gate at the root of each partition, closed while
+       nothing arrives and nothing is in flight
+     - Idle: each partition's 18.5 mW, all of it clock
+     - Idle, 70 mW (run 14)
+     - A pixel that arrives after a long gap is taken on the free clock, and
+       the core gate opens in the next cycle, so latency stays 12 cycles.
+       The gate's enable comes from registers only. scan_en opens it in
+       shift, and reset needs no clock.
+
+Two levers were considered and not taken. The SRAMs take 1.3 mW of a
+partition's 33.4 mW, and a bank is already enabled only in a cycle in which
+it reads or writes (A_MEN on 30% of the cycles). The multipliers' operands
+are needed in every cycle of the workload, so isolating them would save
+power only while idle, where the core gate already stops them.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``dmu_clock_gate`` (sg13g2_slgcp_1), whose latch passes the
+enable while the clock is low. Its SCE pin is the level's ``scan_en``, so
+scan shift clocks every register, and capture uses the functional enables.
+Sign-off times each enable against its gate's clock in every mode, at both
+corners. Every register keeps its asynchronous reset, so each reset acts
+with every gate closed, and each enable also holds its gate open while the
+synchronized reset is asserted, so that a simulation that starts in reset,
+with no edge on the reset, still loads the reset values on a clock edge. A
+gate opens either on exactly the load condition of the registers behind it,
+or on a wider condition with the load condition kept in front of the
+registers, so that the function is unchanged by construction. Where a gate
+opens less often than its registers used to load, or a register may hold a
+stale value that nothing reads, ``make prove-mutants`` proves that no output
+changes, each proof with a control that must fail.
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees from sg13g2_buf_2, _4 and _8 with a
+sg13g2_buf_16 root, in leaf clusters of at most eight sinks (the kit's fanout
+limit) up to 200 um across, with cells up to 500 um apart, a slew aim of
+0.18 ns at the slow corner and a skew bound of 0.1 ns. Release 1.1 used
+60 um clusters, 100 um spans and the library's slew aim, which gave the
+partition 18 levels of 2,082 cells, half of them driving one or two sinks.
+The wider tree has about 840 cells and a typical clock slew of about 0.10 ns
+at the registers (run record "Run 11: a smaller clock tree").
+
+Clock gating in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core clock
+^^^^^^^^^^
+
+The gate ``u_core_gate`` sits at the root of the partition's clock and drives
+``core_clk``, which clocks every register and gate of the partition except the
+ones below. These stay on ``clk``, because they take what arrives at the ports,
+answer at the ports, or decide the core gate's enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Registers on clk
+     - Purpose
+   * - ``u_reset_sync``
+     - Reset synchronizer
+   * - ``u_ctrl.u_buffer``, ``u_loader.u_buffer``
+     - Pin registers of pixels and node-row words, each entry behind its own
+       gate that opens on a transfer, with their valid flags, pointers and
+       ready registers
+   * - ``u_cfg.valid_q``, ``addr_q``, ``data_q``
+     - Pin registers of configuration writes
+   * - ``u_ctrl.frame_start_q``, ``frame_end_q``, ``line_limit_q``
+     - Pin registers of the sequencing inputs; ``line_limit_q`` is behind a
+       gate that opens when ``seq_line_limit`` differs from it
+   * - ``u_loader.load_clear``, ``u_mbist.start_q``
+     - Pin registers of ld_clear and bist_start
+   * - ``u_ctrl.seq_sof_wait``, ``seq_idle``, ``seq_ready``,
+       ``seq_early_sof``, ``seq_discard``, ``line_allowed``, ``frame_last``
+     - Sequencing outputs and the line flags of the issue decision
+   * - ``core_request_q``
+     - The core request of the cycle before
+   * - The banks' clock pins
+     - A_CLK and A_BIST_CLK. A bank draws no clock power while A_MEN and
+       A_BIST_MEN are low.
+
+The core gate is open in a cycle when any of these holds, or held in the cycle
+before (``core_request_q``):
+
+- a pixel waits at the head of the input buffer;
+- a node-row word waits at the head of the loader's buffer;
+- a configuration write is in the pin registers, or an ld_clear;
+- seq_frame_end is in its pin register;
+- BIST has a start or a run;
+- a pixel is in stages 1 to 11, or fy is still moving down its stages;
+- the prefetch can start a column, or a read is issued or in flight.
+
+Every term is decoded from registers, none from a port, so the gate's latch
+has its enable early in the cycle. A pixel that arrives after a long gap is taken by its input-buffer
+entry, whose gate runs on clk, and issues from the buffer in the next cycle,
+in which the core gate is already open. The cycle of hold-over serves
+registers that follow another register a cycle later: a bank write after its
+word, BIST's finish pulse after the run, and ``last_row`` after LINES.
+
+The gates and the one register that run directly from ``core_clk`` load only
+on conditions that the request covers, so closing the core gate changes no
+register. ``make prove-mutants`` proves it (proof ``core_clock_gate``): with
+every port of the partition free and a bank whose reads return free words, no
+gate behind the core gate is enabled, and CTRL is not written, in any cycle in
+which the core gate is closed. Its control drops the prefetch from the request
+and must fail.
+
+Gates behind the core gate
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate below opens on its registers' own load condition. A gate marked
+exact opens in every cycle in which one of its registers would change, so its
+registers hold the values that they had with a free clock. The registers of a
+valid-only gate hold an old value in cycles in which nothing reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 7 25 10
+
+   * - Gate
+     - Registers
+     - Bits
+     - Opens when
+     - Kind
+   * - ``u_ctrl.g_stage_gate[k]``, k = 0 to 10
+     - Stage k+1 of the pipeline in every channel, with slot and fx; stage 11
+       is ``pix_out_data``
+     - 1,011
+     - A pixel is in stage k (k = 0: a pixel issues)
+     - Valid only
+   * - ``u_ctrl.g_ring[e]``, e = 0 to 9
+     - Pixel ring entry e: gray levels and start-of-frame flag
+     - 310
+     - A pixel issues into entry e
+     - Exact
+   * - ``u_ctrl.u_pointer_gate``
+     - Ring pointer
+     - 10
+     - A pixel is in stages 0 to 9
+     - Exact
+   * - ``u_ctrl.u_control_gate``
+     - ``valid_pipe``, ``pix_out_valid``, ``pix_out_sof``
+     - 12
+     - One of them changes
+     - Exact
+   * - ``u_ctrl.u_fy_gate``
+     - ``fy_pipe``
+     - 12
+     - It differs from its shifted value
+     - Exact
+   * - ``u_ctrl.u_position_gate``
+     - ``x``, ``in_frame``, ``early_reported``
+     - 11
+     - A pixel issues, a frame begins or ends, an early start of frame
+     - Exact
+   * - ``u_ctrl.u_line_gate``
+     - ``y``, ``line_count``
+     - 24
+     - A line begins or ends, a frame begins or ends
+     - Exact
+   * - ``u_loader.u_flags_gate``
+     - Row flags, expected row and packet state
+     - 31
+     - A word leaves the buffer, a frame with correction ends, a clear
+     - Exact
+   * - ``u_loader.g_row_number[b]``
+     - ``row_number`` of bank b
+     - 9 each
+     - A row packet starts in bank b
+     - Exact
+   * - ``u_loader.u_last_row_gate``
+     - ``last_row``
+     - 9
+     - LINES moves it
+     - Exact
+   * - ``u_loader.u_enable_gate``
+     - ``write_en``
+     - 3
+     - A bank write starts or ends
+     - Exact
+   * - ``u_loader.u_word_gate``
+     - ``write_addr``, ``write_data``
+     - 40
+     - A word is written
+     - Valid only
+   * - ``u_prefetch.u_control_gate``
+     - Read position, slot ring, landed flags, read enables and the read
+       pipeline
+     - 77
+     - A read issues or is in flight, a slot is given back, a restart
+     - Exact, but for ``read_addr`` and the read pipeline's fields
+   * - ``u_prefetch.g_dout[b]``
+     - A_DOUT pin register of bank b
+     - 32 each
+     - A read of bank b or a BIST read has reached A_DOUT
+     - Valid only
+   * - ``u_prefetch.g_slot[s].g_plane[p]``
+     - Node cache word
+     - 60 each
+     - The read pipeline writes slot s, plane p
+     - Exact
+   * - ``u_mbist.u_engine_gate``
+     - Every register of the BIST engine but ``start_q``
+     - 90
+     - A start, a run, the finish pulse
+     - Exact
+   * - ``u_cfg`` register gates
+     - LINES, PLANE_LEVEL, CURVE and XTALK
+     - 932
+     - A write to the register
+     - Exact
+
+CTRL is the one register on ``core_clk`` itself, with a plain enable.
+
+The valid-only registers are read only in the cycles named here, so no output
+changes:
+
+- A stage register is read only by the next stage, and only while a pixel is
+  in it. A pixel's stage registers load at every edge at which it moves, from
+  its own earlier stages, the node cache of that cycle and the active
+  registers, which do not change in a frame. ``pix_out_data`` therefore holds
+  the last pixel while ``pix_out_valid`` is low.
+- A bank takes A_ADDR and A_DIN of the write port only with write_en high, and
+  ``read_addr`` only with its read enable, which loads with it.
+- A_DOUT changes only after a read. The node cache and the BIST compare take
+  the pin register only in the cycle after a read, so a word skipped after a
+  restart is never used.
+- The slot, plane and bank of each read pipeline stage are read only with that
+  stage's valid flag.
+
+The BIST engine's gate is exact because in IDLE its compare pipeline, SRAM
+enables, A_BIST_EN and finish pulse are already low, and without a start no
+engine register changes there. ``make prove-mutants`` proves that the engine
+is in that state whenever its gate is closed (proof ``mbist_engine_flags``).
+
+Pixel ring
+^^^^^^^^^^
+
+The pixel ring stands in for a shift register that moved each pixel's 30 gray
+bits and its start-of-frame flag through ten stages. Each issued pixel is
+written once, into the entry under a one-hot pointer, and the pointer moves on
+in every cycle with a pixel in stages 0 to 9. A pixel in stage k therefore
+sits k entries behind the pointer, and stages 1, 4, 6, 9 and 10 read their
+entries through one-hot multiplexers. Stage 10 reads the entry under the
+pointer, before the next issue overwrites it at the end of the cycle. The ring
+clocks 31 registers for each pixel where the shift register clocked 310.
+
+Data masks and products
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A register behind a closed gate still draws power when its data pin toggles.
+The head's data is therefore masked for each pair of ring entries by their
+pointer bits, and the landing words for each plane of the node cache by the
+plane, so that a write toggles the data pins of two ring entries and four
+cache words instead of all of them.
+
+Stage 7 of the cross-talk mix registers the products k1 B1 and k2 B2, 22 bits
+each, and stage 5 of the gray blend registers (I(hi) - I(lo)) w, 25 bits. Both
+used to register partial products by the nibbles of k and w. The sums are the
+same integers, and the change saves 135 registers that are clocked with every
+pixel. It also pays for the area of the gates and the ring, so the die stays
+within its goal (run record "Run 14: clock gating of the partition").
+
 Clock gating at the top
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Most of the top's registers hold configuration, results or coefficient words
 that change far less often than their clock runs. Each such group is clocked
-through a ``dmu_clock_gate`` (sg13g2_slgcp_1), as in the partition. The
-gate's SCE pin is driven by ``scan_en``, so every gate is open in scan shift.
-A gate that drives registers with an asynchronous reset is also enabled while
-its domain's reset is asserted, so that the reset values are loaded even
-where a simulation sees no reset edge.
-
-Each gate is enabled by exactly the load condition of the registers behind
-it, or by a wider condition with the full load condition kept in front of
-the registers, so the function is unchanged by construction. Two gates load
-less often than the registers did before. Their proofs (``make
-prove-mutants``) show that no output changes.
+through a gate, listed below.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +874,7 @@ prove-mutants``) show that no output changes.
      - ``discard_count`` of stripe s
      - 4 x 16
    * - ``u_coef_dist.u_output_gate``
-     - the ld_ bus takes a word
+     - the ``ld_`` bus takes a word
      - ``ld_row``, ``ld_addr``, ``ld_data``
      - 47
    * - ``u_coef_dist.u_skid_gate``
@@ -863,7 +947,7 @@ only while a header word waits, and the address and data of a configuration
 write only in the cycle before ``config_write`` is set. The shadow registers
 read that address and data only while ``config_write`` is set, so the values
 kept in other cycles are never used (proof ``parser_config_write``). The
-distributor's ld_ word and skid register are clocked only when they take a
+distributor's ``ld_`` word and skid register are clocked only when they take a
 word, and the read pointer only while a word waits or the stream is reset. On the coef_clk side each FIFO word is clocked only by its own write,
 the write pointer only by a write or a clear, and the input register at the
 pins only by a word that is taken, the only value that the FIFO writes (proof
@@ -876,7 +960,7 @@ controller, the instruction registers, the flag synchronizer, the
 handshakes and TDO stay on jtag_tck.
 
 Idle
-~~~~
+^^^^
 
 With the clocks running, reset released, the configuration loaded, no pixel
 valid and no coefficient word in flight, every gate of the table is closed.
