@@ -4,7 +4,7 @@ Run 14: clock gating of the partition
 The partition was gated for release 1.2, whose target is 15% less power for
 the block at the full-rate workload (151.4 mW to at most 128.7 mW) with
 nothing else changed. The gates are described in the specification's section
-"Clock gating". Every figure below comes from ``signoff run`` on layouts that
+"Power management". Every figure below comes from ``signoff run`` on layouts that
 ``make gds-dmu_stripe`` built from the RTL on four threads: the layout of
 release 1.1 (commit 3d85950) before, and the working tree's after. Power is
 sign-off's estimate at the typical corner, from the netlist simulation of the
