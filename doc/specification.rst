@@ -95,7 +95,7 @@ t+12, so the latency is fixed at 12 cycles.
      - Vertical products and sum I(lo), I(hi)
    * - 5
      - ``dmu_gray_blend``
-     - Products I(lo)(256 - w) and I(hi) w
+     - Product (I(hi) - I(lo)) w, which with 256 I(lo) gives Bf
    * - 6
      - ``dmu_gray_blend``
      - Sum and rounding to B
@@ -340,6 +340,14 @@ coef_clk. Chains are ordered by placement. The TAP and the rest of the jtag_tck
 domain are not on the chains. In test_mode the reset synchronizers are bypassed
 and every clock gate is enabled by scan_en.
 
+scan_en reaches every clock gate's SCE pin, and case analysis holds it at 1
+in shift and at 0 in capture, so its own change is not timed at the gates.
+The tester changes scan_en with the clocks stopped, or leaves at least one
+shift period (40 ns) between its fall and the first capture pulse. The banks'
+clocks run in shift and their enables come from scan flip-flops, so a scan
+test may read and write the banks at random: their contents are undefined
+after it, and BIST or a reload of the node rows follows.
+
 During shift and capture the tester keeps rst_n, coef_rst_n and jtag_trst_n
 released, and moves a reset only while the clocks are stopped. The constraints
 of those modes hold the resets at 1, so the reset bypass is timed in no mode. The
@@ -536,7 +544,12 @@ configuration is loaded, and no pixel is valid and no coefficient word is in
 flight for at least a line time. Power is measured at the typical corner from
 Liberty and extracted parasitics on the activity of the bench's workload run,
 and idle power on the window from 248,000 to 264,000 ns of its mbist run
-(``make signoff-idle``).
+(``make signoff-idle``). A probe bound into the RTL simulation of that run
+found the last pixel, node-row word, configuration write, sequencing event and
+BIST activity of every stripe at 247,605 ns, after the run's last frame had
+drained with its configuration loaded. In the window only the TAP works,
+reading STATUS and MBIST_RESULT. The requirements set no power target, so
+these targets are the release's own.
 
 .. list-table:: Plan
    :header-rows: 1
@@ -673,6 +686,13 @@ entry, whose gate runs on clk, and issues from the buffer in the next cycle,
 in which the core gate is already open. The cycle of hold-over serves
 registers that follow another register a cycle later: a bank write after its
 word, BIST's finish pulse after the run, and ``last_row`` after LINES.
+
+A frame begins only in a cycle in which its start-of-frame pixel waits at the
+head of the input buffer, and that pixel holds the core gate open. A
+seq_frame_start pulse that finds no such pixel changes no register, as in
+release 1.1, so frame_start_q needs no term of its own. A pixel that waits at
+the head for a frame start or for its rows also keeps the gate open, so the
+gate is closed only when nothing at all is pending.
 
 The gates and the one register that run directly from ``core_clk`` load only
 on conditions that the request covers, so closing the core gate changes no
