@@ -258,3 +258,87 @@ LEF's cut-layer unit), the bus currents, TopMetal2 spacing at the cut ends,
 and the wide-metal and slot rules on a column joined to a bus. It also noted
 that the 5 um clearance first chosen was more than the rules need, which the
 3 um clearance now uses.
+
+Power management
+----------------
+
+The power plan of release 1.2 (the specification's section "Power
+management") was reviewed by reading the requirements and the specification
+alone, before the release's layouts were signed off. The review worked five
+cases through the plan cycle by cycle: a gated register in scan shift and
+capture, a pixel that arrives after a long gap, MBIST at speed through gated
+clocks, coefficient loading while the pixel path is idle, and reset with the
+gates closed. It also recomputed the plan's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4-1
+     - Most of the partition's registers sit behind one or two gate cells and
+       the rest on the free clock, so the spread of clock arrivals across
+       both levels may exceed the 0.6 ns limit, and the specification's
+       insertion delays are release 1.1's.
+     - major
+     - The tree builder balances the gated branches against the free ones.
+       The first integrated layout measured 0.580 ns of flat skew, too close
+       to the limit, so the partition's tree is built with a skew bound of
+       0.05 ns instead of 0.1. The insertion delays are measured again on
+       the release's layouts.
+     - ``make clock-skew``; sign-off clocks, slack (shift and capture hold
+       across the gates); ``make hold-buffers``
+   * - R4-2
+     - A seq_frame_start pulse may arrive while the core gate is closed, and
+       the core request has no term for it.
+     - question
+     - A frame begins only when its start-of-frame pixel waits at the buffer
+       head, and that pixel holds the gate open, so the pulse alone changes
+       no register, as in release 1.1. The specification now says so.
+     - proof ``core_clock_gate`` (every port free); ``+test=frames``,
+       ``+test=blanking``
+   * - R4-3
+     - Case analysis holds scan_en in every mode, so its change at the gates'
+       SCE pins is not timed before the first capture pulse.
+     - minor
+     - The specification states how the tester changes scan_en: with the
+       clocks stopped, or one shift period before the capture pulse.
+     - not timed; stated in the specification's section "Test"
+   * - R4-4
+     - In shift the banks' clocks run and their enables come from scan
+       flip-flops, so a scan test may write the banks at random.
+     - minor (text)
+     - The contents are undefined after a scan test, and BIST or a reload
+       follows. This holds since release 1.0.
+     - none; stated in the specification's section "Test"
+   * - R4-5
+     - The plan does not say what a BIST start does to a frame in progress.
+     - question
+     - The interface description does: a start stops pixel and coefficient
+       acceptance, waits for the pipeline to drain and clears every row.
+     - ``+test=mbist`` (BIST in mid-frame and during a row load)
+   * - R4-6
+     - The idle state was defined on pixel valid, while the core gate also
+       stays open for a pixel held at the buffer head, and the measurement
+       window was set by time.
+     - minor (text)
+     - The window was chosen by a probe of the run (the last event of every
+       stripe at 247,605 ns), and the specification says that a pixel held
+       at the head keeps the gate open.
+     - ``make signoff-idle``, ``make idle-power``
+   * - R4-7
+     - Figures did not reconcile: the register counts, the top's 2,039
+       registers against 2,014 flip-flops, and stage 5's products.
+     - minor (text)
+     - The top's 2,039 registers are 2,014 flip-flops and 25 latches. The
+       pipeline table now gives the product that stage 5 registers.
+     - none
+
+The review found sound: the 12-cycle latency for a pixel that arrives after
+a long gap, MBIST through the core and engine gates, coefficient loading with
+the pixel path idle, and reset with every gate closed. Its recomputed
+workload and idle figures agree with the plan's estimates.
