@@ -3,7 +3,7 @@
 # Size
 set core_aspect 2.0
 set target_utilization 0.52
-set placement_growth 0.12
+set placement_growth 0.08
 set core_margin {3.78 3.78 4.8 4.8}
 
 # SRAM row

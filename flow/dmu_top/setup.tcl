@@ -63,3 +63,6 @@ set hold_margin 0.1
 
 # Inputs that case analysis holds constant, buffered and repaired as signals
 set constant_inputs {test_mode}
+
+# Delay cell on the top's own branches of clk
+set top_branch_delay_cell sg13g2_dlygate4sd1_1
