@@ -277,10 +277,11 @@ Clock insertion delays
 The chip's clock tree must balance to the block's insertion delays, because the
 port budgets count from the clock at the block's registers. The table gives
 them from each clock pin of ``dmu_top`` in mode func, measured flat across both
-levels on the release layouts (run record "Run 7: release sign-off"). A sink's
-insertion delay is the mean of its early and late arrival, so the symmetric 5%
-derates cancel. Skew is the spread of that delay over a clock's flip-flops of
-both levels, and latches and SRAM clock pins are left out of it.
+levels on the release 1.2 layouts (``make clock-skew``, run record "Run 15:
+release 1.2 sign-off"). A sink's insertion delay is the mean of its early and
+late arrival, so the symmetric 5% derates cancel. Skew is the spread of that
+delay over a clock's flip-flops of both levels, and latches and SRAM clock pins
+are left out of it.
 
 .. list-table::
    :header-rows: 1
@@ -292,36 +293,43 @@ both levels, and latches and SRAM clock pins are left out of it.
      - Fast (ns)
    * - clk
      - Partition flip-flops
-     - 4.805 to 5.009
-     - 1.990 to 2.086
+     - 3.114 to 3.525
+     - 1.221 to 1.403
    * - clk
      - Top flip-flops
-     - 4.691 to 4.814
-     - 1.953 to 1.985
+     - 3.133 to 3.392
+     - 1.248 to 1.341
    * - clk
      - SRAM clock pins
-     - 4.795 to 4.935
-     - 1.987 to 2.060
+     - 3.133 to 3.507
+     - 1.220 to 1.343
    * - clk
      - Skew (with derates)
-     - 0.318 (0.803)
-     - 0.132 (0.334)
+     - 0.411 (0.743)
+     - 0.182 (0.313)
    * - coef_clk
      - Top flip-flops
-     - 1.766 to 1.792
-     - 0.724 to 0.740
+     - 1.236 to 1.321
+     - 0.490 to 0.530
    * - coef_clk
      - Skew (with derates)
-     - 0.026 (0.204)
-     - 0.016 (0.090)
+     - 0.085 (0.213)
+     - 0.040 (0.091)
    * - jtag_tck
      - Top flip-flops
-     - 4.461 to 4.631
-     - 1.856 to 1.898
+     - 2.696 to 3.019
+     - 1.077 to 1.154
    * - jtag_tck
      - Skew (with derates)
-     - 0.170 (0.625)
-     - 0.042 (0.230)
+     - 0.323 (0.609)
+     - 0.076 (0.188)
+
+The partition's timing view gives the latency of its tree up to its clock
+gates, not to the registers behind them, which sit about 0.3 ns later at the
+slow corner. The top's own branches of clk that reach no partition therefore
+carry one delay cell (sg13g2_dlygate4sd1_1) each, which the top's clock stage
+inserts after the tree is built, so that the top's registers meet the
+partitions' in the middle of their spread.
 
 The skew limit of 0.6 ns applies to clk. The skew with derates is the latest
 late arrival less the earliest early arrival over the same flip-flops, compared
