@@ -48,16 +48,24 @@ module dmu_sram (
     .A_BIST_BM({32{1'b1}})
   );
 
+  // Judge the pins only once a reset has been seen, because a simulation may
+  // start from random register values before the first reset edge
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // a bank is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_en && write_en))
     else $error("dmu_sram: read and write in one cycle");
 
   // no functional access while the BIST port is selected
-  assert property (@(posedge clk) disable iff (!rst_n) bist_en |-> !access)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bist_en |-> !access)
     else $error("dmu_sram: functional access while BIST is enabled");
 
   // both enables low for a cycle on each side of a BIST_EN change
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    (bist_en != $past(bist_en)) |-> (!access && !bist_men && !$past(access) && !$past(bist_men)))
     else $error("dmu_sram: guard cycle missing around a BIST_EN change");
 
