@@ -49,7 +49,8 @@ MACRO_LEFS_dmu_top = $(VIEWS)/dmu_stripe.lef
 $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_stripe_$(corner) = $(SRAM_LIB_$(corner))))
 $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_top_$(corner) = $(SRAM_LIB_$(corner)) $(VIEWS)/dmu_stripe_$(corner).lib))
 MACRO_GDS_dmu_stripe = $(SRAM_GDS)
-MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
+PARTITION_GDS_dmu_top = $(B)/dmu_stripe/final.gds
+MACRO_GDS_dmu_top = $(SRAM_GDS) $(PARTITION_GDS_dmu_top)
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
 SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
@@ -138,7 +139,7 @@ $(B)/%/route.odb: $(B)/%/route.sum
 	$(call run_stage,$*,route)
 	@$(PYTHON) tools/log_figures.py $(B)/$*/route.log $(B)/$*/reports/route.json
 
-# Fill, final database and GDS
+# Fill cells and final database
 $(B)/%/final.sum: FORCE $(B)/%/eco.odb
 	$(call content_sum,$(B)/$*/eco.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
 
@@ -152,8 +153,30 @@ define merge_gds
 	  --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) --out $@
 endef
 
-$(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
+$(B)/%/unfilled.gds: $(B)/%/final.odb scripts/merge_gds.py $$(PARTITION_GDS_$$*)
 	$(call merge_gds,$*,$(B)/$*/final.def)
+
+# Metal and front-end fill by the kit's filler, with own fill on a metal layer
+# that it leaves under the kit's minimum density. The partition is filled inside
+# itself, clear of the SRAMs on their layers and without TopMetal2, which the top
+# draws over it; the top is filled around the partitions.
+KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
+FILL_OPTIONS_dmu_stripe = --macros $(SRAM) --skip TopMetal2
+FILL_OPTIONS_dmu_top = --blocks dmu_stripe
+
+$(B)/%/fill.sum: FORCE $(B)/%/unfilled.gds
+	$(call content_sum,$(B)/$*/unfilled.gds $(B)/$*/final.def scripts/fill_gds.py $(KIT_FILLER),$(FILL_OPTIONS_$*))
+
+$(B)/%/final.gds: $(B)/%/fill.sum
+	@echo "fill of $*"
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/fill_gds.py --gds $(B)/$*/unfilled.gds --def $(B)/$*/final.def --work $(B)/$*/fill \
+	  $(FILL_OPTIONS_$*) --rects $(B)/$*/fill/rects.txt --out $@.new > $(B)/$*/fill.log 2>&1 \
+	  || { tail -20 $(B)/$*/fill.log; exit 1; }; \
+	mv $@.new $@; \
+	grep -E 'density|left out' $(B)/$*/fill.log; \
+	echo "fill of $* took $$(( $$(date +%s) - start )) s"
 
 # The top's layout of release 1.0, from the unchanged flow, is the base of
 # release 1.1, whose supply ECO changes only supply metal on it
@@ -293,7 +316,7 @@ prove-mutants:
 
 model-test:
 	@echo "model tests"
-	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py
+	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py tests/test_fill.py
 
 $(addprefix function-,$(BLOCKS)): function-%:
 	@echo "sign-off of $* in $(CI_FUNCTION)"

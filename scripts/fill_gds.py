@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+"""Fill a level's GDS with the kit's filler."""
+import argparse
+import os
+import re
+import signal
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+FILLER = "ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py"
+KLAYOUT_PATH = "ihp-sg13g2/libs.tech/klayout"
+
+# Drawn and fill layers of the kit's density rules
+LAYERS = {
+    "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+    "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
+}
+FRONT_END = ("Activ", "GatPoly")
+DRAWN, PIN, FILL, NOFILL = 0, 2, 22, 23
+EDGE_SEAL = (39, 0)
+PR_BOUNDARY = (189, 4)
+ROUTING_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
+
+# The kit's filler runs in three groups, each skipping the other two
+GROUPS = {
+    "front-end": ["no_metal", "no_topmetal"],
+    "metal": ["no_activ", "no_topmetal"],
+    "top metal": ["no_activ", "no_metal"],
+}
+GROUP_LAYERS = {
+    "front-end": ["Activ", "GatPoly"],
+    "metal": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+    "top metal": ["TopMetal1", "TopMetal2"],
+}
+
+# Fill stays this far inside the outline, so that a chip wire at its minimum
+# spacing to the abstract's obstruction keeps the fill's spacing to metal (um)
+MARGINS = {"front-end": 1.0, "metal": 1.0, "top metal": 3.0}
+
+# Own fill, where the kit's leaves a layer under its minimum density: square
+# sizes, fill spacing, spacing to drawn metal and to TRANS of the kit's fill rules (um)
+OWN_FILL = {
+    "Metal1": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "Metal2": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0),
+    "Metal3": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "Metal4": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0),
+    "Metal5": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "TopMetal1": ((5.0,), 3.0, 3.0, 4.9),
+    "TopMetal2": ((5.0,), 3.0, 3.0, 4.9),
+}
+MINIMUM_DENSITY = {
+    "Activ": 0.35, "GatPoly": 0.15, "Metal1": 0.35, "Metal2": 0.35, "Metal3": 0.35, "Metal4": 0.35,
+    "Metal5": 0.35, "TopMetal1": 0.25, "TopMetal2": 0.25,
+}
+OWN_FILL_TARGET = 0.015
+
+# Squares cover at most this share of the room, which keeps an 800 um window
+# under the kit's 75% coverage limit
+MAXIMUM_PATTERN = 0.7
+TRANS = (26, 0)
+
+
+def log(message):
+    print(f"fill: {message}", flush=True)
+
+
+def read_outline(def_file):
+    """Die area of a DEF less the rectangles blocked on every routing layer."""
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    points = [(int(x), int(y)) for x, y in
+              re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    scale = 1000 / units
+    outline = db.Region(db.Polygon([db.Point(round(x * scale), round(y * scale)) for x, y in points]))
+
+    blocked = {}
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if section:
+        for layer, coordinates in re.findall(r"- LAYER (\w+)[^;]*?RECT\s*((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", section.group(1)):
+            box = tuple(round(int(value) * scale) for value in re.findall(r"-?\d+", coordinates))
+            blocked.setdefault(box, set()).add(layer)
+    notches = [box for box, layers in blocked.items() if ROUTING_LAYERS <= layers]
+    for box in notches:
+        outline -= db.Region(db.Box(*box))
+    return outline, notches
+
+
+def cell_outlines(layout, top):
+    """prBoundary of every placed cell and macro below the top cell."""
+    iterator = top.begin_shapes_rec(layout.layer(*PR_BOUNDARY))
+    iterator.min_depth = 1
+    return db.Region(iterator).merged()
+
+
+def scratch_layout(path, blocks, macros):
+    """The layout with each block replaced by drawn metal and a front-end keep-out over its outline."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+
+    # Keep the fill out of each macro on the layers that it draws, so that its
+    # characterized wiring sees no added neighbour
+    for instance in top.each_inst():
+        if instance.cell.name in macros:
+            for name in ROUTING_LAYERS:
+                index = layout.find_layer(LAYERS[name], DRAWN)
+                if index is not None and not instance.cell.bbox_per_layer(index).empty():
+                    top.shapes(layout.layer(LAYERS[name], NOFILL)).insert(instance.bbox())
+
+    # Replace each block by drawn metal over its outline, so that the filler
+    # keeps its own spacing to the block
+    block_area = db.Region()
+    block_cells = set()
+    for instance in list(top.each_inst()):
+        if instance.cell.name in blocks:
+            block_area.insert(instance.bbox())
+            block_cells.add(instance.cell_index)
+            instance.delete()
+    for index in block_cells:
+        layout.prune_cell(index, -1)
+    block_area.merge()
+    for name in ROUTING_LAYERS:
+        top.shapes(layout.layer(LAYERS[name], DRAWN)).insert(block_area)
+
+    # Keep the front-end fill off every cell
+    keep_out = cell_outlines(layout, top) + block_area
+    keep_out.merge()
+    for name in FRONT_END:
+        top.shapes(layout.layer(LAYERS[name], NOFILL)).insert(keep_out)
+    return layout, block_area, keep_out
+
+
+def write_with_seal_ring(layout, inside, path):
+    """A copy of the scratch layout whose seal ring has the area to fill as its hole."""
+    top = layout.top_cell()
+    seal = layout.layer(*EDGE_SEAL)
+    top.shapes(seal).clear()
+    margin = round(20 / layout.dbu)
+    top.shapes(seal).insert(db.Region(inside.bbox().enlarged(margin, margin)) - inside)
+    layout.write(path)
+    top.shapes(seal).clear()
+
+
+def start_filler(scratch_files, work):
+    """The kit's filler on the scratch layouts, one process a group."""
+    environment = dict(os.environ, PDK="ihp-sg13g2",
+                       KLAYOUT_PATH=os.path.join(os.environ["PDK_ROOT"], KLAYOUT_PATH))
+    filler = os.path.join(os.environ["PDK_ROOT"], FILLER)
+    running = {}
+    for group, switches in GROUPS.items():
+        stem = os.path.join(work, group.replace(" ", "_"))
+        command = ["klayout", "-n", "sg13g2", "-zz", "-r", filler, "-rd", f"output_file={stem}.gds"]
+        for switch in switches:
+            command += ["-rd", switch]
+        command.append(scratch_files[group])
+        log(f"{group} fill started: {' '.join(command)}")
+        process = subprocess.Popen(command, stdout=open(f"{stem}.log", "w"), stderr=subprocess.STDOUT, env=environment)
+        running[group] = (process, stem, time.time())
+    return running
+
+
+def wait_filler(running, group):
+    """Output of one group of the kit's filler, once it has ended."""
+    process, stem, start = running[group]
+    process.wait()
+    log(f"{group} fill ended with exit {process.returncode} after {time.time() - start:.0f} s")
+    if process.returncode != 0 or not os.path.exists(f"{stem}.gds"):
+        print(open(f"{stem}.log").read()[-2000:])
+        for other, _, _ in running.values():
+            if other.poll() is None:
+                other.kill()
+        sys.exit(f"fill: the kit's filler failed on {group}")
+    return f"{stem}.gds"
+
+
+def drawn_area(layout, name, blocks):
+    """Area of a layer's drawn shapes and of the fill already in the blocks, each block cell counted once a copy."""
+    top = layout.top_cell()
+    indexes = [layout.find_layer(LAYERS[name], datatype) for datatype in (DRAWN, FILL)]
+    area = 0
+    copies = {}
+    for instance in top.each_inst():
+        if instance.cell.name in blocks:
+            copies[instance.cell_index] = copies.get(instance.cell_index, 0) + 1
+    for cell_index, count in copies.items():
+        shapes = db.Region()
+        for index in indexes:
+            if index is not None:
+                shapes += db.Region(layout.cell(cell_index).begin_shapes_rec(index))
+        area += count * shapes.merged().area()
+    shapes = db.Region()
+    for index in indexes:
+        if index is not None:
+            iterator = top.begin_shapes_rec(index)
+            if copies:
+                iterator.unselect_cells(list(copies))
+            shapes += db.Region(iterator)
+    return area + shapes.merged().area()
+
+
+def own_fill(scratch, name, inside, chip_area, area_drawn):
+    """Squares in the room left by drawn metal, each size at the widest pitch that still gives the missing area."""
+    top = scratch.top_cell()
+    dbu = scratch.dbu
+    layer = LAYERS[name]
+    sizes, space, space_to_metal, space_to_trans = OWN_FILL[name]
+    drawn = db.Region(top.begin_shapes_rec(scratch.layer(layer, DRAWN))).merged()
+    keep_out = db.Region(top.begin_shapes_rec(scratch.layer(layer, NOFILL)))
+    trans = db.Region(top.begin_shapes_rec(scratch.layer(*TRANS)))
+    room = (inside - drawn.sized(round(space_to_metal / dbu)) - keep_out
+            - trans.sized(round(space_to_trans / dbu)))
+    needed = (MINIMUM_DENSITY[name] + OWN_FILL_TARGET) * chip_area - area_drawn
+
+    pattern = db.Layout()
+    pattern.dbu = dbu
+    index = pattern.layer(layer, FILL)
+    added = db.Region()
+    for size_um in sizes:
+        free = room - added.sized(round(space / dbu))
+        if needed <= 0 or free.is_empty():
+            break
+        size = round(size_um / dbu)
+        square = pattern.create_cell(f"square_{size_um:g}")
+        square.shapes(index).insert(db.Box(0, 0, size, size))
+        densest = max(size + round(space / dbu), int(size / MAXIMUM_PATTERN ** 0.5) // 10 * 10 + 10)
+        pitch = max(densest, int(size / (needed / free.area()) ** 0.5) // 10 * 10)
+        while True:
+            area = pattern.create_cell(f"area_{size_um:g}_{pitch}")
+            area.fill_region(free, square.cell_index(), db.Box(0, 0, size, size), db.Vector(pitch, 0),
+                             db.Vector(0, pitch), db.Point(0, 0), None, db.Vector(), None)
+            squares = db.Region(area.begin_shapes_rec(index))
+            squares.flatten()
+            if squares.area() >= needed or pitch == densest:
+                break
+            pitch = max(densest, int(pitch * 0.85) // 10 * 10)
+        added += squares
+        needed -= squares.area()
+    added.flatten()
+    return added, (area_drawn + added.area()) / chip_area
+
+
+def fill_faults(name, shapes, inside, block_area, cell_area):
+    """Faults of one layer's fill: none at all, outside the area to fill, over a block, or front-end fill over a cell."""
+    faults = []
+    if shapes.is_empty():
+        faults.append(f"{name}: no fill")
+    if not (shapes - inside).is_empty():
+        faults.append(f"{name}: fill outside the area to fill")
+    if not (shapes & block_area).is_empty():
+        faults.append(f"{name}: fill over a block")
+    if name in FRONT_END and not (shapes & cell_area).is_empty():
+        faults.append(f"{name}: fill over a cell")
+    return faults
+
+
+def fill_layout(arguments, running, scratch, inside, block_area, keep_out):
+    """Copy the kit's fill, or own fill where it falls short, into the design's top cell and write it."""
+    to_dbu = round(1 / scratch.dbu)
+
+    # Copy the fill shapes into the design's top cell, with own fill instead of
+    # the kit's on a layer that it leaves under its minimum density
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.top_cell()
+    chip_area = top.bbox().area()
+    failed = []
+    for group in ("top metal", "metal", "front-end"):
+        filled = db.Layout()
+        filled.read(wait_filler(running, group))
+        for name in GROUP_LAYERS[group]:
+            if name in arguments.skip:
+                log(f"{name} fill left out")
+                continue
+            index = filled.find_layer(LAYERS[name], FILL)
+            shapes = db.Region() if index is None else db.Region(filled.top_cell().begin_shapes_rec(index))
+            shapes.flatten()
+            area_drawn = drawn_area(layout, name, set(arguments.blocks))
+            density = (area_drawn + shapes.area()) / chip_area
+            log(f"{name}: {shapes.count()} shapes of the kit's fill, {shapes.area() / to_dbu ** 2:.0f} um2, "
+                f"density {100 * area_drawn / chip_area:.2f}% drawn, {100 * density:.2f}% with the fill")
+            if name in OWN_FILL and density < MINIMUM_DENSITY[name]:
+                shapes, density = own_fill(scratch, name, inside[group], chip_area, area_drawn)
+                log(f"{name}: under the minimum of {100 * MINIMUM_DENSITY[name]:g}%, so the kit's fill is replaced by "
+                    f"{shapes.count()} shapes of own fill, {shapes.area() / to_dbu ** 2:.0f} um2, density {100 * density:.2f}%")
+            failed += fill_faults(name, shapes, inside[group], block_area, keep_out)
+            top.shapes(layout.layer(LAYERS[name], FILL)).insert(shapes)
+    if failed:
+        sys.exit("fill: " + "; ".join(failed))
+
+    # Write the metal fill for extraction
+    if arguments.rects:
+        with open(arguments.rects, "w") as file:
+            for name in sorted(ROUTING_LAYERS):
+                for box in top.shapes(layout.layer(LAYERS[name], FILL)).each():
+                    box = box.bbox()
+                    file.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[])
+    parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--skip", nargs="*", default=[], choices=sorted(LAYERS))
+    parser.add_argument("--rects", help="write the metal fill as rectangles in database units, for extraction")
+    arguments = parser.parse_args()
+    start = time.time()
+
+    # Leave through the clean-up below when make is interrupted
+    signal.signal(signal.SIGTERM, lambda *_: sys.exit("fill: stopped"))
+    os.makedirs(arguments.work, exist_ok=True)
+
+    # Area to fill, one seal ring a margin
+    outline, notches = read_outline(arguments.def_file)
+    for box in notches:
+        log(f"notch {db.Box(*box).to_dtype(0.001)} left out")
+    scratch, block_area, keep_out = scratch_layout(arguments.gds, set(arguments.blocks), set(arguments.macros))
+    to_dbu = round(1 / scratch.dbu)
+    inside = {}
+    scratch_files = {}
+    written = set()
+    for group, margin in MARGINS.items():
+        inside[group] = outline.sized(-margin * to_dbu)
+        scratch_files[group] = os.path.join(arguments.work, f"scratch_{margin:g}.gds")
+        if scratch_files[group] not in written:
+            write_with_seal_ring(scratch, inside[group], scratch_files[group])
+            written.add(scratch_files[group])
+    log(f"scratch layouts written, {time.time() - start:.0f} s")
+
+    # Kit's filler, the three groups side by side; stop them if this script fails
+    running = start_filler(scratch_files, arguments.work)
+    try:
+        fill_layout(arguments, running, scratch, inside, block_area, keep_out)
+    finally:
+        for process, _, _ in running.values():
+            if process.poll() is None:
+                process.kill()
+    log(f"wrote {arguments.out} in {time.time() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
