@@ -646,6 +646,15 @@ handoff: $(HANDOFF_BLOCKS)
 	done; \
 	if [ -n "$$failed" ]; then echo "hand-off timing differs from sign-off or cannot be compared:$$failed"; exit 1; fi
 
+# Worst slack at the slow and fast corners from the flow's extraction, without
+# the level's metal fill and with it taken as grounded metal
+.PHONY: $(addprefix fill-timing-,$(BLOCKS))
+$(addprefix fill-timing-,$(BLOCKS)): fill-timing-%: $(B)/%/final.gds flow/lib/fill_timing.tcl
+	$(call run_stage,$*,fill_timing,FILL_RECTS=,_bare)
+	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt,_filled)
+	@grep -h '^fill_timing:' $(B)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
+	@grep -h '^fill_timing:' $(B)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
+
 $(B)/%/final.spef: $(B)/%/final.odb flow/lib/spef.tcl
 	$(call run_stage,$*,spef,SPEF_FILE=$@)
 
