@@ -3,7 +3,7 @@
 include = ["signoff/dmu_stripe.limits.toml", "signoff/dmu_stripe.sources.toml"]
 design = "designs/dmu_stripe.json"
 
-# Synthesis, final layout and GDS from the flow
+# Synthesis, final layout and filled GDS from the flow
 [files]
 synth = "build/dmu_stripe/synth.v"
 def = "build/dmu_stripe/final.def"
@@ -75,6 +75,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into five chains after the floorplan, and the RTL has only their ports"
+
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
 
 # Supply feeds: the top's TopMetal2 buses join the partition's TopMetal1
 # supply pins at their south ends, so the drop is measured from there. The

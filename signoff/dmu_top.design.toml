@@ -8,7 +8,7 @@ design = "designs/dmu_top.json"
 [vars]
 stripe_views = "build/dmu_stripe/views"
 
-# Synthesis, final layout and GDS from the flow
+# Synthesis, final layout and filled GDS from the flow
 [files]
 synth = "build/dmu_top/synth.v"
 def = "build/dmu_top/final.def"

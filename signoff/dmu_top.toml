@@ -9,3 +9,4 @@ include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.design.toml"]
 # keeps both here.
 [decks]
 extra_rules = false
+density = true

@@ -12,3 +12,4 @@ patience = 5
 
 [decks]
 extra_rules = true
+density = true
