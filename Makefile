@@ -650,8 +650,8 @@ handoff: $(HANDOFF_BLOCKS)
 # the level's metal fill and with it taken as grounded metal
 .PHONY: $(addprefix fill-timing-,$(BLOCKS))
 $(addprefix fill-timing-,$(BLOCKS)): fill-timing-%: $(B)/%/final.gds flow/lib/fill_timing.tcl
-	$(call run_stage,$*,fill_timing,FILL_RECTS=,_bare)
-	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt,_filled)
+	$(call run_stage,$*,fill_timing,FILL_RECTS= SPEF_FILE=$(B)/$*/fill/bare.spef,_bare)
+	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt SPEF_FILE=$(B)/$*/fill/filled.spef,_filled)
 	@grep -h '^fill_timing:' $(B)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
 	@grep -h '^fill_timing:' $(B)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
 
