@@ -207,6 +207,136 @@ is 1.65 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
 the most loaded TopVia2 array carries 0.97 mA a cut against 10 mA. Figures
 come from run record "Run 8: supply taps on the south edge".
 
+Fill and density
+----------------
+
+The block's GDS carries its own fill, on the fill datatype (22) of Activ,
+GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Each partition holds the
+fill of its own outline in its cell, and the top's cell holds the fill around
+the partitions, inside the L. Nothing of the block's fill lies in the notch.
+The fill stays 1 um inside the outline on Activ, GatPoly and Metal1 to
+Metal5, and 3 um on TopMetal1 and TopMetal2, so that your wires at their
+minimum spacing to the abstract keep the kit's spacing to the fill. The LEF
+abstract shows no fill. Your fill and wires beside the block need only the
+usual spacing to the block's edge.
+
+The kit's density rules, judged over the block's bounding box with the notch
+counted as empty, give these global figures. The abstract blocks every layer
+over the block, so you add nothing over it, and your chip's global density
+follows from these figures, weighted by the block's 6,796,815 um2, and from
+your own layout. The last column is how far the block stays under the kit's
+global maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 14 14 24
+
+   * - Layer
+     - Partition
+     - Top (the block)
+     - Minimum
+     - Maximum
+     - Below the maximum
+   * - Activ
+     - 34.67%
+     - 31.45%
+     - 35%
+     - 55%
+     - 23.6 points
+   * - GatPoly
+     - 24.78%
+     - 24.63%
+     - 15%
+     -
+     -
+   * - Metal1
+     - 36.85%
+     - 35.17%
+     - 35%
+     - 60%
+     - 24.8 points
+   * - Metal2
+     - 34.13%
+     - 36.59%
+     - 35%
+     - 60%
+     - 23.4 points
+   * - Metal3
+     - 35.68%
+     - 35.98%
+     - 35%
+     - 60%
+     - 24.0 points
+   * - Metal4
+     - 37.17%
+     - 36.52%
+     - 35%
+     - 60%
+     - 23.5 points
+   * - Metal5
+     - 38.31%
+     - 36.91%
+     - 35%
+     - 60%
+     - 23.1 points
+   * - TopMetal1
+     - 35.23%
+     - 33.59%
+     - 25%
+     - 70%
+     - 36.4 points
+   * - TopMetal2
+     - 0% (the top's layer)
+     - 23.68%
+     - 25%
+     - 70%
+     - 46.3 points
+
+Two global minimums are not met by the block. Activ is 3.55 points short,
+241,500 um2, because every row is full of cells and Activ fill may lie only
+outside them. TopMetal2 is 1.32 points short, 89,900 um2, because the top
+takes no fill over the partitions, where its 6 um straps at a 30 um pitch
+cover 20%. Your layout and fill outside the block must carry the difference.
+
+The kit's 800 x 800 um windows keep every layer within its local limits
+(25% to 75% on the metals, 25% to 65% on Activ) except the windows that
+reach into the notch, where the rules count the notch as empty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Rule
+     - Windows (x, um; all y 277.3 to 1,077.3)
+     - Coverage
+     - Over the L alone
+   * - M2Fil.h
+     - 4,800 to 5,600 and 5,200 to 6,000
+     - 22.3% and 22.5%
+     - 30.7% and 31.1%
+   * - M3Fil.h
+     - the same
+     - 23.4% and 23.5%
+     - 32.3% and 32.3%
+   * - M4Fil.h
+     - the same
+     - 22.8% and 24.6%
+     - 31.4% and 33.9%
+   * - M5Fil.h
+     - 5,200 to 6,000
+     - 24.6%
+     - 33.8%
+   * - AFil.g2
+     - 5,509 to 6,309
+     - 24.6%
+     - 33.9%
+
+Each of these windows has 175,392 um2 of the notch in it. What you place and
+fill in the notch must cover at least 10% of it on each of Metal2 to Metal5
+and on Activ, which the largest gap (2.70 points of a window, on Metal2)
+needs. The figures come from the
+density rules of the sign-off runs in run record "Run 10: metal fill".
+
 Clocks
 ------
 
@@ -473,7 +603,8 @@ has no jtag mode and no TAP file.
    * - File
      - Contents
    * - ``dmu_top.gds``
-     - Layout, with the four partitions and the twelve SRAMs merged in
+     - Layout, with the four partitions and the twelve SRAMs merged in, and
+       the fill of both levels
    * - ``dmu_top.v``
      - Final netlist with scan, the partitions as instances of ``dmu_stripe``
    * - ``dmu_top.lef``
@@ -503,7 +634,10 @@ Open points
   10,000 cells does. A whole sign-off run of the top with the extra rules as
   well took 69 minutes on the layout of release 1.1 and found no marker (run
   record "Run 8: supply taps on the south edge"); ``make signoff-extra``
-  repeats it. Metal density is not checked at either level.
+  repeats it.
+- The kit's density rules are judged at both levels, on the filled GDS. Three
+  global minimums are not met, with the figures under Fill and density:
+  Activ at both levels, TopMetal2 at both levels and Metal2 in the partition.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition

@@ -504,6 +504,62 @@ the top, measured from the taps. Because the two drops add, the sum of the
 partition's worst drop and the top's drop at that partition's pins must stay
 within 1.6%.
 
+Fill and density
+~~~~~~~~~~~~~~~~
+
+Both levels carry metal and front-end fill in their GDS, as boxes on the fill
+datatype (22) of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 in
+the level's own top cell. The database holds no fill. The fill stage of the
+flow (``scripts/fill_gds.py``) runs the kit's filler from the kit's
+installation on a scratch copy of the merged layout and copies the fill into
+the real one. The kit's filler fills only inside a seal ring, so the copy gets
+an EdgeSeal ring whose hole is the area to fill. The three groups of the
+filler (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) run side
+by side.
+
+The partition is filled inside its own outline. It gets no TopMetal2 fill,
+because the top's buses and straps cross it on that layer, and the SRAMs get
+no fill on the layers that they draw (Metal1 to Metal4), so that their
+characterized wiring sees no added neighbour. The top is filled inside the L,
+outside the notch and outside the four partitions. In the top's scratch copy
+each partition is replaced by drawn metal over its outline on every routing
+layer, so the kit's filler keeps its own spacing to the partition: 0.42 um on
+Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2. Activ and GatPoly fill
+goes only where no cell lies, because the outline (prBoundary) of every cell,
+macro and partition is a keep-out for both layers.
+
+Fill stays inside the outline by a margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Layers
+     - Margin
+     - Reason
+   * - Activ, GatPoly, Metal1 to Metal5
+     - 1 um
+     - A chip wire at the 0.21 um minimum spacing to the abstract's
+       obstruction keeps the 0.42 um space of metal fill to metal. At a
+       partition's edge the top's front-end fill ends at the outline, and
+       the partition's 1 um inside it clears the 0.8 um space between
+       GatPoly fills.
+   * - TopMetal1, TopMetal2
+     - 3 um
+     - The kit's space of TopMetal fill to TopMetal is 3 um, against any
+       chip wire beside the block.
+
+Where the kit's fill leaves a metal layer under the kit's minimum global
+density (35% on Metal1 to Metal5, 25% on TopMetal1 and TopMetal2), the stage
+replaces that layer's kit fill by its own. The own fill is squares of 5, 2 and
+then 1 um, at the kit's 0.42 um fill spacing, 0.42 um from drawn metal and
+1 um from TRANS, each size at the widest pitch that still gives the missing
+area up to 1.5 points over the minimum. The squares never cover more than 70%
+of the free room, so that an 800 x 800 um window stays under the kit's 75%
+coverage limit. The kit's metal filler, run in batch, places 1 um and 3.5 um
+squares 1.5 to 2 um apart, and it left the partition's Metal1 at 27.0% and
+Metal2 to Metal5 at 18.9% to 19.4% (run record "Run 10: metal fill").
+
 Budgets
 -------
 
