@@ -182,3 +182,25 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 9
+   * - 10
+     - dmu_stripe
+     - release 1.1 filled; sign-off drc and lvs, density open on the pending
+       list; slack with the fill extracted as grounded metal
+     - +1.137
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 467,266
+     - Run 10
+   * - 10
+     - dmu_top
+     - release 1.1 filled; sign-off drc, density open and the kit's SRAM pins checked inside the partitions; slack with the fill
+       extracted as grounded metal
+     - +0.815
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 215,754
+     - Run 10
