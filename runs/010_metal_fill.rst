@@ -37,6 +37,12 @@ The top's::
   fill: Metal2: under the minimum of 35%, so the kit's fill is replaced by 83893 shapes of own fill, 795982 um2, density 36.59%
   fill of dmu_top took 1075 s
 
+The stage's own density figures decide only whether own fill replaces the
+kit's. They agree with the kit's density rules to 0.01 points on every layer
+but the top's TopMetal1, which the stage reads as 35.13% against the rules'
+33.59%. It counts twice the 104,928 um2 of the top's TopMetal1 that lie
+over the partitions' own, which is the 1.54 points of difference.
+
 The partition's fill took 7 minutes and at most 3.9 GB, most of it the kit's
 Activ and GatPoly group. The top's took 3.5 minutes on a quiet machine and 18
 minutes beside two sign-off runs. Both fills give the same GDS, byte for byte,
