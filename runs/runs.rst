@@ -183,6 +183,59 @@ table give the paths, the diagnosis and the fix.
      - 215,754
      - Run 9
    * - 10
+     - both
+     - release 1.1 layouts, sign-off power at the workload and idle only:
+       151.4 and 91.5 mW
+     - +0.541 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 215,754
+     - Run 10
+   * - 11
+     - both
+     - new clock trees, release 1.1 RTL; sign-off power, timing and clocks
+       only: partition 30.4 mW, top's own 14.6 mW
+     - +0.909 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - not recorded
+     - Run 11
+   * - 12
+     - dmu_top
+     - taps from the power grid, release 1.1 RTL; sign-off grid, ir,
+       routing and drc passed, the rest not run
+     - +1.538 (flow)
+     - 0
+     - not run
+     - 2
+     - 0
+     - 215,774
+     - Run 12
+   * - 13
+     - dmu_top
+     - clock gating at the top; sign-off power and timing
+     - +0.554
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 219,775
+     - Run 13
+   * - 14
+     - dmu_stripe
+     - clock gating; sign-off's timing and power only
+     - +0.915 (sign-off, func); -0.111 recovery (shift)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 469,106
+     - Run 14
+   * - 15
      - dmu_stripe
      - release 1.1 filled; sign-off drc and lvs, density open on the pending
        list; slack with the fill extracted as grounded metal
@@ -192,15 +245,16 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 467,266
-     - Run 10
-   * - 10
+     - Run 15
+   * - 15
      - dmu_top
-     - release 1.1 filled; sign-off drc, density open and the kit's SRAM pins checked inside the partitions; slack with the fill
-       extracted as grounded metal
+     - release 1.1 filled; sign-off drc, density open and the kit's SRAM pins
+       checked inside the partitions; slack with the fill extracted as
+       grounded metal
      - +0.815
      - 0
      - +0.096
      - 0
      - 0
      - 215,754
-     - Run 10
+     - Run 15

@@ -43,6 +43,7 @@ module frame_start_bist (
   dmu_line_seq line_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .stripe_in_frame(stripe_in_frame),
     .stripe_sof_wait(stripe_sof_wait),
     .stripe_idle(stripe_idle),
@@ -65,6 +66,7 @@ module frame_start_bist (
   dmu_mbist_seq mbist_seq (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .bist_request(bist_request),
     .bist_acknowledge(bist_acknowledge),
     .status_request(status_request),
@@ -113,6 +115,8 @@ module frame_start_bist (
 
     dmu_mbist_engine engine (
       .clk(clk),
+      .core_clk(clk),
+      .scan_en(1'b0),
       .rst_n(stripe_reset_n[s]),
       .bist_start(bist_start),
       .bist_busy(stripe_bist_busy[s]),
@@ -129,7 +133,8 @@ module frame_start_bist (
       .sram_bist_ren(sram_bist_ren),
       .sram_bist_addr(sram_bist_addr),
       .sram_bist_data(sram_bist_data),
-      .dout_q(dout_q[s])
+      .dout_q(dout_q[s]),
+      .read_landed()
     );
   end
 

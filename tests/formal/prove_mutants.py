@@ -15,17 +15,29 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # a harness under tests/formal. Its control carries a change that does alter
 # the outputs, so the same harness must fail on it. A property proof has no
 # mutant.
+# The partition with its own units, and the harness's bank whose reads
+# return free words
+CORE_FILES = ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_reset_sync.sv",
+              "rtl/dmu_input_buffer.sv", "rtl/dmu_stripe_cfg.sv", "rtl/dmu_stripe_ctrl.sv", "rtl/dmu_coef_loader.sv",
+              "rtl/dmu_node_prefetch.sv", "rtl/dmu_mbist_engine.sv", "rtl/dmu_plane_interp.sv",
+              "rtl/dmu_gray_blend.sv", "rtl/dmu_xtalk_mix.sv", "rtl/dmu_stripe.sv", "tests/formal/core_clock_gate.sv"]
+CORE_SCRIPT = ["setundef -undriven -anyseq"]
+
 PROOFS = [
     {
         "name": "mbist_engine_flags",
         "top": "mbist_engine_flags",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_mbist_engine.sv", "tests/formal/mbist_engine_flags.sv"],
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "mbist_engine_flags_control",
         "top": "mbist_engine_flags",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_mbist_engine.sv", "tests/formal/mbist_engine_flags.sv"],
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "multiclock": True,
         "mutant": ("rtl/dmu_mbist_engine.sv", "dmu_mbist_engine",
                    "            bist_busy <= 1'b1;\n            bist_done <= 1'b0;\n",
                    "            bist_busy <= 1'b1;\n            bist_done <= 1'b1;\n", "replace"),
@@ -35,23 +47,28 @@ PROOFS = [
     {
         "name": "mbist_seq_busy_seen",
         "top": "mbist_seq_equivalence",
-        "files": ["rtl/dmu_sync.sv", "rtl/dmu_mbist_seq.sv", "tests/formal/mbist_seq_equivalence.sv"],
+        "files": ["tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_sync.sv", "rtl/dmu_mbist_seq.sv",
+                  "tests/formal/mbist_seq_equivalence.sv"],
         "mutant": ("rtl/dmu_mbist_seq.sv", "dmu_mbist_seq",
                    "&& (stripe_busy_seen == '0)", "&& 1'b1"),
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "mbist_seq_done_seen_control",
         "top": "mbist_seq_equivalence",
-        "files": ["rtl/dmu_sync.sv", "rtl/dmu_mbist_seq.sv", "tests/formal/mbist_seq_equivalence.sv"],
+        "files": ["tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_sync.sv", "rtl/dmu_mbist_seq.sv",
+                  "tests/formal/mbist_seq_equivalence.sv"],
         "mutant": ("rtl/dmu_mbist_seq.sv", "dmu_mbist_seq",
                    "&& (stripe_done_seen == '1)", "&& 1'b1"),
+        "multiclock": True,
         "expect": "fail",
     },
     {
         "name": "shadow_copy_address",
         "top": "shadow_copy_equivalence",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_packet_parser.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_shadow_regs.sv",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_packet_parser.sv",
+                  "rtl/dmu_line_seq.sv", "rtl/dmu_shadow_regs.sv",
                   "tests/formal/shadow_copy_equivalence.sv"],
         "mutant": ("rtl/dmu_shadow_regs.sv", "dmu_shadow_regs",
                    """          copy_issue <= 1'b1;
@@ -64,30 +81,37 @@ PROOFS = [
         end"""),
         "engine": "smtbmc yices",
         "depth": 4,
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "shadow_copy_address_control",
         "top": "shadow_copy_equivalence",
-        "files": ["rtl/dmu_pkg.sv", "rtl/dmu_packet_parser.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_shadow_regs.sv",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_packet_parser.sv",
+                  "rtl/dmu_line_seq.sv", "rtl/dmu_shadow_regs.sv",
                   "tests/formal/shadow_copy_equivalence.sv"],
         "mutant": ("rtl/dmu_shadow_regs.sv", "dmu_shadow_regs",
                    "copy_address <= REG_CTRL;", "copy_address <= REG_LINES;"),
         "engine": "smtbmc yices",
+        "multiclock": True,
         "expect": "fail",
     },
     {
         "name": "frame_start_bist",
         "top": "frame_start_bist",
         "files": ["rtl/dmu_sync.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_mbist_seq.sv",
-                  "rtl/dmu_mbist_engine.sv", "tests/formal/frame_start_bist.sv"],
+                  "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/frame_start_bist.sv"],
+        "multiclock": True,
         "expect": "pass",
     },
     {
         "name": "frame_start_bist_control",
         "top": "frame_start_bist",
         "files": ["rtl/dmu_sync.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_seq.sv", "rtl/dmu_mbist_seq.sv",
-                  "rtl/dmu_mbist_engine.sv", "tests/formal/frame_start_bist.sv"],
+                  "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/frame_start_bist.sv"],
+        "multiclock": True,
         "mutant": ("rtl/dmu_line_seq.sv", "dmu_line_seq",
                    "&& !bist_busy && !bist_launch;", "&& !bist_busy;", "replace"),
         "engine": "smtbmc yices",
@@ -115,6 +139,75 @@ PROOFS = [
                    "assign rows_ok = |holds_top && |holds_bottom;", "assign rows_ok = |holds_top;"),
         "engine": "smtbmc yices",
         "depth": 40,
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "mbist_engine_gate_control",
+        "top": "mbist_engine_flags",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_mbist_engine.sv",
+                  "tests/formal/mbist_engine_flags.sv"],
+        "mutant": ("rtl/dmu_mbist_engine.sv", "dmu_mbist_engine",
+                   ".enable(start_q || bist_busy || finish || !rst_n),", ".enable(start_q || bist_busy || !rst_n),",
+                   "replace"),
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "core_clock_gate",
+        "top": "core_clock_gate",
+        "files": CORE_FILES,
+        "script": CORE_SCRIPT,
+        "multiclock": True,
+        "expect": "pass",
+    },
+    {
+        "name": "core_clock_gate_control",
+        "top": "core_clock_gate",
+        "files": CORE_FILES,
+        "script": CORE_SCRIPT,
+        "mutant": ("rtl/dmu_stripe.sv", "dmu_stripe",
+                   "|| bist_hold\n                        || prefetch_active;", "|| bist_hold;", "replace"),
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "parser_config_write",
+        "top": "parser_config_equivalence",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_packet_parser.sv",
+                  "tests/formal/parser_config_equivalence.sv"],
+        "mutant": ("rtl/dmu_packet_parser.sv", "dmu_packet_parser",
+                   ".enable(write_next || !rst_n),", ".enable(1'b1),"),
+        "multiclock": True,
+        "expect": "pass",
+    },
+    {
+        "name": "parser_config_write_control",
+        "top": "parser_config_equivalence",
+        "files": ["rtl/dmu_pkg.sv", "tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_packet_parser.sv",
+                  "tests/formal/parser_config_equivalence.sv"],
+        "mutant": ("rtl/dmu_packet_parser.sv", "dmu_packet_parser",
+                   ".enable(write_next || !rst_n),", ".enable(config_write || !rst_n),"),
+        "engine": "smtbmc yices",
+        "multiclock": True,
+        "expect": "fail",
+    },
+    {
+        "name": "coef_input_register",
+        "top": "coef_input_equivalence",
+        "files": ["tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_sync.sv", "rtl/dmu_coef_cdc.sv",
+                  "tests/formal/coef_input_equivalence.sv"],
+        "mutant": ("rtl/dmu_coef_cdc.sv", "dmu_coef_cdc", ".enable(input_take),", ".enable(1'b1),"),
+        "multiclock": True,
+        "expect": "pass",
+    },
+    {
+        "name": "coef_input_register_control",
+        "top": "coef_input_equivalence",
+        "files": ["tb/sg13g2_slgcp_1_model.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_sync.sv", "rtl/dmu_coef_cdc.sv",
+                  "tests/formal/coef_input_equivalence.sv"],
+        "mutant": ("rtl/dmu_coef_cdc.sv", "dmu_coef_cdc", ".enable(input_take),", ".enable(input_valid),"),
+        "engine": "smtbmc yices",
         "multiclock": True,
         "expect": "fail",
     },
@@ -161,7 +254,8 @@ def write_job(proof, folder, timeout):
         f"{proof.get('engine', 'abc pdr')}\n\n"
         "[script]\n"
         f"read_slang --top {proof['top']} {names}\n"
-        f"prep -top {proof['top']}\n\n"
+        f"prep -top {proof['top']}\n"
+        + "".join(f"{line}\n" for line in proof.get("script", [])) + "\n"
         "[files]\n" + "".join(f"{source}\n" for source in sources))
     return job
 

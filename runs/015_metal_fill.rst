@@ -1,4 +1,4 @@
-Run 10: metal fill
+Run 15: metal fill
 ==================
 
 Neither level of release 1.1 had fill, and the kit's density rules had never
