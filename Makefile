@@ -155,17 +155,18 @@ endef
 $(B)/%/unfilled.gds: $(B)/%/final.odb scripts/merge_gds.py $$(PARTITION_GDS_$$*)
 	$(call merge_gds,$*,$(B)/$*/final.def)
 
-# Metal and front-end fill by the kit's filler, with own fill on a metal layer
-# that it leaves under the kit's minimum density. The partition is filled inside
-# itself, clear of the SRAMs on their layers and without TopMetal2, which the top
-# draws over it; the top is filled around the partitions.
+# Metal and front-end fill by the kit's filler, with own fill on a layer that it
+# leaves under the kit's minimum density. The partition is filled inside itself,
+# clear of the SRAMs on their layers and of the TopMetal2 that the top's power
+# plan draws over it; the top is filled around the partitions.
 KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
-FILL_OPTIONS_dmu_stripe = --macros $(SRAM) --skip TopMetal2
-FILL_OPTIONS_dmu_top = --blocks dmu_stripe
+FILL_OPTIONS_dmu_stripe = --macros $(SRAM) --top-setup flow/dmu_top/setup.tcl
+FILL_OPTIONS_dmu_top = --blocks dmu_stripe --outline
+FILL_INPUTS_dmu_stripe = flow/dmu_top/setup.tcl
 
 $(B)/%/fill.sum: FORCE $(B)/%/unfilled.gds
-	$(call content_sum,$(B)/$*/unfilled.gds $(B)/$*/final.def scripts/fill_gds.py $(KIT_FILLER),$(FILL_OPTIONS_$*))
+	$(call content_sum,$(B)/$*/unfilled.gds $(B)/$*/final.def scripts/fill_gds.py $(KIT_FILLER) $(FILL_INPUTS_$*),$(FILL_OPTIONS_$*))
 
 $(B)/%/final.gds: $(B)/%/fill.sum
 	@echo "fill of $*"

@@ -22,16 +22,18 @@ FRONT_END = ("Activ", "GatPoly")
 DRAWN, PIN, FILL, NOFILL = 0, 2, 22, 23
 EDGE_SEAL = (39, 0)
 PR_BOUNDARY = (189, 4)
+OUTLINE = (189, 0)
 ROUTING_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
 
-# The kit's filler runs in three groups, each skipping the other two
+# The kit's filler runs its metal groups, each skipping the others. Activ
+# takes own fill only: the kit's pattern leaves both levels under the minimum,
+# and GatPoly needs no fill to meet its own.
 GROUPS = {
-    "front-end": ["no_metal", "no_topmetal"],
     "metal": ["no_activ", "no_topmetal"],
     "top metal": ["no_activ", "no_metal"],
 }
 GROUP_LAYERS = {
-    "front-end": ["Activ", "GatPoly"],
+    "front-end": ["Activ"],
     "metal": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
     "top metal": ["TopMetal1", "TopMetal2"],
 }
@@ -40,13 +42,19 @@ GROUP_LAYERS = {
 # spacing to the abstract's obstruction keeps the fill's spacing to metal (um)
 MARGINS = {"front-end": 1.0, "metal": 1.0, "top metal": 3.0}
 
-# Own fill, where the kit's leaves a layer under its minimum density: square
-# sizes, fill spacing, spacing to drawn metal and to TRANS of the kit's fill rules (um)
+# Own fill, where the kit's leaves a layer under its minimum density: shapes
+# (width, height) tried in turn, fill spacing, spacing to drawn metal and to
+# TRANS of the kit's fill rules (um). Metal2 runs north-south, so its narrow
+# shapes are bars along its tracks.
+METAL_SHAPES = ((5.0, 5.0), (2.0, 2.0), (1.0, 1.0))
 OWN_FILL = {
-    "Metal1": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "Metal2": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0),
-    "Metal3": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "Metal4": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0),
-    "Metal5": ((5.0, 2.0, 1.0), 0.42, 0.42, 1.0), "TopMetal1": ((5.0,), 3.0, 3.0, 4.9),
-    "TopMetal2": ((5.0,), 3.0, 3.0, 4.9),
+    "Metal1": (METAL_SHAPES, 0.42, 0.42, 1.0),
+    "Metal2": (((5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)), 0.42, 0.42, 1.0),
+    "Metal3": (METAL_SHAPES, 0.42, 0.42, 1.0), "Metal4": (METAL_SHAPES, 0.42, 0.42, 1.0),
+    "Metal5": (METAL_SHAPES, 0.42, 0.42, 1.0),
+    "TopMetal1": (((5.0, 5.0),), 3.0, 3.0, 4.9),
+    "TopMetal2": (((10.0, 10.0), (10.0, 5.0), (5.0, 5.0)), 3.0, 3.0, 4.9),
+    "Activ": (((5.0, 5.0), (5.0, 2.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)), 1.0, 0.42, 1.0),
 }
 MINIMUM_DENSITY = {
     "Activ": 0.35, "GatPoly": 0.15, "Metal1": 0.35, "Metal2": 0.35, "Metal3": 0.35, "Metal4": 0.35,
@@ -58,6 +66,16 @@ OWN_FILL_TARGET = 0.015
 # under the kit's 75% coverage limit
 MAXIMUM_PATTERN = 0.7
 TRANS = (26, 0)
+
+# Activ fill keeps clear of GatPoly, Cont, NWell, nBuLay and PWell:block by
+# the kit's AFil rules (um); a ring is kept on both sides of a well's edges
+ACTIV_CLEARANCE = (((5, 0), 1.1, False), ((6, 0), 1.1, False), ((31, 0), 1.0, True), ((32, 0), 1.0, True),
+                   ((46, 21), 1.5, False))
+
+# Spacing of TopMetal2 to a line wider than 5 um over a parallel run of more
+# than 50 um, by the kit's TM2.bR rule: spacing and run (um). The top's straps
+# and buses are all wider than 5 um.
+WIDE_LINE = (5.0, 50.0)
 
 
 def log(message):
@@ -201,43 +219,120 @@ def drawn_area(layout, name, blocks):
     return area + shapes.merged().area()
 
 
-def own_fill(scratch, name, inside, chip_area, area_drawn):
-    """Squares in the room left by drawn metal, each size at the widest pitch that still gives the missing area."""
-    top = scratch.top_cell()
-    dbu = scratch.dbu
-    layer = LAYERS[name]
-    sizes, space, space_to_metal, space_to_trans = OWN_FILL[name]
-    drawn = db.Region(top.begin_shapes_rec(scratch.layer(layer, DRAWN))).merged()
-    keep_out = db.Region(top.begin_shapes_rec(scratch.layer(layer, NOFILL)))
-    trans = db.Region(top.begin_shapes_rec(scratch.layer(*TRANS)))
-    room = (inside - drawn.sized(round(space_to_metal / dbu)) - keep_out
-            - trans.sized(round(space_to_trans / dbu)))
-    needed = (MINIMUM_DENSITY[name] + OWN_FILL_TARGET) * chip_area - area_drawn
+def top_tracks(setup_file, outline):
+    """TopMetal2 that the top draws over a partition, from the top's settings, in the partition's coordinates.
 
+    The top's power stage centres its first bus at the partition's halo above
+    the partitions' row, the second bus one bus width and spacing above it, and
+    the first strap half a strap pitch above the second bus's top; the straps of
+    the rails alternate from there. Everything south of the buses is kept too,
+    because the supply taps rise from the die's edge to the buses.
+    """
+    settings = {}
+    for line in open(setup_file):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}").split()
+    number = lambda name: float(settings[name][0])
+    halo, bus_width, bus_spacing = number("partition_halo"), number("bus_width"), number("bus_spacing")
+    strap_width, strap_pitch = number("topmetal2_width"), number("topmetal2_pitch")
+    rails = len(settings["tap_rails"])
+
+    box = outline.bbox()
+    tracks = []
+    bus_top = halo + 2 * bus_width + bus_spacing - bus_width / 2
+    tracks.append((box.bottom / 1000 - 1.0, bus_top))
+    centre = bus_top + bus_width / 2 + strap_pitch / 2
+    while centre - strap_width / 2 < box.top / 1000:
+        tracks.append((centre - strap_width / 2, centre + strap_width / 2))
+        centre += strap_pitch / rails
+    region = db.Region()
+    for low, high in tracks:
+        region.insert(db.Box(box.left - 1000, round(low * 1000), box.right + 1000, round(high * 1000)))
+    return region.merged(), tracks
+
+
+def own_room(scratch, name, inside, space_to_metal, space_to_trans):
+    """Room for own fill on a layer: inside the area to fill, clear of drawn shapes, keep-outs and TRANS."""
+    top = scratch.top_cell()
+    to_dbu = lambda value: round(value / scratch.dbu)
+
+    # Read only the shapes near the room, which skips the cells under a keep-out
+    def shapes(layer, datatype, near=None):
+        index = scratch.find_layer(layer, datatype)
+        if index is None:
+            return db.Region()
+        if near is None:
+            return db.Region(top.begin_shapes_rec(index)).merged()
+        return db.Region(db.RecursiveShapeIterator(scratch, top, index, near, True)).merged()
+
+    room = inside - shapes(LAYERS[name], NOFILL)
+    reach = max([space_to_metal, space_to_trans] + [distance for _, distance, _ in ACTIV_CLEARANCE])
+    near = room.sized(to_dbu(reach + 1.0))
+    room -= shapes(LAYERS[name], DRAWN, near).sized(to_dbu(space_to_metal))
+    room -= shapes(*TRANS, near).sized(to_dbu(space_to_trans))
+    if name == "Activ":
+        for layer, distance, ring in ACTIV_CLEARANCE:
+            region = shapes(*layer, near)
+            keep = region.sized(to_dbu(distance))
+            if ring:
+                keep -= region.sized(-to_dbu(distance))
+            room -= keep
+    return room
+
+
+def own_fill(scratch, name, inside, chip_area, area_drawn):
+    """Rectangles in the room left by drawn shapes, each at the widest pitch that still gives the missing area."""
+    dbu = scratch.dbu
+    to_dbu = lambda value: round(value / dbu)
+    layer = LAYERS[name]
+    shapes_um, space_um, space_to_metal, space_to_trans = OWN_FILL[name]
+
+    # Keep the wide-line spacing from TopMetal2 where a fill shape is long
+    # enough to run beside a wide line over the rule's length
+    if name == "TopMetal2" and max(max(shape) for shape in shapes_um) > WIDE_LINE[1]:
+        space_to_metal = max(space_to_metal, WIDE_LINE[0])
+    room = own_room(scratch, name, inside, space_to_metal, space_to_trans)
+    needed = (MINIMUM_DENSITY[name] + OWN_FILL_TARGET) * chip_area - area_drawn
+    space = to_dbu(space_um)
+
+    # Place each shape in turn in what the earlier ones left, every polygon of
+    # the room at its own origin
     pattern = db.Layout()
     pattern.dbu = dbu
     index = pattern.layer(layer, FILL)
     added = db.Region()
-    for size_um in sizes:
-        free = room - added.sized(round(space / dbu))
+    for width_um, height_um in shapes_um:
+        free = room - added.sized(space)
         if needed <= 0 or free.is_empty():
             break
-        size = round(size_um / dbu)
-        square = pattern.create_cell(f"square_{size_um:g}")
-        square.shapes(index).insert(db.Box(0, 0, size, size))
-        densest = max(size + round(space / dbu), int(size / MAXIMUM_PATTERN ** 0.5) // 10 * 10 + 10)
-        pitch = max(densest, int(size / (needed / free.area()) ** 0.5) // 10 * 10)
+        width, height = to_dbu(width_um), to_dbu(height_um)
+        shape = pattern.create_cell(f"fill_{width_um:g}x{height_um:g}")
+        shape.shapes(index).insert(db.Box(0, 0, width, height))
+        densest = max(1.0, (width * height / MAXIMUM_PATTERN / ((width + space) * (height + space)))) ** 0.5
+        scale = max(densest, (width * height * free.area() / needed / ((width + space) * (height + space))) ** 0.5)
         while True:
-            area = pattern.create_cell(f"area_{size_um:g}_{pitch}")
-            area.fill_region(free, square.cell_index(), db.Box(0, 0, size, size), db.Vector(pitch, 0),
-                             db.Vector(0, pitch), db.Point(0, 0), None, db.Vector(), None)
-            squares = db.Region(area.begin_shapes_rec(index))
-            squares.flatten()
-            if squares.area() >= needed or pitch == densest:
+            step_x = max(width + space, int((width + space) * scale) // 10 * 10)
+            step_y = max(height + space, int((height + space) * scale) // 10 * 10)
+            area = pattern.create_cell(f"area_{width_um:g}x{height_um:g}_{step_x}_{step_y}")
+            area.fill_region(free, shape.cell_index(), db.Box(0, 0, width, height), db.Vector(step_x, 0),
+                             db.Vector(0, step_y), None, None, db.Vector(), None)
+            placed = db.Region(area.begin_shapes_rec(index))
+            placed.flatten()
+            if placed.area() >= needed or scale <= densest:
                 break
-            pitch = max(densest, int(pitch * 0.85) // 10 * 10)
-        added += squares
-        needed -= squares.area()
+            scale = max(densest, scale * 0.85)
+        added += placed
+        needed -= placed.area()
+
+    # Drop shapes that touch across the border of two polygons of the room and
+    # so would merge into one wider than the kit allows
+    largest = to_dbu(max(max(shape) for shape in shapes_um))
+    merged = added.merged()
+    joined = merged.with_bbox_max(largest + 1, None)
+    if not joined.is_empty():
+        added -= added.interacting(joined)
+        log(f"{name}: {joined.count()} groups of own fill that touch were left out")
     added.flatten()
     return added, (area_drawn + added.area()) / chip_area
 
@@ -256,7 +351,32 @@ def fill_faults(name, shapes, inside, block_area, cell_area):
     return faults
 
 
-def fill_layout(arguments, running, scratch, inside, block_area, keep_out):
+def block_fill_faults(layout, blocks, name, space):
+    """Fill inside the blocks that comes closer than the fill's spacing to the level's own drawn shapes."""
+    top = layout.top_cell()
+    block_cells = [instance.cell_index for instance in top.each_inst() if instance.cell.name in blocks]
+    if not block_cells:
+        return []
+    drawn_index = layout.find_layer(LAYERS[name], DRAWN)
+    fill_index = layout.find_layer(LAYERS[name], FILL)
+    if drawn_index is None or fill_index is None:
+        return []
+    iterator = top.begin_shapes_rec(drawn_index)
+    iterator.unselect_cells(block_cells)
+    drawn = db.Region(iterator).merged()
+    block_fill = db.Region()
+    for instance in top.each_inst():
+        if instance.cell_index in block_cells:
+            shapes = db.Region(instance.cell.begin_shapes_rec(fill_index))
+            block_fill += shapes.transformed(instance.cplx_trans)
+    near = block_fill.interacting(drawn.sized(round(space / layout.dbu) - 1))
+    log(f"{name}: {block_fill.count()} shapes of the blocks' fill, {near.count()} of them within {space:g} um "
+        f"of the level's own {name}")
+    return [f"{name}: {near.count()} shapes of the blocks' fill within {space:g} um of the level's own {name}"] \
+        if not near.is_empty() else []
+
+
+def fill_layout(arguments, running, scratch, outline, inside, block_area, keep_out):
     """Copy the kit's fill, or own fill where it falls short, into the design's top cell and write it."""
     to_dbu = round(1 / scratch.dbu)
 
@@ -269,7 +389,8 @@ def fill_layout(arguments, running, scratch, inside, block_area, keep_out):
     failed = []
     for group in ("top metal", "metal", "front-end"):
         filled = db.Layout()
-        filled.read(wait_filler(running, group))
+        if group in running:
+            filled.read(wait_filler(running, group))
         for name in GROUP_LAYERS[group]:
             if name in arguments.skip:
                 log(f"{name} fill left out")
@@ -279,14 +400,19 @@ def fill_layout(arguments, running, scratch, inside, block_area, keep_out):
             shapes.flatten()
             area_drawn = drawn_area(layout, name, set(arguments.blocks))
             density = (area_drawn + shapes.area()) / chip_area
-            log(f"{name}: {shapes.count()} shapes of the kit's fill, {shapes.area() / to_dbu ** 2:.0f} um2, "
-                f"density {100 * area_drawn / chip_area:.2f}% drawn, {100 * density:.2f}% with the fill")
+            source = "the kit's fill" if group in running else "no fill"
+            if group in running:
+                log(f"{name}: {shapes.count()} shapes of the kit's fill, {shapes.area() / to_dbu ** 2:.0f} um2, "
+                    f"density {100 * area_drawn / chip_area:.2f}% drawn, {100 * density:.2f}% with the fill")
+            else:
+                log(f"{name}: density {100 * area_drawn / chip_area:.2f}% drawn")
             if name in OWN_FILL and density < MINIMUM_DENSITY[name]:
                 shapes, density = own_fill(scratch, name, inside[group], chip_area, area_drawn)
-                log(f"{name}: under the minimum of {100 * MINIMUM_DENSITY[name]:g}%, so the kit's fill is replaced by "
+                log(f"{name}: under the minimum of {100 * MINIMUM_DENSITY[name]:g}% with {source}, so it takes "
                     f"{shapes.count()} shapes of own fill, {shapes.area() / to_dbu ** 2:.0f} um2, density {100 * density:.2f}%")
             failed += fill_faults(name, shapes, inside[group], block_area, keep_out)
             top.shapes(layout.layer(LAYERS[name], FILL)).insert(shapes)
+    failed += block_fill_faults(layout, set(arguments.blocks), "TopMetal2", OWN_FILL["TopMetal2"][2])
     if failed:
         sys.exit("fill: " + "; ".join(failed))
 
@@ -297,6 +423,13 @@ def fill_layout(arguments, running, scratch, inside, block_area, keep_out):
                 for box in top.shapes(layout.layer(LAYERS[name], FILL)).each():
                     box = box.bbox()
                     file.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+
+    # Draw the level's outline on prBoundary, which the kit's density rules
+    # take as the chip's area in place of the bounding box
+    if arguments.outline:
+        top.shapes(layout.layer(*OUTLINE)).insert(outline)
+        log(f"outline of {outline.area() / to_dbu ** 2:.0f} um2 drawn on prBoundary, "
+            f"{100 * outline.area() / chip_area:.2f}% of the bounding box")
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
@@ -313,6 +446,8 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--skip", nargs="*", default=[], choices=sorted(LAYERS))
+    parser.add_argument("--outline", action="store_true", help="draw the outline on prBoundary")
+    parser.add_argument("--top-setup", help="the top's settings, whose TopMetal2 over this partition the fill keeps free")
     parser.add_argument("--rects", help="write the metal fill as rectangles in database units, for extraction")
     arguments = parser.parse_args()
     start = time.time()
@@ -327,6 +462,14 @@ def main():
         log(f"notch {db.Box(*box).to_dtype(0.001)} left out")
     scratch, block_area, keep_out = scratch_layout(arguments.gds, set(arguments.blocks), set(arguments.macros))
     to_dbu = round(1 / scratch.dbu)
+
+    # Draw the top's TopMetal2 over the partition into the scratch copy, so
+    # that both fills keep their spacing to it
+    if arguments.top_setup:
+        tracks, bands = top_tracks(arguments.top_setup, outline)
+        scratch.top_cell().shapes(scratch.layer(LAYERS["TopMetal2"], DRAWN)).insert(tracks & outline)
+        log(f"TopMetal2 of the top kept free: {len(bands)} tracks, "
+            + ", ".join(f"{low:g} to {high:g}" for low, high in bands[:3]) + " um, ...")
     inside = {}
     scratch_files = {}
     written = set()
@@ -338,10 +481,10 @@ def main():
             written.add(scratch_files[group])
     log(f"scratch layouts written, {time.time() - start:.0f} s")
 
-    # Kit's filler, the three groups side by side; stop them if this script fails
+    # Kit's filler, the groups side by side; stop them if this script fails
     running = start_filler(scratch_files, arguments.work)
     try:
-        fill_layout(arguments, running, scratch, inside, block_area, keep_out)
+        fill_layout(arguments, running, scratch, outline, inside, block_area, keep_out)
     finally:
         for process, _, _ in running.values():
             if process.poll() is None:

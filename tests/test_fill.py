@@ -52,3 +52,77 @@ def test_outline_leaves_out_the_notch(tmp_path):
     outline, notches = fill_gds.read_outline(str(def_file))
     assert notches == [(75000, 40000, 100000, 50000)]
     assert outline.area() == 100000 * 50000 - 25000 * 10000
+
+
+SETUP = """set partition_halo 5.0
+set topmetal2_width 6.0
+set topmetal2_pitch 60.0
+set bus_width 15.0
+set bus_spacing 5.0
+set tap_rails {VDD VSS}
+"""
+
+
+def test_top_tracks_follow_the_power_plan(tmp_path):
+    setup = tmp_path / "setup.tcl"
+    setup.write_text(SETUP)
+    tracks, bands = fill_gds.top_tracks(str(setup), db.Region(db.Box(0, 0, 300000, 200000)))
+    assert bands[:3] == [(-1.0, 32.5), (67.0, 73.0), (97.0, 103.0)]
+    assert bands[-1] == (187.0, 193.0)
+    assert (tracks & db.Region(db.Box(0, 79000, 300000, 91000))).is_empty()
+
+
+def top_with_block(fill_box):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    block = layout.create_cell("block")
+    block.shapes(layout.layer(134, 22)).insert(fill_box)
+    top = layout.create_cell("top")
+    top.insert(db.CellInstArray(block.cell_index(), db.Trans(db.Vector(20000, 30000))))
+    top.shapes(layout.layer(134, 0)).insert(db.Box(0, 100000, 200000, 106000))
+    return layout
+
+
+def test_block_fill_clear_of_the_top_passes():
+    layout = top_with_block(db.Box(10000, 79000, 20000, 89000))
+    assert fill_gds.block_fill_faults(layout, {"block"}, "TopMetal2", 3.0) == []
+
+
+def test_block_fill_near_the_top_fails():
+    layout = top_with_block(db.Box(10000, 77500, 20000, 87500))
+    faults = fill_gds.block_fill_faults(layout, {"block"}, "TopMetal2", 3.0)
+    assert faults == ["TopMetal2: 1 shapes of the blocks' fill within 3 um of the level's own TopMetal2"]
+
+
+def scratch_with_wires():
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("top")
+    for x in range(0, 100000, 9000):
+        top.shapes(layout.layer(10, 0)).insert(db.Box(x, 0, x + 200, 60000))
+    return layout
+
+
+def test_own_fill_keeps_the_rules():
+    scratch = scratch_with_wires()
+    inside = db.Region(db.Box(0, 0, 100000, 60000))
+    drawn = db.Region(scratch.top_cell().begin_shapes_rec(scratch.layer(10, 0)))
+    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
+    assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
+    assert (fill & drawn.sized(420 - 1)).is_empty()
+    assert fill.merged().with_bbox_max(5001, None).is_empty()
+    assert fill.merged().width_check(1000).is_empty()
+    assert (fill - inside).is_empty()
+
+
+def test_own_fill_reaches_between_close_wires():
+    scratch = db.Layout()
+    scratch.dbu = 0.001
+    top = scratch.create_cell("top")
+    for x in range(0, 100000, 2300):
+        top.shapes(scratch.layer(10, 0)).insert(db.Box(x, 0, x + 200, 60000))
+    inside = db.Region(db.Box(0, 0, 100000, 60000))
+    drawn = db.Region(top.begin_shapes_rec(scratch.layer(10, 0)))
+    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
+    assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
+    assert (fill & drawn.sized(420 - 1)).is_empty()
