@@ -333,6 +333,14 @@ def own_fill(scratch, name, inside, chip_area, area_drawn):
     if not joined.is_empty():
         added -= added.interacting(joined)
         log(f"{name}: {joined.count()} groups of own fill that touch were left out")
+
+    # Drop both shapes of a pair that comes closer than the fill spacing from
+    # two polygons of the room
+    close = added.space_check(space)
+    if not close.is_empty():
+        pairs = added.interacting(close.polygons(1))
+        added -= pairs
+        log(f"{name}: {pairs.count()} shapes of own fill closer than {space_um:g} um to another left out")
     added.flatten()
     return added, (area_drawn + added.area()) / chip_area
 

@@ -126,3 +126,13 @@ def test_own_fill_reaches_between_close_wires():
     fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
     assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
     assert (fill & drawn.sized(420 - 1)).is_empty()
+
+
+def test_own_fill_keeps_its_spacing_across_polygons_of_the_room():
+    scratch = db.Layout()
+    scratch.dbu = 0.001
+    scratch.create_cell("top")
+    inside = db.Region([db.Box(0, 0, 5000, 5000), db.Box(5200, 0, 10200, 5000), db.Box(20000, 0, 25000, 5000)])
+    fill, _ = fill_gds.own_fill(scratch, "Metal2", inside, inside.area() * 4, 0)
+    assert fill.space_check(420).is_empty()
+    assert fill.count() >= 1
