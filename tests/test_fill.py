@@ -94,20 +94,20 @@ def test_block_fill_near_the_top_fails():
     assert faults == ["TopMetal2: 1 shapes of the blocks' fill within 3 um of the level's own TopMetal2"]
 
 
-def scratch_with_wires():
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("top")
-    for x in range(0, 100000, 9000):
-        top.shapes(layout.layer(10, 0)).insert(db.Box(x, 0, x + 200, 60000))
-    return layout
+def fill_between_wires(pitch):
+    scratch = db.Layout()
+    scratch.dbu = 0.001
+    top = scratch.create_cell("top")
+    for x in range(0, 100000, pitch):
+        top.shapes(scratch.layer(10, 0)).insert(db.Box(x, 0, x + 200, 60000))
+    inside = db.Region(db.Box(0, 0, 100000, 60000))
+    drawn = db.Region(top.begin_shapes_rec(scratch.layer(10, 0)))
+    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
+    return fill, density, drawn, inside
 
 
 def test_own_fill_keeps_the_rules():
-    scratch = scratch_with_wires()
-    inside = db.Region(db.Box(0, 0, 100000, 60000))
-    drawn = db.Region(scratch.top_cell().begin_shapes_rec(scratch.layer(10, 0)))
-    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
+    fill, density, drawn, inside = fill_between_wires(9000)
     assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
     assert (fill & drawn.sized(420 - 1)).is_empty()
     assert fill.merged().with_bbox_max(5001, None).is_empty()
@@ -116,14 +116,7 @@ def test_own_fill_keeps_the_rules():
 
 
 def test_own_fill_reaches_between_close_wires():
-    scratch = db.Layout()
-    scratch.dbu = 0.001
-    top = scratch.create_cell("top")
-    for x in range(0, 100000, 2300):
-        top.shapes(scratch.layer(10, 0)).insert(db.Box(x, 0, x + 200, 60000))
-    inside = db.Region(db.Box(0, 0, 100000, 60000))
-    drawn = db.Region(top.begin_shapes_rec(scratch.layer(10, 0)))
-    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area())
+    fill, density, drawn, _ = fill_between_wires(2300)
     assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
     assert (fill & drawn.sized(420 - 1)).is_empty()
 
