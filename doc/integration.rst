@@ -214,21 +214,26 @@ Fill and density
 ----------------
 
 The block's GDS carries its own fill, on the fill datatype (22) of Activ,
-GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Each partition holds the
-fill of its own outline in its cell, and the top's cell holds the fill around
-the partitions, inside the L. Nothing of the block's fill lies in the notch.
-The fill stays 1 um inside the outline on Activ, GatPoly and Metal1 to
-Metal5, and 3 um on TopMetal1 and TopMetal2, so that your wires at their
-minimum spacing to the abstract keep the kit's spacing to the fill. The LEF
-abstract shows no fill. Your fill and wires beside the block need only the
-usual spacing to the block's edge.
+Metal1 to Metal5, TopMetal1 and TopMetal2. Each partition holds the fill of
+its own outline in its cell, and the top's cell holds the fill around the
+partitions, inside the L. Nothing of the block's fill lies in the notch. The
+fill stays 1 um inside the outline on Activ and Metal1 to Metal5, and 3 um on
+TopMetal1 and TopMetal2, so that your wires at their minimum spacing to the
+abstract keep the kit's spacing to the fill. The LEF abstract shows no fill.
+Your fill and wires beside the block need only the usual spacing to the
+block's edge.
 
-The kit's density rules, judged over the block's bounding box with the notch
-counted as empty, give these global figures. The abstract blocks every layer
-over the block, so you add nothing over it, and your chip's global density
-follows from these figures, weighted by the block's 6,796,815 um2, and from
-your own layout. The last column is how far the block stays under the kit's
-global maximum.
+A partition's TopMetal2 fill leaves free every track where the top draws
+TopMetal2 over it: the two supply buses along the south edge and everything
+south of them, and the straps, 6 um wide, one every 30 um. The fill keeps 3 um
+from each track. If you reuse the partition under another top, its TopMetal2
+must follow the same tracks, or the partition must be filled again from that
+top's settings.
+
+The top's GDS draws its L outline on prBoundary (189/0). The kit's density
+rules take that outline as the area of the design, so they judge the block
+inside the L and leave the notch out. Global density of each level inside its
+own outline, from the kit's density rules:
 
 .. list-table::
    :header-rows: 1
@@ -241,104 +246,75 @@ global maximum.
      - Maximum
      - Below the maximum
    * - Activ
-     - 34.67%
-     - 31.45%
+     - 35.51%
+     - 34.64%
      - 35%
      - 55%
-     - 23.6 points
+     - 20.4 points
    * - GatPoly
-     - 24.78%
-     - 24.63%
+     - 24.45%
+     - 25.60%
      - 15%
      -
      -
    * - Metal1
-     - 36.85%
-     - 35.17%
+     - 37.69%
+     - 38.60%
      - 35%
      - 60%
-     - 24.8 points
+     - 21.4 points
    * - Metal2
-     - 34.13%
-     - 36.59%
+     - 38.08%
+     - 38.97%
      - 35%
      - 60%
-     - 23.4 points
+     - 21.0 points
    * - Metal3
-     - 35.68%
-     - 35.98%
+     - 36.98%
+     - 38.73%
      - 35%
      - 60%
-     - 24.0 points
+     - 21.3 points
    * - Metal4
-     - 37.17%
-     - 36.52%
+     - 38.56%
+     - 39.17%
      - 35%
      - 60%
-     - 23.5 points
+     - 20.8 points
    * - Metal5
-     - 38.31%
-     - 36.91%
+     - 36.84%
+     - 38.65%
      - 35%
      - 60%
-     - 23.1 points
+     - 21.4 points
    * - TopMetal1
-     - 35.23%
-     - 33.59%
+     - 35.22%
+     - 35.41%
      - 25%
      - 70%
-     - 36.4 points
+     - 34.6 points
    * - TopMetal2
-     - 0% (the top's layer)
-     - 23.68%
+     - 29.72%
+     - 45.35%
      - 25%
      - 70%
-     - 46.3 points
+     - 24.7 points
 
-Two global minimums are not met by the block. Activ is 3.55 points short,
-241,500 um2, because every row is full of cells and Activ fill may lie only
-outside them. TopMetal2 is 1.32 points short, 89,900 um2, because the top
-takes no fill over the partitions, where its 6 um straps at a 30 um pitch
-cover 20%. Your layout and fill outside the block must carry the difference.
+The top misses the Activ minimum by 0.36 points, about 23,000 um2. Its rows
+are full of cells, fill cells too, and Activ fill may lie only where no cell
+lies, so the top's own fill already takes the whole 126,000 um2 of room that
+the kit's spacing rules leave in its halos, channels and margins. Your chip's
+global density follows from the block's figures, weighted by its 6,452,975 um2
+inside the L, and from your own layout, which must carry the difference on
+Activ.
 
-The kit's 800 x 800 um windows keep every layer within its local limits
-(25% to 75% on the metals, 25% to 65% on Activ) except the windows that
-reach into the notch, where the rules count the notch as empty:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 22 22
-
-   * - Rule
-     - Windows (x, um; all y 277.3 to 1,077.3)
-     - Coverage
-     - Over the L alone
-   * - M2Fil.h
-     - 4,800 to 5,600 and 5,200 to 6,000
-     - 22.3% and 22.5%
-     - 30.7% and 31.1%
-   * - M3Fil.h
-     - the same
-     - 23.4% and 23.5%
-     - 32.3% and 32.3%
-   * - M4Fil.h
-     - the same
-     - 22.8% and 24.6%
-     - 31.4% and 33.9%
-   * - M5Fil.h
-     - 5,200 to 6,000
-     - 24.6%
-     - 33.8%
-   * - AFil.g2
-     - 5,509 to 6,309
-     - 24.6%
-     - 33.9%
-
-Each of these windows has 175,392 um2 of the notch in it. What you place and
-fill in the notch must cover at least 10% of it on each of Metal2 to Metal5
-and on Activ, which the largest gap (2.70 points of a window, on Metal2)
-needs. The figures come from the
-density rules of the sign-off runs in run record "Run 15: metal fill".
+Every 800 x 800 um window of both levels keeps every layer within its local
+limits (25% to 75% on the metals, 25% to 65% on Activ). The lowest at the top
+is Metal2's 29.7%. The partition's figures come from its sign-off run in run
+record "Run 16: density inside each level's outline". The top's are an own
+measurement of the same GDS inside the L with the partitions counted whole,
+which is how the top's density rules count them; the top's sign-off run of
+that record had not finished when they were written.
 
 Clocks
 ------
@@ -638,9 +614,9 @@ Open points
   well took 69 minutes on the layout of release 1.1 and found no marker (run
   record "Run 8: supply taps on the south edge"); ``make signoff-extra``
   repeats it.
-- The kit's density rules are judged at both levels, on the filled GDS. Three
-  global minimums are not met, with the figures under Fill and density:
-  Activ at both levels, TopMetal2 at both levels and Metal2 in the partition.
+- The kit's density rules are judged at both levels, on the filled GDS. The
+  top misses the global Activ minimum (34.64% against 35%), for the reason
+  under Fill and density.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition

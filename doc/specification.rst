@@ -519,26 +519,45 @@ within 1.6%.
 Fill and density
 ~~~~~~~~~~~~~~~~
 
-Both levels carry metal and front-end fill in their GDS, as boxes on the fill
-datatype (22) of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 in
-the level's own top cell. The database holds no fill. The fill stage of the
-flow (``scripts/fill_gds.py``) runs the kit's filler from the kit's
-installation on a scratch copy of the merged layout and copies the fill into
-the real one. The kit's filler fills only inside a seal ring, so the copy gets
-an EdgeSeal ring whose hole is the area to fill. The three groups of the
-filler (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) run side
-by side.
+Both levels carry fill in their GDS, as boxes on the fill datatype (22) of
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 in the level's own top cell.
+The database holds no fill. The fill stage of the flow
+(``scripts/fill_gds.py``) runs the kit's filler from the kit's installation on
+a scratch copy of the merged layout and copies the fill into the real one. The
+kit's filler fills only inside a seal ring, so the copy gets an EdgeSeal ring
+whose hole is the area to fill. Its metal group (Metal1 to Metal5) and its
+TopMetal group run side by side. Its Activ and GatPoly group is not run: its
+Activ pattern left both levels under the minimum, and GatPoly meets its own
+minimum (15%) without fill.
 
-The partition is filled inside its own outline. It gets no TopMetal2 fill,
-because the top's buses and straps cross it on that layer, and the SRAMs get
-no fill on the layers that they draw (Metal1 to Metal4), so that their
-characterized wiring sees no added neighbour. The top is filled inside the L,
-outside the notch and outside the four partitions. In the top's scratch copy
-each partition is replaced by drawn metal over its outline on every routing
-layer, so the kit's filler keeps its own spacing to the partition: 0.42 um on
-Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2. Activ and GatPoly fill
-goes only where no cell lies, because the outline (prBoundary) of every cell,
-macro and partition is a keep-out for both layers.
+The partition is filled inside its own outline. The SRAMs get no fill on the
+layers that they draw (Metal1 to Metal4), so that their characterized wiring
+sees no added neighbour. The partition's TopMetal2 is filled only between the
+tracks where the top's power plan draws TopMetal2 over it:
+
+- the two supply buses along the south edge, and everything south of them,
+  where the supply taps rise from the die's edge;
+- the straps, 6 um wide, one rail every 30 um.
+
+Every partition stands at the same height, so the tracks lie at the same
+place in each partition's own coordinates. The fill stage works them out from
+the top's settings (``flow/dmu_top/setup.tcl``) and draws them into the
+partition's scratch copy, so that the kit's filler and the own fill keep the
+fill spacing (3 um) from them. The wide-line spacing of TopMetal2 (5 um) holds
+only beside a parallel run of more than 50 um, and no fill box is longer than
+10 um. In partition coordinates the buses end at y = 32.5 um and the first
+strap lies from 67 to 73 um.
+
+The top is filled inside the L, outside the notch and outside the four
+partitions. In the top's scratch copy each partition is replaced by drawn
+metal over its outline on every routing layer, so the kit's filler keeps its
+own spacing to the partition: 0.42 um on Metal1 to Metal5 and 3 um on
+TopMetal1 and TopMetal2. The stage stops with an error if any partition's
+TopMetal2 fill lies within 3 um of the top's own TopMetal2. Activ fill goes
+only where no cell lies, because the outline (prBoundary) of every cell, macro
+and partition is a keep-out for it. The top's GDS carries its L outline on
+prBoundary (189/0), which the kit's density rules take as the area of the
+design in place of the bounding box.
 
 Fill stays inside the outline by a margin:
 
@@ -549,28 +568,61 @@ Fill stays inside the outline by a margin:
    * - Layers
      - Margin
      - Reason
-   * - Activ, GatPoly, Metal1 to Metal5
+   * - Activ, Metal1 to Metal5
      - 1 um
      - A chip wire at the 0.21 um minimum spacing to the abstract's
-       obstruction keeps the 0.42 um space of metal fill to metal. At a
-       partition's edge the top's front-end fill ends at the outline, and
-       the partition's 1 um inside it clears the 0.8 um space between
-       GatPoly fills.
+       obstruction keeps the 0.42 um space of metal fill to metal.
    * - TopMetal1, TopMetal2
      - 3 um
      - The kit's space of TopMetal fill to TopMetal is 3 um, against any
        chip wire beside the block.
 
-Where the kit's fill leaves a metal layer under the kit's minimum global
-density (35% on Metal1 to Metal5, 25% on TopMetal1 and TopMetal2), the stage
-replaces that layer's kit fill by its own. The own fill is squares of 5, 2 and
-then 1 um, at the kit's 0.42 um fill spacing, 0.42 um from drawn metal and
-1 um from TRANS, each size at the widest pitch that still gives the missing
-area up to 1.5 points over the minimum. The squares never cover more than 70%
-of the free room, so that an 800 x 800 um window stays under the kit's 75%
-coverage limit. The kit's metal filler, run in batch, places 1 um and 3.5 um
-squares 1.5 to 2 um apart, and it left the partition's Metal1 at 27.0% and
-Metal2 to Metal5 at 18.9% to 19.4% (run record "Run 15: metal fill").
+Where the kit's fill leaves a layer under the kit's minimum global density
+(35% on Activ and Metal1 to Metal5, 25% on TopMetal1 and TopMetal2), the stage
+replaces that layer's kit fill by its own. Activ always takes own fill. The
+own fill places boxes of several sizes in turn, each in what the larger ones
+left, and aligns the pattern to each polygon of the free room on its own, so
+that narrow gaps between wires are filled too. Each size is placed at the
+widest pitch that still gives the missing area up to 1.5 points over the
+minimum, and never covers more than 70% of the free room, so that an 800 x
+800 um window stays under the kit's coverage limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 14 15 15
+
+   * - Layer
+     - Boxes, in order (um)
+     - Fill space
+     - Space to the layer
+     - Space to TRANS
+   * - Metal1, Metal3 to Metal5
+     - 5 x 5, 2 x 2, 1 x 1
+     - 0.42 um
+     - 0.42 um
+     - 1 um
+   * - Metal2
+     - 5 x 5, then bars along its north-south tracks: 2 x 5 and 1 x 5, then
+       2 x 2, 1 x 2, 1 x 1
+     - 0.42 um
+     - 0.42 um
+     - 1 um
+   * - TopMetal1
+     - 5 x 5
+     - 3 um
+     - 3 um
+     - 4.9 um
+   * - TopMetal2
+     - 10 x 10, 10 x 5, 5 x 5
+     - 3 um
+     - 3 um
+     - 4.9 um
+   * - Activ
+     - 5 x 5, 5 x 2, 2 x 2, 1 x 2, 1 x 1
+     - 1 um
+     - 0.42 um to Activ, 1.1 um to GatPoly and Cont, 1 um on both sides of
+       an NWell or nBuLay edge
+     - 1 um
 
 Power management
 ----------------

@@ -258,3 +258,15 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 215,754
      - Run 15
+   * - 16
+     - both
+     - release 1.2 filled; partition sign-off drc and lvs passed with density;
+       top's density inside the L by own measurement, its sign-off drc
+       unfinished
+     - not run
+     -
+     - not run
+     -
+     - 0
+     - not recorded
+     - Run 16
