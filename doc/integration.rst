@@ -309,12 +309,12 @@ inside the L, and from your own layout, which must carry the difference on
 Activ.
 
 Every 800 x 800 um window of both levels keeps every layer within its local
-limits (25% to 75% on the metals, 25% to 65% on Activ). The lowest at the top
-is Metal2's 29.7%. The partition's figures come from its sign-off run in run
-record "Run 16: density inside each level's outline". The top's are an own
-measurement of the same GDS inside the L with the partitions counted whole,
-which is how the top's density rules count them; the top's sign-off run of
-that record had not finished when they were written.
+limits (25% to 75% on the metals, 25% to 65% on Activ) inside the outline.
+The lowest at the top is Metal2's 29.7%. The kit's rules still flag seven
+windows of Metal2 to Metal5 that reach into the notch, although their own
+report gives each of them 30.8% or more inside the L. The figures come from
+the sign-off runs in run record "Run 16: density inside each level's
+outline", in which the top's density rules count each partition whole.
 
 Clocks
 ------

@@ -128,11 +128,25 @@ prBoundary as the area::
 
   Using prBoundary (189/0) for chip area: 6452975.2896 um^2.
 
-That run had not finished when this record was written, so its verdict and
-density report are not given here. The top's figures below are an own
-measurement of the same GDS, inside the L, with the partitions counted whole
-and 800 um windows at a 400 um step clipped to the L (a script run by hand,
-not part of the flow):
+The run read the pending list as it stood before this record, so it failed
+on rows that no longer apply (TopMetal2 and the Activ window pass now, and the
+SRAM pin markers are gone with the black boxes)::
+
+  FAIL  drc          3 of 10 items passed, 1450 s
+        fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (3155.52, 538.65) in dmu_top
+        fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...' at (5200.00, 677.30) in dmu_top, (5600.00, 677.30) in dmu_top
+        fail rule/M3Fil.h: 2 of ...
+        fail rule/M4Fil.h: 1 of ...
+        fail rule/M5Fil.h: 2 of ...
+
+The seven windows all reach into the notch. The rules pick them with the notch
+counted as empty, but their own report gives each one's coverage inside the
+prBoundary, from 30.83% to 33.78% of 464,608 um2 against 25%. These four
+rules stand on the pending list as rows that start with ``tool:``. The global
+figures of the density report match the own measurement below to 0.01
+points (Metal1 38.61% and Metal2 38.96% in the report). The own measurement
+is a script run by hand, not part of the flow: 800 um windows at a 400 um
+step clipped to the L.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +216,7 @@ in a trial and did not close it.
 Not run
 -------
 
-The top's sign-off run's verdict, the top's extra rules, timing with this
+A sign-off run of the top with the pending list of this record, the top's
+extra rules, timing with this
 fill (``make fill-timing-LEVEL``), and sign-off of any other group at either
 level.

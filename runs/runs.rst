@@ -261,8 +261,7 @@ table give the paths, the diagnosis and the fix.
    * - 16
      - both
      - release 1.2 filled; partition sign-off drc and lvs passed with density;
-       top's density inside the L by own measurement, its sign-off drc
-       unfinished
+       top's drc open on Activ (34.64%) and seven notch windows
      - not run
      -
      - not run
