@@ -49,7 +49,8 @@ MACRO_LEFS_dmu_top = $(VIEWS)/dmu_stripe.lef
 $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_stripe_$(corner) = $(SRAM_LIB_$(corner))))
 $(foreach corner,$(CORNERS),$(eval MACRO_LIBS_dmu_top_$(corner) = $(SRAM_LIB_$(corner)) $(VIEWS)/dmu_stripe_$(corner).lib))
 MACRO_GDS_dmu_stripe = $(SRAM_GDS)
-MACRO_GDS_dmu_top = $(SRAM_GDS) $(B)/dmu_stripe/final.gds
+PARTITION_GDS_dmu_top = $(B)/dmu_stripe/final.gds
+MACRO_GDS_dmu_top = $(SRAM_GDS) $(PARTITION_GDS_dmu_top)
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
 SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
@@ -137,7 +138,7 @@ $(B)/%/route.odb: $(B)/%/route.sum
 	$(call run_stage,$*,route)
 	@$(PYTHON) tools/log_figures.py $(B)/$*/route.log $(B)/$*/reports/route.json
 
-# Fill, final database and GDS
+# Fill cells and final database
 $(B)/%/final.sum: FORCE $(B)/%/eco.odb
 	$(call content_sum,$(B)/$*/eco.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
 
@@ -151,8 +152,31 @@ define merge_gds
 	  --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) --out $@
 endef
 
-$(B)/%/final.gds: $(B)/%/final.odb scripts/merge_gds.py
+$(B)/%/unfilled.gds: $(B)/%/final.odb scripts/merge_gds.py $$(PARTITION_GDS_$$*)
 	$(call merge_gds,$*,$(B)/$*/final.def)
+
+# Metal and front-end fill by the kit's filler, with own fill on a layer that it
+# leaves under the kit's minimum density. The partition is filled inside itself,
+# clear of the SRAMs on their layers and of the TopMetal2 that the top's power
+# plan draws over it; the top is filled around the partitions.
+KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
+FILL_OPTIONS_dmu_stripe = --macros $(SRAM) --top-setup flow/dmu_top/setup.tcl
+FILL_OPTIONS_dmu_top = --blocks dmu_stripe --outline
+FILL_INPUTS_dmu_stripe = flow/dmu_top/setup.tcl
+
+$(B)/%/fill.sum: FORCE $(B)/%/unfilled.gds
+	$(call content_sum,$(B)/$*/unfilled.gds $(B)/$*/final.def scripts/fill_gds.py $(KIT_FILLER) $(FILL_INPUTS_$*),$(FILL_OPTIONS_$*))
+
+$(B)/%/final.gds: $(B)/%/fill.sum
+	@echo "fill of $*"
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/fill_gds.py --gds $(B)/$*/unfilled.gds --def $(B)/$*/final.def --work $(B)/$*/fill \
+	  $(FILL_OPTIONS_$*) --rects $(B)/$*/fill/rects.txt --out $@.new > $(B)/$*/fill.log 2>&1 \
+	  || { tail -20 $(B)/$*/fill.log; exit 1; }; \
+	mv $@.new $@; \
+	grep -E 'density|left out' $(B)/$*/fill.log; \
+	echo "fill of $* took $$(( $$(date +%s) - start )) s"
 
 # ECO round on the routed block
 $(B)/%/eco.sum: FORCE $(B)/%/route.odb
@@ -274,7 +298,7 @@ prove-mutants:
 
 model-test:
 	@echo "model tests"
-	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py tests/test_idle_power.py
+	@$(PYTHON) -m pytest -q tests/test_model.py tests/test_supply_checks.py tests/test_idle_power.py tests/test_fill.py
 
 $(addprefix function-,$(BLOCKS)): function-%:
 	@echo "sign-off of $* in $(CI_FUNCTION)"
@@ -613,6 +637,15 @@ handoff: $(HANDOFF_BLOCKS)
 	  $(MAKE) --no-print-directory handoff-compare-$$block || failed="$$failed $$block"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "hand-off timing differs from sign-off or cannot be compared:$$failed"; exit 1; fi
+
+# Worst slack at the slow and fast corners from the flow's extraction, without
+# the level's metal fill and with it taken as grounded metal
+.PHONY: $(addprefix fill-timing-,$(BLOCKS))
+$(addprefix fill-timing-,$(BLOCKS)): fill-timing-%: $(B)/%/final.gds flow/lib/fill_timing.tcl
+	$(call run_stage,$*,fill_timing,FILL_RECTS= SPEF_FILE=$(B)/$*/fill/bare.spef,_bare)
+	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt SPEF_FILE=$(B)/$*/fill/filled.spef,_filled)
+	@grep -h '^fill_timing:' $(B)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
+	@grep -h '^fill_timing:' $(B)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
 
 $(B)/%/final.spef: $(B)/%/final.odb flow/lib/spef.tcl
 	$(call run_stage,$*,spef,SPEF_FILE=$@)

@@ -210,6 +210,112 @@ At 1.25 times the workload's power the most loaded tap of release 1.1 carries
 16 mA/um, and the most loaded TopVia2 array carries 0.97 mA a cut against
 10 mA. Figures come from run record "Run 8: supply taps on the south edge".
 
+Fill and density
+----------------
+
+The block's GDS carries its own fill, on the fill datatype (22) of Activ,
+Metal1 to Metal5, TopMetal1 and TopMetal2. Each partition holds the fill of
+its own outline in its cell, and the top's cell holds the fill around the
+partitions, inside the L. Nothing of the block's fill lies in the notch. The
+fill stays 1 um inside the outline on Activ and Metal1 to Metal5, and 3 um on
+TopMetal1 and TopMetal2, so that your wires at their minimum spacing to the
+abstract keep the kit's spacing to the fill. The LEF abstract shows no fill.
+Your fill and wires beside the block need only the usual spacing to the
+block's edge.
+
+A partition's TopMetal2 fill leaves free every track where the top draws
+TopMetal2 over it: the two supply buses along the south edge and everything
+south of them, and the straps, 6 um wide, one every 30 um. The fill keeps 3 um
+from each track. If you reuse the partition under another top, its TopMetal2
+must follow the same tracks, or the partition must be filled again from that
+top's settings.
+
+The top's GDS draws its L outline on prBoundary (189/0). The kit's density
+rules take that outline as the area of the design, so they judge the block
+inside the L and leave the notch out. Global density of each level inside its
+own outline, from the kit's density rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 14 14 24
+
+   * - Layer
+     - Partition
+     - Top (the block)
+     - Minimum
+     - Maximum
+     - Below the maximum
+   * - Activ
+     - 35.51%
+     - 34.64%
+     - 35%
+     - 55%
+     - 20.4 points
+   * - GatPoly
+     - 24.45%
+     - 25.60%
+     - 15%
+     -
+     -
+   * - Metal1
+     - 37.69%
+     - 38.60%
+     - 35%
+     - 60%
+     - 21.4 points
+   * - Metal2
+     - 38.08%
+     - 38.97%
+     - 35%
+     - 60%
+     - 21.0 points
+   * - Metal3
+     - 36.98%
+     - 38.73%
+     - 35%
+     - 60%
+     - 21.3 points
+   * - Metal4
+     - 38.56%
+     - 39.17%
+     - 35%
+     - 60%
+     - 20.8 points
+   * - Metal5
+     - 36.84%
+     - 38.65%
+     - 35%
+     - 60%
+     - 21.4 points
+   * - TopMetal1
+     - 35.22%
+     - 35.41%
+     - 25%
+     - 70%
+     - 34.6 points
+   * - TopMetal2
+     - 29.72%
+     - 45.35%
+     - 25%
+     - 70%
+     - 24.7 points
+
+The top misses the Activ minimum by 0.36 points, about 23,000 um2. Its rows
+are full of cells, fill cells too, and Activ fill may lie only where no cell
+lies, so the top's own fill already takes the whole 126,000 um2 of room that
+the kit's spacing rules leave in its halos, channels and margins. Your chip's
+global density follows from the block's figures, weighted by its 6,452,975 um2
+inside the L, and from your own layout, which must carry the difference on
+Activ.
+
+Every 800 x 800 um window of both levels keeps every layer within its local
+limits (25% to 75% on the metals, 25% to 65% on Activ) inside the outline.
+The lowest at the top is Metal2's 29.7%. The kit's rules still flag seven
+windows of Metal2 to Metal5 that reach into the notch, although their own
+report gives each of them 30.8% or more inside the L. The figures come from
+the sign-off runs in run record "Run 16: density inside each level's
+outline", in which the top's density rules count each partition whole.
+
 Clocks
 ------
 
@@ -476,7 +582,8 @@ has no jtag mode and no TAP file.
    * - File
      - Contents
    * - ``dmu_top.gds``
-     - Layout, with the four partitions and the twelve SRAMs merged in
+     - Layout, with the four partitions and the twelve SRAMs merged in, and
+       the fill of both levels
    * - ``dmu_top.v``
      - Final netlist with scan, the partitions as instances of ``dmu_stripe``
    * - ``dmu_top.lef``
@@ -506,7 +613,10 @@ Open points
   10,000 cells does. A whole sign-off run of the top with the extra rules as
   well took 69 minutes on the layout of release 1.1 and found no marker (run
   record "Run 8: supply taps on the south edge"); ``make signoff-extra``
-  repeats it. Metal density is not checked at either level.
+  repeats it.
+- The kit's density rules are judged at both levels, on the filled GDS. The
+  top misses the global Activ minimum (34.64% against 35%), for the reason
+  under Fill and density.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition

@@ -235,3 +235,37 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 469,106
      - Run 14
+   * - 15
+     - dmu_stripe
+     - release 1.1 filled; sign-off drc and lvs, density open on the pending
+       list; slack with the fill extracted as grounded metal
+     - +1.137
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 467,266
+     - Run 15
+   * - 15
+     - dmu_top
+     - release 1.1 filled; sign-off drc, density open and the kit's SRAM pins
+       checked inside the partitions; slack with the fill extracted as
+       grounded metal
+     - +0.815
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 215,754
+     - Run 15
+   * - 16
+     - both
+     - release 1.2 filled; partition sign-off drc and lvs passed with density;
+       top's drc open on Activ (34.64%) and seven notch windows
+     - not run
+     -
+     - not run
+     -
+     - 0
+     - not recorded
+     - Run 16
