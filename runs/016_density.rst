@@ -142,7 +142,8 @@ SRAM pin markers are gone with the black boxes)::
 The seven windows all reach into the notch. The rules pick them with the notch
 counted as empty, but their own report gives each one's coverage inside the
 prBoundary, from 30.83% to 33.78% of 464,608 um2 against 25%. These four
-rules stand on the pending list as rows that start with ``tool:``. The global
+rules stand on the pending list, since the block leaves the notch empty by
+plan and can't meet them within its own outline. The global
 figures of the density report match the own measurement below to 0.01
 points (Metal1 38.61% and Metal2 38.96% in the report). The own measurement
 is a script run by hand, not part of the flow: 800 um windows at a 400 um
