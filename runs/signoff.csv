@@ -18,16 +18,16 @@ dmu_stripe,wire_length_um,1.31132e+06
 dmu_top,bench_cycles,28560
 dmu_top,bench_frame_gap_cycles,904
 dmu_top,bench_mpixel_per_s,548
-dmu_top,cell_area_um2,213849
-dmu_top,core_area_um2,6.71504e+06
-dmu_top,die_area_um2,6.77297e+06
-dmu_top,excepted_endpoints,3671
+dmu_top,cell_area_um2,206836
+dmu_top,core_area_um2,6.55653e+06
+dmu_top,die_area_um2,6.61373e+06
+dmu_top,excepted_endpoints,3662
 dmu_top,exceptions,15
-dmu_top,hold_slack_ns,0.064714
+dmu_top,hold_slack_ns,0.067414
 dmu_top,max_delays_ns,7.299
 dmu_top,period_ns,7.299
-dmu_top,power_mw,151.032
-dmu_top,setup_slack_ns,0.821311
-dmu_top,synth_cells,8510
-dmu_top,timed_endpoints,27665
-dmu_top,wire_length_um,1.36316e+06
+dmu_top,power_mw,101.829
+dmu_top,setup_slack_ns,0.571553
+dmu_top,synth_cells,7082
+dmu_top,timed_endpoints,27800
+dmu_top,wire_length_um,1.29384e+06
