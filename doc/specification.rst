@@ -716,6 +716,41 @@ it reads or writes (A_MEN on 30% of the cycles). The multipliers' operands
 are needed in every cycle of the workload, so isolating them would save
 power only while idle, where the core gate already stops them.
 
+Results
+~~~~~~~
+
+.. list-table:: Power of release 1.2 (typical corner, estimates; run record
+   "Run 17: release 1.2 sign-off")
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Target
+   * - Block at the workload
+     - 151.4 mW
+     - 101.8 mW
+     - at most 128.7 mW
+   * - One partition at the workload
+     - 33.4 mW
+     - 24.2 mW
+     -
+   * - Top's own cells at the workload
+     - 17.7 mW
+     - 4.8 mW
+     -
+   * - Block while idle
+     - 91.5 mW
+     - @@IDLE@@ mW
+     - at most a quarter of the workload's
+
+The changes gave up some timing margin. The top's worst setup slack fell from
+0.821 to 0.572 ns and the flat skew of clk rose from 0.318 to 0.411 ns, and
+the partition's typical clock slew rose from 65 to 102 ps against 150. The
+partition's setup slack rose from 0.541 to 0.621 ns, and the flat setup
+slack across the hierarchy from 0.306 to 0.503 ns.
+
 Clock gates
 ~~~~~~~~~~~
 
