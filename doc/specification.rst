@@ -277,7 +277,7 @@ Clock insertion delays
 The chip's clock tree must balance to the block's insertion delays, because the
 port budgets count from the clock at the block's registers. The table gives
 them from each clock pin of ``dmu_top`` in mode func, measured flat across both
-levels on the release 1.2 layouts (``make clock-skew``, run record "Run 15:
+levels on the release 1.2 layouts (``make clock-skew``, run record "Run 17:
 release 1.2 sign-off"). A sink's insertion delay is the mean of its early and
 late arrival, so the symmetric 5% derates cancel. Skew is the spread of that
 delay over a clock's flip-flops of both levels, and latches and SRAM clock pins
