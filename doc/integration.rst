@@ -1,16 +1,16 @@
 Integration guide
 =================
 
-You receive ``dmu_top`` as a hard block of 6,309.1 x 1,077.3 um in the shape of
+You receive ``dmu_top`` as a hard block of 6,226.6 x 1,062.2 um in the shape of
 an L. Four ``dmu_stripe`` partitions stand in a row along its south edge, and
 the top's own logic fills the strip above them west of the notch. The notch at
 the northeast corner is left empty for the OTP trim macro and the charge pump.
 This page gives what you need to place the block, connect it and run its test.
 The ports and their behaviour are described in the interface page.
 
-Measured figures on this page come from the final layouts of run record "Run 7:
-release sign-off". Figures that rest on the typical corner alone are marked as
-estimates.
+Measured figures on this page come from the final layouts of release 1.2 and
+from run record "Run 17: release 1.2 sign-off". Figures that rest on the
+typical corner alone are marked as estimates.
 
 Outline
 -------
@@ -22,25 +22,25 @@ Outline
    * - Item
      - Size or position (um, origin at the southwest corner)
    * - Die, bounding box
-     - 6,309.12 x 1,077.30 (6,796,815 um2)
+     - 6,226.56 x 1,062.18 (6,613,728 um2)
    * - Notch
-     - x 4,731.84 to 6,309.12, y 858.06 to 1,077.30 (1,577.28 x 219.24)
+     - x 4,669.92 to 6,226.56, y 846.72 to 1,062.18 (1,556.64 x 215.46)
    * - Partitions ``u_stripe0`` to ``u_stripe3``
-     - 1,552.32 x 782.46 each, at x = 19.68, 1,592.16, 3,164.64 and 4,736.64,
+     - 1,531.68 x 771.12 each, at x = 19.68, 1,571.52, 3,123.36 and 4,674.72,
        y = 30.24, orientation R0
    * - Channels and east and west margins
      - 20.16 (19.68 at the west margin)
    * - South margin
      - 30.24, for the pixel outputs and the supply buses
    * - Routing corridor above the partitions
-     - y 812.70 to 858.06 (45.36), running under the notch to ``u_stripe3``
+     - y 801.36 to 846.72 (45.36), running under the notch to ``u_stripe3``
    * - Top logic strip
-     - y 858.06 to 1,077.30, west of the notch
+     - y 846.72 to 1,062.18, west of the notch
 
 In ``dmu_top.lef`` the macro's SIZE is the bounding box. The OVERLAP layer and
 the obstruction of every routing layer are one polygon each, the L without the
-notch: (0, 0), (6,309.12, 0), (6,309.12, 858.06), (4,731.84, 858.06),
-(4,731.84, 1,077.30), (0, 1,077.30). On Metal4 the polygon also leaves a slot
+notch: (0, 0), (6,226.56, 0), (6,226.56, 846.72), (4,669.92, 846.72),
+(4,669.92, 1,062.18), (0, 1,062.18). On Metal4 the polygon also leaves a slot
 above each of stripe 3's pixel inputs (see Pins). You can therefore place your
 own macros in the notch and route there on any layer. Nothing of the block (no cell, pin,
 wire or supply strap) lies in the notch, which the hand-off checks when it
@@ -64,26 +64,26 @@ buses.
      - Order
    * - clk, rst_n
      - north
-     - x 3,154.56 and 3,156.96
+     - x 3,113.28 and 3,115.68
      - clk to the west
    * - Pixel inputs, stripes 0, 1 and 2
      - north
-     - x 382.08 to 458.88, 1,954.56 to 2,031.36 and 3,527.04 to 3,603.84
+     - x 382.08 to 458.88, 1,933.92 to 2,010.72 and 3,485.76 to 3,562.56
      - West to east at a 2.4 um pitch: pix_in_data (low bit first),
        pix_in_ready, pix_in_sof, pix_in_valid
    * - Pixel inputs, stripe 3
      - notch's lower edge
-     - x 5,099.04 to 5,175.84, pin centre y 857.28
+     - x 5,037.12 to 5,113.92, pin centre y 845.94
      - As for the other stripes
    * - Pixel outputs, stripes 0 to 3
      - south
-     - x 524.16 to 568.80, 2,096.64 to 2,141.28, 3,669.12 to 3,713.76 and
-       5,241.12 to 5,285.76
+     - x 513.60 to 558.24, 2,065.44 to 2,110.08, 3,617.28 to 3,661.92 and
+       5,168.64 to 5,213.28
      - West to east at a 1.44 um pitch: pix_out_valid, pix_out_sof,
        pix_out_data (low bit first)
    * - Coefficient stream, JTAG, scan and test
      - west
-     - y 1,071.42 down to 899.22
+     - y 1,056.30 down to 884.10
      - North to south at a 2.1 um pitch: coef_clk, coef_in_data[0] to [31],
        coef_in_ready, coef_in_valid, coef_rst_n, jtag_tck, jtag_tdi, jtag_tdo,
        jtag_tms, jtag_trst_n, scan_en, scan_in[0] to [19], scan_out[0] to
@@ -117,9 +117,11 @@ column's southmost 10 um (y 0 to 10 um). Along the edge the taps alternate,
 VDD first from the west, and no metal of the other rail lies between a tap and
 the edge, so you can feed every tap with a straight TopMetal2 wire from the
 south. Connect your supply to those pins alone, because the block's drop was
-measured with ideal sources there. The block's power grid stage draws the taps
-together with the grid, so every layout that the flow builds has them. In
-release 1.1 an ECO of the release 1.0 layout drew them, at the same places.
+measured with ideal sources there. The top's power grid stage draws the taps
+together with the grid, so every layout that the flow builds has them. It
+spreads them evenly over the die's width, so in release 1.2 every tap but the
+westmost stands 9 to 83 um further west than in release 1.1. A chip feed
+drawn for release 1.1 must be moved to the pins below.
 
 .. list-table::
    :header-rows: 1
@@ -127,36 +129,36 @@ release 1.1 an ECO of the release 1.0 layout drew them, at the same places.
 
    * - Rail
      - Pins (x of the left and right edge, um)
-     - Current at the workload, release 1.1 (estimate: typical corner)
+     - Current at the workload, release 1.1's taps (estimate: typical corner)
    * - VDD
      - 10.56 to 34.56
      - 14.8 mA
    * - VSS
-     - 688.80 to 712.80
+     - 679.68 to 703.68
      - 31.7 mA
    * - VDD
-     - 1,389.60 to 1,413.60
+     - 1,371.36 to 1,395.36
      - 25.6 mA
    * - VSS
-     - 2,090.88 to 2,114.88
+     - 2,063.52 to 2,087.52
      - 30.7 mA
    * - VDD
-     - 2,786.88 to 2,810.88
+     - 2,755.20 to 2,779.20
      - 27.6 mA
    * - VSS
-     - 3,492.96 to 3,516.96
+     - 3,446.88 to 3,470.88
      - 27.8 mA
    * - VDD
-     - 4,179.36 to 4,203.36
+     - 4,138.08 to 4,162.08
      - 28.8 mA
    * - VSS
-     - 4,895.04 to 4,919.04
+     - 4,830.72 to 4,854.72
      - 23.1 mA
    * - VDD
-     - 5,607.84 to 5,631.84
+     - 5,545.92 to 5,569.92
      - 29.4 mA
    * - VSS
-     - 6,271.68 to 6,295.68
+     - 6,189.12 to 6,213.12
      - 12.6 mA
 
 Keep each feed within its pin's 24 um width where it crosses the die's edge.
@@ -180,13 +182,20 @@ full-rate workload, which is 1.6% at the workload's power. It is split as 0.7%
 inside the partition, measured from the south ends of its TopMetal1 straps, and
 0.9% at the top, measured from the taps. The two drops add, so their sum at
 each partition is held to 1.6%. The two budgets take the whole limit, measured
-from the taps, and the drop in your grid up to the taps comes on top. As
-measured in release 1.1, the block's worst cell sees 0.78% (VDD, in the
-strip), so your grid may drop up to 0.82% of the supply at the workload's
-power (1.02% at 1.25 times that power) before any cell of the block is past
-the limit. The block
-draws 151.4 mW at the workload (estimate: typical corner), of which the four
-partitions take 133.7 mW.
+from the taps, and the drop in your grid up to the taps comes on top. In
+release 1.2 the top's worst cell sees 0.37% (VDD, in the corridor under the
+notch) and the partition's worst cell 0.17% (VDD). No cell of the block
+therefore sees more than their sum, 0.54%, so your grid may drop at least
+1.06% of the supply at the workload's power (1.33% at 1.25 times that power)
+before any cell of the block is past the limit. The block draws 101.8 mW at
+the workload (estimate: typical corner), of which the four partitions take
+97.0 mW. The drops and the power come from the sign-off runs of both levels
+in run record "Run 17: release 1.2 sign-off".
+
+The sum of the two drops at each partition's pins comes from a step that runs
+after both sign-off runs, and it had not finished when this page was last
+updated. The table therefore still gives release 1.1's sum, which is not a
+figure of the release 1.2 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +203,26 @@ partitions take 133.7 mW.
 
    * - Drop at workload power
      - Budget
-     - Release 1.1 (estimate: typical corner)
+     - Release 1.2 (estimate: typical corner)
    * - Partition
      - 0.7%
-     - 0.23% on VDD, 0.22% on VSS
+     - 0.17% on VDD, 0.16% on VSS
    * - Top, from the taps
      - 0.9%
-     - 0.78% on VDD, 0.67% on VSS
-   * - Sum at the worst partition (``u_stripe2`` on VDD, ``u_stripe0`` on VSS)
+     - 0.37% on VDD, 0.24% on VSS
+   * - Sum at the worst partition
      - 1.6%
-     - 0.42% on VDD, 0.34% on VSS
+     - Not yet measured. Release 1.1: 0.42% on VDD (``u_stripe2``), 0.34%
+       on VSS (``u_stripe0``)
 
 At 1.25 times the workload's power the most loaded tap of release 1.1 carries
 39.7 mA, which is 1.65 mA per um of its width against TopMetal2's DC limit of
 16 mA/um, and the most loaded TopVia2 array carries 0.97 mA a cut against
-10 mA. Figures come from run record "Run 8: supply taps on the south edge".
+10 mA (run record "Run 8: supply taps on the south edge"). These are release
+1.1's figures, like the currents in the tap table, which release 1.1's taps
+carried at their own places. The tap current step of the release 1.2 run had
+not finished when this page was last updated, so no current of the release
+1.2 taps is given here.
 
 Fill and density
 ----------------
@@ -325,9 +339,20 @@ in functional use. Each has its own tree inside the block. The tree of clk
 reaches the top's registers and, through each partition's clk pin, the
 partition's own tree.
 
+Both levels gate the clocks of their quiet registers, and each partition
+stops its core clock while nothing arrives and nothing is in flight, so the
+block draws far less power while the pixel streams pause (specification, section
+"Power management"). The gates are controlled inside the block and need no
+signal from you. In shift, scan_en opens every gate.
+
 The table gives each clock's insertion delay from the block's clock pin to its
-sinks in mode func. The insertion delay of a sink is the mean of its early and
-late arrival, so the symmetric 5% derates on the clock paths cancel.
+sinks in mode func, measured flat across both levels on the release 1.2
+layouts, as the specification gives them (section "Clock insertion delays").
+The insertion delay of a sink is the mean of its early and late arrival, so
+the symmetric 5% derates on the clock paths cancel. The specification gives
+no figure for the lockup latches, and the flat clock step of the release 1.2
+run had not finished when this page was last updated, so the two latch rows
+are still release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -338,33 +363,33 @@ late arrival, so the symmetric 5% derates on the clock paths cancel.
      - Slow corner (ns)
      - Fast corner (ns)
    * - clk
-     - Top flip-flops (1,493)
-     - 4.691 to 4.814
-     - 1.953 to 1.985
+     - Top flip-flops
+     - 3.133 to 3.392
+     - 1.248 to 1.341
    * - clk
-     - Partition flip-flops (16,048)
-     - 4.805 to 5.009
-     - 1.990 to 2.086
+     - Partition flip-flops
+     - 3.114 to 3.525
+     - 1.221 to 1.403
    * - clk
-     - Top lockup latches (20)
+     - Top lockup latches (20), release 1.1
      - 4.710 to 4.778
      - 1.967 to 1.983
    * - clk
      - SRAM clock pins (24)
-     - 4.795 to 4.935
-     - 1.987 to 2.060
+     - 3.133 to 3.507
+     - 1.220 to 1.343
    * - coef_clk
-     - Top flip-flops (312)
-     - 1.766 to 1.792
-     - 0.724 to 0.740
+     - Top flip-flops
+     - 1.236 to 1.321
+     - 0.490 to 0.530
    * - coef_clk
-     - Top lockup latches (5)
+     - Top lockup latches (5), release 1.1
      - 1.790
      - 0.738
    * - jtag_tck
-     - Top flip-flops (209)
-     - 4.461 to 4.631
-     - 1.856 to 1.898
+     - Top flip-flops
+     - 2.696 to 3.019
+     - 1.077 to 1.154
 
 Skew is the spread of the insertion delay over a clock's flip-flops of both
 levels. Latches and SRAM clock pins are left out of it. The skew with derates
@@ -384,20 +409,20 @@ sees.
      - Skew, fast (ns)
      - With derates, fast
    * - clk
-     - 0.318
-     - 0.803
-     - 0.132
-     - 0.334
+     - 0.411
+     - 0.743
+     - 0.182
+     - 0.313
    * - coef_clk
-     - 0.026
-     - 0.204
-     - 0.016
-     - 0.090
+     - 0.085
+     - 0.213
+     - 0.040
+     - 0.091
    * - jtag_tck
-     - 0.170
-     - 0.625
-     - 0.042
-     - 0.230
+     - 0.323
+     - 0.609
+     - 0.076
+     - 0.188
 
 The specification's limit of 0.6 ns applies to clk, measured flat across both
 levels. Balance your tree so that the registers that drive or capture the
@@ -525,7 +550,7 @@ Test
 In functional use, hold scan_en and test_mode low and drive scan_in to a
 constant.
 
-Scan has 20 chains from scan_in[i] to scan_out[i], each of 892 to 894
+Scan has 20 chains from scan_in[i] to scan_out[i], each of 865 to 867
 flip-flops. Chain i runs through the top's segment i and then through segment
 (i mod 5) of partition (i div 5). Lockup latches sit where a chain enters a
 partition or passes between clk and coef_clk.
@@ -573,7 +598,10 @@ first. It then times the hand-off netlist, parasitics and constraints in every
 mode and compares the worst slack with the sign-off run of the same layout,
 and fails where the two disagree. The partition's files carry the same names
 with ``dmu_stripe``. You need them only to time the block flat. The partition
-has no jtag mode and no TAP file.
+has no jtag mode and no TAP file. Its timing views give the latency of its
+tree up to its clock gates, not to the registers behind them, which sit about
+0.3 ns later at the slow corner (specification, section "Clock insertion
+delays").
 
 .. list-table::
    :header-rows: 1
@@ -612,24 +640,27 @@ Open points
 - The top's sign-off runs the kit's main DRC rules, as any release of over
   10,000 cells does. A whole sign-off run of the top with the extra rules as
   well took 69 minutes on the layout of release 1.1 and found no marker (run
-  record "Run 8: supply taps on the south edge"); ``make signoff-extra``
-  repeats it.
+  record "Run 8: supply taps on the south edge"). ``make signoff-extra``
+  repeats it. On the release 1.2 layout it runs after the release sign-off
+  and had not finished when this page was last updated, so the clean result
+  is still release 1.1's.
 - The kit's density rules are judged at both levels, on the filled GDS. The
   top misses the global Activ minimum (34.64% against 35%), for the reason
   under Fill and density.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
-- Sign-off's mutants check catches 29 of 30 and 19 of 20 partition
-  mutants, and 28 of 30 and 17 of 20 at the top, against bars of 85% and
-  70%. Four of the top's five survivors are proved to change no output by
-  ``make prove-mutants``, one of them under a modelled rule of how the top
-  writes LINES. Three survivors are left. Bit 8 of a bank's node row number
-  (partition) shows only from row 256 up, and the 2,056-line frame of ``make
-  bench-stripe`` catches it outside sign-off. A prefetch slot whose landed
-  flag is not cleared (partition) is always refilled before it is read, by
-  reasoning; two proof attempts ended undecided. A slot marked landed after
-  plane 1 instead of plane 3 (top) releases a held pixel two cycles early with
-  every value unchanged, and no latency is specified for that release.
+- Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants
+  of release 1.2, against bars of 85% and 70%. Two survivors are left. A
+  prefetch slot whose landed flag is not cleared is always refilled before it
+  is read, by reasoning, and two proof attempts in release 1.1 ended
+  undecided. A core clock gate held open in every cycle changes power alone,
+  and the check's proof did not decide it in its time. The top's mutants
+  check of the release 1.2 run had not finished when this page was last
+  updated. In release 1.1 it caught 28 of 30 and 17 of 20. Four of its five
+  survivors were proved to change no output by ``make prove-mutants``, and a
+  slot marked landed after plane 1 instead of plane 3 released a held pixel
+  two cycles early with every value unchanged, for which no latency is
+  specified.
 - The SPEF comes from the kit's nominal extraction rules, scaled per corner as
   sign-off does. The kit's separate minimum and maximum rule files give 2.2 to
   2.8 times the nominal capacitance and agree with no sign-off corner, so they
