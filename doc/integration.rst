@@ -129,37 +129,37 @@ drawn for release 1.1 must be moved to the pins below.
 
    * - Rail
      - Pins (x of the left and right edge, um)
-     - Current at the workload, release 1.1's taps (estimate: typical corner)
+     - Current at the workload (estimate: typical corner)
    * - VDD
      - 10.56 to 34.56
-     - 14.8 mA
+     - 11.2 mA
    * - VSS
      - 679.68 to 703.68
-     - 31.7 mA
+     - 20.9 mA
    * - VDD
      - 1,371.36 to 1,395.36
-     - 25.6 mA
+     - 16.2 mA
    * - VSS
      - 2,063.52 to 2,087.52
-     - 30.7 mA
+     - 20.2 mA
    * - VDD
      - 2,755.20 to 2,779.20
-     - 27.6 mA
+     - 18.5 mA
    * - VSS
      - 3,446.88 to 3,470.88
-     - 27.8 mA
+     - 18.1 mA
    * - VDD
      - 4,138.08 to 4,162.08
-     - 28.8 mA
+     - 19.1 mA
    * - VSS
      - 4,830.72 to 4,854.72
-     - 23.1 mA
+     - 15.3 mA
    * - VDD
      - 5,545.92 to 5,569.92
-     - 29.4 mA
+     - 19.9 mA
    * - VSS
      - 6,189.12 to 6,213.12
-     - 12.6 mA
+     - 10.3 mA
 
 Keep each feed within its pin's 24 um width where it crosses the die's edge.
 The VDD columns pass the VSS bus and the VSS margin strip (y 4.13 to 7.88 um)
@@ -184,18 +184,13 @@ inside the partition, measured from the south ends of its TopMetal1 straps, and
 each partition is held to 1.6%. The two budgets take the whole limit, measured
 from the taps, and the drop in your grid up to the taps comes on top. In
 release 1.2 the top's worst cell sees 0.37% (VDD, in the corridor under the
-notch) and the partition's worst cell 0.17% (VDD). No cell of the block
-therefore sees more than their sum, 0.54%, so your grid may drop at least
-1.06% of the supply at the workload's power (1.33% at 1.25 times that power)
-before any cell of the block is past the limit. The block draws 101.8 mW at
+notch), and inside the partitions the two drops add up to at most 0.30% (VDD,
+``u_stripe3``). Your grid may therefore drop up to 1.23% of the supply at the
+workload's power (1.54% at 1.25 times that power) before any cell of the block
+is past the limit. The block draws 101.8 mW at
 the workload (estimate: typical corner), of which the four partitions take
 97.0 mW. The drops and the power come from the sign-off runs of both levels
 in run record "Run 17: release 1.2 sign-off".
-
-The sum of the two drops at each partition's pins comes from a step that runs
-after both sign-off runs, and it had not finished when this page was last
-updated. The table therefore still gives release 1.1's sum, which is not a
-figure of the release 1.2 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +205,14 @@ figure of the release 1.2 layouts.
    * - Top, from the taps
      - 0.9%
      - 0.37% on VDD, 0.24% on VSS
-   * - Sum at the worst partition
+   * - Sum at the worst partition (``u_stripe3`` on VDD, ``u_stripe0`` on VSS)
      - 1.6%
-     - Not yet measured. Release 1.1: 0.42% on VDD (``u_stripe2``), 0.34%
-       on VSS (``u_stripe0``)
+     - 0.30% on VDD, 0.25% on VSS
 
-At 1.25 times the workload's power the most loaded tap of release 1.1 carries
-39.7 mA, which is 1.65 mA per um of its width against TopMetal2's DC limit of
-16 mA/um, and the most loaded TopVia2 array carries 0.97 mA a cut against
-10 mA (run record "Run 8: supply taps on the south edge"). These are release
-1.1's figures, like the currents in the tap table, which release 1.1's taps
-carried at their own places. The tap current step of the release 1.2 run had
-not finished when this page was last updated, so no current of the release
-1.2 taps is given here.
+At 1.25 times the workload's power the most loaded tap carries 26.1 mA, which
+is 1.09 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
+the most loaded TopVia2 array carries 0.43 mA a cut against 10 mA (``make
+tap-currents``, run record "Run 17: release 1.2 sign-off").
 
 Fill and density
 ----------------
@@ -260,75 +250,75 @@ own outline, from the kit's density rules:
      - Maximum
      - Below the maximum
    * - Activ
-     - 35.51%
-     - 34.64%
+     - 35.76%
+     - 34.82%
      - 35%
      - 55%
-     - 20.4 points
+     - 20.2 points
    * - GatPoly
-     - 24.45%
-     - 25.60%
+     - 24.13%
+     - 25.33%
      - 15%
      -
      -
    * - Metal1
-     - 37.69%
-     - 38.60%
+     - 36.70%
+     - 39.60%
      - 35%
      - 60%
-     - 21.4 points
+     - 20.4 points
    * - Metal2
-     - 38.08%
-     - 38.97%
+     - 37.08%
+     - 38.80%
      - 35%
      - 60%
-     - 21.0 points
+     - 21.2 points
    * - Metal3
-     - 36.98%
+     - 36.77%
+     - 38.86%
+     - 35%
+     - 60%
+     - 21.1 points
+   * - Metal4
+     - 38.73%
+     - 39.32%
+     - 35%
+     - 60%
+     - 20.7 points
+   * - Metal5
+     - 36.93%
      - 38.73%
      - 35%
      - 60%
      - 21.3 points
-   * - Metal4
-     - 38.56%
-     - 39.17%
-     - 35%
-     - 60%
-     - 20.8 points
-   * - Metal5
-     - 36.84%
-     - 38.65%
-     - 35%
-     - 60%
-     - 21.4 points
    * - TopMetal1
-     - 35.22%
-     - 35.41%
+     - 35.47%
+     - 35.62%
      - 25%
      - 70%
-     - 34.6 points
+     - 34.4 points
    * - TopMetal2
-     - 29.72%
-     - 45.35%
+     - 30.31%
+     - 46.15%
      - 25%
      - 70%
-     - 24.7 points
+     - 23.9 points
 
-The top misses the Activ minimum by 0.36 points, about 23,000 um2. Its rows
-are full of cells, fill cells too, and Activ fill may lie only where no cell
-lies, so the top's own fill already takes the whole 126,000 um2 of room that
-the kit's spacing rules leave in its halos, channels and margins. Your chip's
-global density follows from the block's figures, weighted by its 6,452,975 um2
-inside the L, and from your own layout, which must carry the difference on
-Activ.
+The top misses the Activ minimum by 0.18 points, 11,385 um2. Its rows are
+full of cells, fill cells too, and Activ fill may lie only where no cell lies,
+so the top's own fill already takes the room that the kit's spacing rules
+leave in its halos, channels and margins. Your chip's global density follows
+from the block's figures, weighted by its 6,278,334 um2 inside the L, and from
+your own layout, which must carry the difference on Activ.
 
 Every 800 x 800 um window of both levels keeps every layer within its local
 limits (25% to 75% on the metals, 25% to 65% on Activ) inside the outline.
-The lowest at the top is Metal2's 29.7%. The kit's rules still flag seven
-windows of Metal2 to Metal5 that reach into the notch, although their own
-report gives each of them 30.8% or more inside the L. The figures come from
-the sign-off runs in run record "Run 16: density inside each level's
-outline", in which the top's density rules count each partition whole.
+The kit's rules still flag one window on Metal2 to Metal5, x 4,800 to 5,600 um
+and y 262 to 1,062 um, that reaches into the notch, although their own report
+gives it 31.7% to 32.3% of its 467,632 um2 inside the L. What you place and
+fill in the notch completes that window. The figures come from the sign-off
+runs of run record "Run 17: release 1.2 sign-off", in which the top's density
+rules count each partition whole.
 
 Clocks
 ------
@@ -347,12 +337,10 @@ signal from you. In shift, scan_en opens every gate.
 
 The table gives each clock's insertion delay from the block's clock pin to its
 sinks in mode func, measured flat across both levels on the release 1.2
-layouts, as the specification gives them (section "Clock insertion delays").
-The insertion delay of a sink is the mean of its early and late arrival, so
-the symmetric 5% derates on the clock paths cancel. The specification gives
-no figure for the lockup latches, and the flat clock step of the release 1.2
-run had not finished when this page was last updated, so the two latch rows
-are still release 1.1's.
+layouts, as the specification gives them (section "Clock insertion delays"),
+with the lockup latches from the same measurement (``make clock-skew``). The
+insertion delay of a sink is the mean of its early and late arrival, so the
+symmetric 5% derates on the clock paths cancel.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +359,9 @@ are still release 1.1's.
      - 3.114 to 3.525
      - 1.221 to 1.403
    * - clk
-     - Top lockup latches (20), release 1.1
-     - 4.710 to 4.778
-     - 1.967 to 1.983
+     - Top lockup latches (20)
+     - 3.069 to 3.312
+     - 1.252 to 1.324
    * - clk
      - SRAM clock pins (24)
      - 3.133 to 3.507
@@ -383,9 +371,9 @@ are still release 1.1's.
      - 1.236 to 1.321
      - 0.490 to 0.530
    * - coef_clk
-     - Top lockup latches (5), release 1.1
-     - 1.790
-     - 0.738
+     - Top lockup latches (5)
+     - 1.335
+     - 0.512
    * - jtag_tck
      - Top flip-flops
      - 2.696 to 3.019
@@ -645,7 +633,7 @@ Open points
   and had not finished when this page was last updated, so the clean result
   is still release 1.1's.
 - The kit's density rules are judged at both levels, on the filled GDS. The
-  top misses the global Activ minimum (34.64% against 35%), for the reason
+  top misses the global Activ minimum (34.82% against 35%), for the reason
   under Fill and density.
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
@@ -654,13 +642,10 @@ Open points
   prefetch slot whose landed flag is not cleared is always refilled before it
   is read, by reasoning, and two proof attempts in release 1.1 ended
   undecided. A core clock gate held open in every cycle changes power alone,
-  and the check's proof did not decide it in its time. The top's mutants
-  check of the release 1.2 run had not finished when this page was last
-  updated. In release 1.1 it caught 28 of 30 and 17 of 20. Four of its five
-  survivors were proved to change no output by ``make prove-mutants``, and a
-  slot marked landed after plane 1 instead of plane 3 released a held pixel
-  two cycles early with every value unchanged, for which no latency is
-  specified.
+  and the check's proof did not decide it in its time. The top's check
+  catches 27 of 30 and 16 of 20 mutants of the whole block, with the
+  partitions as RTL, and run record "Run 17: release 1.2 sign-off" lists its
+  survivors.
 - The SPEF comes from the kit's nominal extraction rules, scaled per corner as
   sign-off does. The kit's separate minimum and maximum rule files give 2.2 to
   2.8 times the nominal capacitance and agree with no sign-off corner, so they
