@@ -742,7 +742,7 @@ Results
      -
    * - Block while idle
      - 91.5 mW
-     - @@IDLE@@ mW
+     - 5.6 mW
      - at most a quarter of the workload's
 
 The changes gave up some timing margin. The top's worst setup slack fell from

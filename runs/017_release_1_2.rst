@@ -1,7 +1,7 @@
 Run 17: release 1.2 sign-off
 ============================
 
-Release 1.2 is commit @@COMMIT@@. A clean clone of the repository, with
+Release 1.2 is commit 2f291bd. A clean clone of the repository, with
 ``build/`` an empty folder, was built from the RTL to the filled GDS of both
 levels, and then ran ``make signoff``, ``make signoff-extra``, ``make
 handoff`` and ``signoff run --release`` on each level, on 15 cores with the
@@ -13,7 +13,74 @@ partition check reads.
 make signoff
 ------------
 
-@@SUMMARY@@
+The partition's whole sign-off run took 44 minutes, with the kit's main,
+extra and density rules, and the top's 36, with its main and density rules.
+The own checks, the idle power runs, the netlist simulations, the full-height
+frame, the partition bench and the proofs ran beside and after them. The
+target ended with this summary (figure lines shortened)::
+
+  Sign-off summary
+    dmu_stripe             SIGNOFF PASS dmu_stripe: 31 passed; not applicable: frozen, rebuilt, levels (31 PASS, 3 N/A)
+    dmu_top                SIGNOFF OPEN dmu_top (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults (30 PASS, 1 OPEN, 3...
+    flat-timing            passed
+                           PASS flat_timing: setup WNS 0.503 ns (func slow), hold WNS 0.043 ns (func fast), across partitions setup 0.503 hold 0.04...
+    clock-skew             passed
+                           PASS clock_skew: clk skew 0.411 ns at corner slow (slow 0.411, fast 0.182), limit 0.600 ns, over 16997 flip-flop clock p...
+    hold-buffers           passed
+                           PASS hold_buffers: hold buffers dmu_stripe 0.66%, dmu_top 1.78%, block 0.78% of cell area, limit under 8%
+    utilization            passed
+                           PASS utilization: utilization 51.98%, target 52 +- 1 points
+    ir-sum                 passed
+                           PASS ir_sum: IR drop of both levels VDD 0.295% (u_stripe3), VSS 0.246% (u_stripe0), limit 1.6% per rail
+    tap-currents           passed
+                           PASS tap-currents: 10 taps and every TopVia2 array within the kit's limits at 1.25 times the workload's power
+    supply-taps            passed
+                           PASS supply-taps: 10 taps reach the south edge on TopMetal2, alternating: VDD at 10.56, VSS at 679.68, VDD at 1371.36, V...
+    signoff-idle           passed
+                           PASS signoff-idle: both idle power runs passed
+    idle-power             passed
+                           PASS idle-power: 5.60 mW idle, 101.83 mW at the workload, 5.5% against 25% (at most 25.46 mW)
+    sim-scan               passed
+                           SCAN PASS: every chain flushed 1024 bits end to end
+                           PASS scan: in 2 s
+    sim-reset              passed
+                           after all resets: 691 clk cycles checked, 0 with an unknown control output, 800 output pixels, 0 of them unknown
+                           PASS reset: in 2 s
+    sim-mbist              passed
+                           PASS mbist: in 2 s
+                           SRAM  7 (stripe 2, bank 1): fail, first failing address 0xa5
+                           PASS mbist_fault: in 2 s
+    sim-tap                passed
+                           PASS tap: in 3 s
+    bench-full-frame       passed
+                           PASS full_frame: in 158592 ms
+                           pixels checked: 7168000 of 7168000
+    bench-stripe           passed
+                           PASS tall_frame: in 3415 ms
+                           PASS late_row: in 101 ms
+                           PASS line_limit: in 67 ms
+                           PASS mbist_fault: in 80 ms
+                           PASS frame_2056: in 6735 ms
+    prove-mutants          passed
+                           PASS prove-mutants: 17 passed, 0 failed
+    commit 2f291bdf94491758f5c382681a4daf06c175b294
+  make signoff: FAIL (dmu_top)
+
+The partition signs off. The top's run is OPEN: every check passes but drc,
+whose five failing items are the density rows of ``tb/pending`` and nothing
+else::
+
+  OPEN  drc          3 of 8 items passed, 2165 s
+        fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ...
+        fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...
+        (and M3Fil.h, M4Fil.h, M5Fil.h on the same window)
+
+The kit's density report of the top, inside its L of 6,278,334 um2, gives
+Activ 34.82% (11,385 um2 short of 35%), and the one flagged window, x 4,800 to
+5,600 um and y 262 to 1,062 um, reaches into the notch and holds 31.7% to
+32.3% of its 467,632 um2 inside the L on Metal2 to Metal5. The pending rows
+were written before this run with the figures of run 16 and now give these.
+``make signoff`` counts an OPEN level as a miss and so ended with FAIL.
 
 Power
 -----
@@ -72,12 +139,69 @@ port's pin registers and single control flags on the free clock) and from
 1,409 to 98 at the top (0.55 mW; the line and BIST sequencers' views of the
 partitions, the copy control).
 
-@@IDLE@@
+Idle power, on the window from 248,000 to 264,000 ns of the bench's mbist
+run (``make signoff-idle``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Level (mW)
+     - Release 1.1
+     - Release 1.2
+   * - One partition
+     - 18.50
+     - 0.67
+   * - Top's own cells
+     - 17.52
+     - 2.91
+   * - Block
+     - 91.53
+     - 5.60
+
+The block's idle power is 5.5% of its workload power, against the limit of a
+quarter (``make idle-power``). What stays clocked while idle is the top's tree
+to the partitions and its ungated flip-flops, and in each partition the root
+clock gate, the tree to the registers on the free clock and their clock pins.
 
 Timing
 ------
 
-@@TIMING@@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Partition setup / hold at sign-off (ns)
+     - +0.541 / +0.036
+     - +0.621 / +0.067
+   * - Top setup / hold at sign-off (ns)
+     - +0.821 / +0.065
+     - +0.572 / +0.067
+   * - Flat setup / hold across the hierarchy (ns)
+     - +0.306 / +0.030
+     - +0.503 / +0.043
+   * - Flat skew of clk, slow / fast (ns; limit 0.6)
+     - 0.318 / 0.132
+     - 0.411 / 0.182
+   * - Partition clock slew, typical (ps; limit 150)
+     - 64.7
+     - 102.2
+   * - Hold buffers (share of cell area; limit 8%)
+     - 0.71%
+     - 0.78%
+
+The margins that release 1.2 gives up are the top's setup slack (0.25 ns),
+the flat skew (0.09 ns more, 0.19 ns below the limit), the partition's clock
+slew (37 ps more, 48 ps below the limit) and 0.07 points of hold buffers. The
+top's worst setup path runs from ``u_coef_dist.ld_data[15]`` to partition
+3's ``ld_data[15]`` pin, and its worst hold path from the FIFO's read pointer
+into a BIST result register's scan input. Flat across the hierarchy the worst
+setup path runs from partition 2's loader buffer to the ``scan_out[13]``
+port. Every mode's slack is above +0.10 ns at the slow corner at
+both levels and flat.
 
 Fill
 ----

@@ -269,3 +269,15 @@ table give the paths, the diagnosis and the fix.
      - 0
      - not recorded
      - Run 16
+   * - 17
+     - both
+     - release 1.2, commit 2f291bd: make signoff, partition SIGNOFF PASS,
+       top SIGNOFF OPEN on five density rows; 101.8 mW at the workload,
+       5.6 mW idle
+     - +0.572 (sign-off, top); +0.503 flat
+     - 0
+     - +0.067; +0.043 flat
+     - 0
+     - 0
+     - 455,609 and 206,836
+     - Run 17
