@@ -626,12 +626,10 @@ Open points
 -----------
 
 - The top's sign-off runs the kit's main DRC rules, as any release of over
-  10,000 cells does. A whole sign-off run of the top with the extra rules as
-  well took 69 minutes on the layout of release 1.1 and found no marker (run
-  record "Run 8: supply taps on the south edge"). ``make signoff-extra``
-  repeats it. On the release 1.2 layout it runs after the release sign-off
-  and had not finished when this page was last updated, so the clean result
-  is still release 1.1's.
+  10,000 cells does. ``make signoff-extra`` runs the top's whole sign-off with
+  the extra rules as well. On the release 1.2 layout its drc found no marker
+  on any of the 862 main and extra rule categories, and only the density
+  items below (run record "Run 17: release 1.2 sign-off").
 - The kit's density rules are judged at both levels, on the filled GDS. The
   top misses the global Activ minimum (34.82% against 35%), for the reason
   under Fill and density.

@@ -281,4 +281,11 @@ Not run
 - ``.ci/run`` passed with an empty HOME in a clean clone of commit f61a8b1,
   which changes only documents after 2f291bd, in 26.9 minutes on the loaded
   machine.
-- @@EXTRANOTE@@
+- ``make signoff-extra`` (the top's whole sign-off with the kit's extra DRC
+  rules, its own output folder) ran beside the release runs. Its drc took 87
+  minutes and found no marker on any of the main deck's 590 rule categories
+  or the extra decks' 272, and only the same five density items (OPEN).
+  Every check before its drc passed, 30 of them, gatesim included. Its
+  mutants check was still running when this record was written, so the
+  run's final verdict is not recorded; the top's ``make signoff`` run, on
+  the same RTL, passed its mutants check.
