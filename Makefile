@@ -140,7 +140,7 @@ $(B)/%/route.odb: $(B)/%/route.sum
 
 # Fill cells and final database
 $(B)/%/final.sum: FORCE $(B)/%/eco.odb
-	$(call content_sum,$(B)/$*/eco.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl))
+	$(call content_sum,$(B)/$*/eco.odb $(SDC_$*) $(call stage_scripts,$*,finish.tcl,$(notdir $(wildcard flow/$*/finish.tcl))))
 
 $(B)/%/final.odb: $(B)/%/final.sum
 	$(call run_stage,$*,finish)
