@@ -44,14 +44,16 @@ MARGINS = {"front-end": 1.0, "metal": 1.0, "top metal": 3.0}
 
 # Own fill, where the kit's leaves a layer under its minimum density: shapes
 # (width, height) tried in turn, fill spacing, spacing to drawn metal and to
-# TRANS of the kit's fill rules (um). Metal2 runs north-south, so its narrow
-# shapes are bars along its tracks.
+# TRANS of the kit's fill rules (um). Metal2 and Metal4 run north-south and
+# Metal3 and Metal5 east-west, so their narrow shapes are bars along their
+# tracks, which fit between the wires.
 METAL_SHAPES = ((5.0, 5.0), (2.0, 2.0), (1.0, 1.0))
+NORTH_SOUTH_SHAPES = ((5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0))
+EAST_WEST_SHAPES = ((5.0, 5.0), (5.0, 2.0), (5.0, 1.0), (2.0, 2.0), (2.0, 1.0), (1.0, 1.0))
 OWN_FILL = {
     "Metal1": (METAL_SHAPES, 0.42, 0.42, 1.0),
-    "Metal2": (((5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)), 0.42, 0.42, 1.0),
-    "Metal3": (METAL_SHAPES, 0.42, 0.42, 1.0), "Metal4": (METAL_SHAPES, 0.42, 0.42, 1.0),
-    "Metal5": (METAL_SHAPES, 0.42, 0.42, 1.0),
+    "Metal2": (NORTH_SOUTH_SHAPES, 0.42, 0.42, 1.0), "Metal3": (EAST_WEST_SHAPES, 0.42, 0.42, 1.0),
+    "Metal4": (NORTH_SOUTH_SHAPES, 0.42, 0.42, 1.0), "Metal5": (EAST_WEST_SHAPES, 0.42, 0.42, 1.0),
     "TopMetal1": (((5.0, 5.0),), 3.0, 3.0, 4.9),
     "TopMetal2": (((10.0, 10.0), (10.0, 5.0), (5.0, 5.0)), 3.0, 3.0, 4.9),
     "Activ": (((5.0, 5.0), (5.0, 2.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)), 1.0, 0.42, 1.0),
@@ -61,6 +63,9 @@ MINIMUM_DENSITY = {
     "Metal5": 0.35, "TopMetal1": 0.25, "TopMetal2": 0.25,
 }
 OWN_FILL_TARGET = 0.015
+
+# Tile of own fill that goes towards a density of its own (um)
+TILE = 100.0
 
 # Squares cover at most this share of the room, which keeps an 800 um window
 # under the kit's 75% coverage limit
@@ -281,34 +286,16 @@ def own_room(scratch, name, inside, space_to_metal, space_to_trans):
     return room
 
 
-def own_fill(scratch, name, inside, chip_area, area_drawn):
-    """Rectangles in the room left by drawn shapes, each at the widest pitch that still gives the missing area."""
-    dbu = scratch.dbu
-    to_dbu = lambda value: round(value / dbu)
-    layer = LAYERS[name]
-    shapes_um, space_um, space_to_metal, space_to_trans = OWN_FILL[name]
-
-    # Keep the wide-line spacing from TopMetal2 where a fill shape is long
-    # enough to run beside a wide line over the rule's length
-    if name == "TopMetal2" and max(max(shape) for shape in shapes_um) > WIDE_LINE[1]:
-        space_to_metal = max(space_to_metal, WIDE_LINE[0])
-    room = own_room(scratch, name, inside, space_to_metal, space_to_trans)
-    needed = (MINIMUM_DENSITY[name] + OWN_FILL_TARGET) * chip_area - area_drawn
-    space = to_dbu(space_um)
-
-    # Place each shape in turn in what the earlier ones left, every polygon of
-    # the room at its own origin
-    pattern = db.Layout()
-    pattern.dbu = dbu
-    index = pattern.layer(layer, FILL)
+def place_shapes(pattern, index, cells, room, needed, shapes_um, space):
+    """Shapes in turn in a room, each at the widest pitch that still gives the needed area."""
+    to_dbu = lambda value: round(value / pattern.dbu)
     added = db.Region()
     for width_um, height_um in shapes_um:
         free = room - added.sized(space)
         if needed <= 0 or free.is_empty():
             break
         width, height = to_dbu(width_um), to_dbu(height_um)
-        shape = pattern.create_cell(f"fill_{width_um:g}x{height_um:g}")
-        shape.shapes(index).insert(db.Box(0, 0, width, height))
+        shape = cells[(width_um, height_um)]
         densest = max(1.0, (width * height / MAXIMUM_PATTERN / ((width + space) * (height + space)))) ** 0.5
         scale = max(densest, (width * height * free.area() / needed / ((width + space) * (height + space))) ** 0.5)
         while True:
@@ -324,6 +311,67 @@ def own_fill(scratch, name, inside, chip_area, area_drawn):
             scale = max(densest, scale * 0.85)
         added += placed
         needed -= placed.area()
+    return added
+
+
+def own_fill(scratch, name, inside, chip_area, area_drawn, tile_target=None):
+    """Rectangles in the room left by drawn shapes, each at the widest pitch that still gives the missing area.
+
+    With tile_target, the missing area is that of each tile of TILE um on its
+    own: every tile is filled towards tile_target of its area where its room
+    allows, so that the density is even across the level rather than only
+    right on the whole.
+    """
+    dbu = scratch.dbu
+    to_dbu = lambda value: round(value / dbu)
+    layer = LAYERS[name]
+    shapes_um, space_um, space_to_metal, space_to_trans = OWN_FILL[name]
+
+    # Keep the wide-line spacing from TopMetal2 where a fill shape is long
+    # enough to run beside a wide line over the rule's length
+    if name == "TopMetal2" and max(max(shape) for shape in shapes_um) > WIDE_LINE[1]:
+        space_to_metal = max(space_to_metal, WIDE_LINE[0])
+    room = own_room(scratch, name, inside, space_to_metal, space_to_trans)
+    space = to_dbu(space_um)
+
+    pattern = db.Layout()
+    pattern.dbu = dbu
+    index = pattern.layer(layer, FILL)
+    cells = {}
+    for width_um, height_um in shapes_um:
+        cell = pattern.create_cell(f"fill_{width_um:g}x{height_um:g}")
+        cell.shapes(index).insert(db.Box(0, 0, to_dbu(width_um), to_dbu(height_um)))
+        cells[(width_um, height_um)] = cell
+
+    if tile_target is None:
+        needed = (MINIMUM_DENSITY[name] + OWN_FILL_TARGET) * chip_area - area_drawn
+        added = place_shapes(pattern, index, cells, room, needed, shapes_um, space)
+    else:
+        # Tiles keep half the fill spacing inside their edges, so that shapes of
+        # neighbouring tiles keep the whole spacing
+        drawn_index = scratch.find_layer(layer, DRAWN)
+        top = scratch.top_cell()
+        box = inside.bbox()
+        tile = to_dbu(TILE)
+        added = db.Region()
+        short = 0
+        for x in range(box.left, box.right, tile):
+            for y in range(box.bottom, box.top, tile):
+                tile_box = db.Box(x, y, min(x + tile, box.right), min(y + tile, box.top))
+                tile_inside = inside & db.Region(tile_box)
+                if tile_inside.is_empty():
+                    continue
+                drawn = db.Region() if drawn_index is None else \
+                    db.Region(db.RecursiveShapeIterator(scratch, top, drawn_index, tile_box, False))
+                drawn = drawn.merged() & db.Region(tile_box)
+                needed = tile_target * tile_inside.area() - drawn.area()
+                tile_room = room & db.Region(tile_box.enlarged(-(space // 2), -(space // 2)))
+                placed = place_shapes(pattern, index, cells, tile_room, needed, shapes_um, space)
+                if placed.area() < needed:
+                    short += 1
+                added += placed
+        log(f"{name}: tiles of {TILE:g} um filled towards {100 * tile_target:g}%, {short} of them short of it "
+            f"for want of room")
 
     # Drop shapes that touch across the border of two polygons of the room and
     # so would merge into one wider than the kit allows
@@ -414,10 +462,13 @@ def fill_layout(arguments, running, scratch, outline, inside, block_area, keep_o
                     f"density {100 * area_drawn / chip_area:.2f}% drawn, {100 * density:.2f}% with the fill")
             else:
                 log(f"{name}: density {100 * area_drawn / chip_area:.2f}% drawn")
-            if name in OWN_FILL and density < MINIMUM_DENSITY[name]:
-                shapes, density = own_fill(scratch, name, inside[group], chip_area, area_drawn)
-                log(f"{name}: under the minimum of {100 * MINIMUM_DENSITY[name]:g}% with {source}, so it takes "
-                    f"{shapes.count()} shapes of own fill, {shapes.area() / to_dbu ** 2:.0f} um2, density {100 * density:.2f}%")
+            tile_target = arguments.tile_target if name in arguments.tile_layers else None
+            if name in OWN_FILL and (density < MINIMUM_DENSITY[name] or tile_target is not None):
+                reason = f"under the minimum of {100 * MINIMUM_DENSITY[name]:g}% with {source}" \
+                    if density < MINIMUM_DENSITY[name] else "filled by tiles"
+                shapes, density = own_fill(scratch, name, inside[group], chip_area, area_drawn, tile_target)
+                log(f"{name}: {reason}, so it takes {shapes.count()} shapes of own fill, "
+                    f"{shapes.area() / to_dbu ** 2:.0f} um2, density {100 * density:.2f}%")
             failed += fill_faults(name, shapes, inside[group], block_area, keep_out)
             top.shapes(layout.layer(LAYERS[name], FILL)).insert(shapes)
     failed += block_fill_faults(layout, set(arguments.blocks), "TopMetal2", OWN_FILL["TopMetal2"][2])
@@ -456,8 +507,13 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], choices=sorted(LAYERS))
     parser.add_argument("--outline", action="store_true", help="draw the outline on prBoundary")
     parser.add_argument("--top-setup", help="the top's settings, whose TopMetal2 over this partition the fill keeps free")
+    parser.add_argument("--tile-target", type=float,
+                        help="own fill on the --tile-layers goes towards this density in every tile")
+    parser.add_argument("--tile-layers", nargs="*", default=[], choices=sorted(OWN_FILL))
     parser.add_argument("--rects", help="write the metal fill as rectangles in database units, for extraction")
     arguments = parser.parse_args()
+    if arguments.tile_layers and arguments.tile_target is None:
+        parser.error("--tile-layers needs --tile-target")
     start = time.time()
 
     # Leave through the clean-up below when make is interrupted

@@ -129,3 +129,33 @@ def test_own_fill_keeps_its_spacing_across_polygons_of_the_room():
     fill, _ = fill_gds.own_fill(scratch, "Metal2", inside, inside.area() * 4, 0)
     assert fill.space_check(420).is_empty()
     assert fill.count() >= 1
+
+
+def crowded_and_empty(tile_target):
+    """A 400 x 100 um level whose west half holds wires at 25% and whose east half is empty."""
+    scratch = db.Layout()
+    scratch.dbu = 0.001
+    top = scratch.create_cell("top")
+    for x in range(0, 200000, 4000):
+        top.shapes(scratch.layer(10, 0)).insert(db.Box(x, 0, x + 1000, 100000))
+    inside = db.Region(db.Box(0, 0, 400000, 100000))
+    drawn = db.Region(top.begin_shapes_rec(scratch.layer(10, 0)))
+    fill, density = fill_gds.own_fill(scratch, "Metal2", inside, inside.area(), drawn.area(), tile_target)
+    west = db.Region(db.Box(0, 0, 200000, 100000))
+    west_density = ((fill & west).area() + drawn.area()) / west.area()
+    return fill, density, west_density, drawn
+
+
+def test_global_fill_leaves_a_crowded_half_under_the_level():
+    fill, density, west_density, _ = crowded_and_empty(None)
+    assert density >= fill_gds.MINIMUM_DENSITY["Metal2"]
+    assert west_density < density - 0.05
+
+
+def test_tile_fill_evens_the_density():
+    fill, density, west_density, drawn = crowded_and_empty(0.40)
+    assert west_density >= 0.39
+    assert density >= 0.39
+    assert (fill & drawn.sized(420 - 1)).is_empty()
+    assert fill.space_check(420).is_empty()
+    assert fill.merged().with_bbox_max(5001, None).is_empty()
