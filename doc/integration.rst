@@ -237,7 +237,8 @@ top's settings.
 The top's GDS draws its L outline on prBoundary (189/0). The kit's density
 rules take that outline as the area of the design, so they judge the block
 inside the L and leave the notch out. Global density of each level inside its
-own outline, from the kit's density rules:
+own outline, from the kit's density rules in the release sign-off runs (run
+record "Run 18: the top's density closed"):
 
 .. list-table::
    :header-rows: 1
@@ -248,16 +249,16 @@ own outline, from the kit's density rules:
      - Top (the block)
      - Minimum
      - Maximum
-     - Below the maximum
+     - Top below the maximum
    * - Activ
      - 35.76%
-     - 34.82%
+     - 38.47%
      - 35%
      - 55%
-     - 20.2 points
+     - 16.5 points
    * - GatPoly
      - 24.13%
-     - 25.33%
+     - 21.17%
      - 15%
      -
      -
@@ -268,29 +269,29 @@ own outline, from the kit's density rules:
      - 60%
      - 20.4 points
    * - Metal2
-     - 37.08%
-     - 38.80%
+     - 37.54%
+     - 38.61%
      - 35%
      - 60%
-     - 21.2 points
+     - 21.4 points
    * - Metal3
-     - 36.77%
-     - 38.86%
+     - 38.84%
+     - 38.55%
      - 35%
      - 60%
-     - 21.1 points
+     - 21.5 points
    * - Metal4
-     - 38.73%
-     - 39.32%
+     - 40.44%
+     - 40.01%
      - 35%
      - 60%
-     - 20.7 points
+     - 20.0 points
    * - Metal5
-     - 36.93%
-     - 38.73%
+     - 40.62%
+     - 38.99%
      - 35%
      - 60%
-     - 21.3 points
+     - 21.0 points
    * - TopMetal1
      - 35.47%
      - 35.62%
@@ -304,21 +305,21 @@ own outline, from the kit's density rules:
      - 70%
      - 23.9 points
 
-The top misses the Activ minimum by 0.18 points, 11,385 um2. Its rows are
-full of cells, fill cells too, and Activ fill may lie only where no cell lies,
-so the top's own fill already takes the room that the kit's spacing rules
-leave in its halos, channels and margins. Your chip's global density follows
-from the block's figures, weighted by its 6,278,334 um2 inside the L, and from
-your own layout, which must carry the difference on Activ.
+Every rule of the kit's density deck passes at both levels, every 800 x 800
+um window included (25% to 75% on the metals, 25% to 65% on Activ). The
+rules count the notch as empty, so the windows of the top row that reach
+into it are the block's thinnest: by an own estimate that places the windows
+as the kit's rules do, they hold 26.4% to 28.4% on Metal2 to Metal5, 26.7%
+on Activ and 25.25% on Metal1 (x 5,426.6 to 6,226.6 um, y 262 to 1,062 um).
+What you place and fill in the notch only adds to them. Your chip's global
+density follows from the block's figures, weighted by its 6,278,334 um2
+inside the L, and from your own layout.
 
-Every 800 x 800 um window of both levels keeps every layer within its local
-limits (25% to 75% on the metals, 25% to 65% on Activ) inside the outline.
-The kit's rules still flag one window on Metal2 to Metal5, x 4,800 to 5,600 um
-and y 262 to 1,062 um, that reaches into the notch, although their own report
-gives it 31.7% to 32.3% of its 467,632 um2 inside the L. What you place and
-fill in the notch completes that window. The figures come from the sign-off
-runs of run record "Run 17: release 1.2 sign-off", in which the top's density
-rules count each partition whole.
+The top's rows hold cells only where its logic stands: stretches of row with
+no cell over 100 um, beyond 50 um beside each cell, were taken out, and
+Activ and metal fill lie in their place. An ECO at the chip level that needs
+new cells at the top finds rows within 50 um of every existing cell; to place
+further away, remove the fill there and add rows.
 
 Clocks
 ------
@@ -630,9 +631,9 @@ Open points
   the extra rules as well. On the release 1.2 layout its drc found no marker
   on any of the 862 main and extra rule categories, and only the density
   items below (run record "Run 17: release 1.2 sign-off").
-- The kit's density rules are judged at both levels, on the filled GDS. The
-  top misses the global Activ minimum (34.82% against 35%), for the reason
-  under Fill and density.
+- The kit's density rules are judged at both levels, on the filled GDS, and
+  pass. The thinnest window, Metal1 at the east edge under the notch, holds
+  25.25% against 25% (Fill and density).
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants

@@ -603,6 +603,25 @@ widest pitch that still gives the missing area up to 1.5 points over the
 minimum, and never covers more than 70% of the free room, so that an 800 x
 800 um window stays under the kit's coverage limits.
 
+The partition's Metal2 to Metal5 take own fill by tiles instead: each tile of
+100 um is filled on its own towards 40% of its area, where its room allows.
+Spread at one pitch over the partition, the fill met the minimum on the whole
+while the logic above the SRAMs stayed near 31%, because the SRAMs' own metal
+lifted the average. The top's 800 um windows that reach into the empty notch
+hold the upper part of partition 3 and need about 33.5% there to make the
+kit's 25% (run record "Run 18: the top's density closed"). Each tile keeps
+half the fill space inside its edges, so that boxes of neighbouring tiles keep
+the whole space.
+
+The top's own cells fill about a sixth of its rows and stand in groups, and
+front-end fill may lie only where no cell lies, fill cells included. The
+finishing stage therefore takes out each stretch of the top's rows that holds
+no cell over at least 100 um, keeping 50 um of row beside every cell for later
+changes, before the fill cells go in; the Activ fill takes the room freed. A
+row that runs along a Metal1 obstruction stays whole: the rail of the
+corridor's top row stops at the notch's edge, and its cells east of it reach
+VDD through their neighbours' rails. The partition keeps every row.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 38 14 15 15
@@ -612,14 +631,20 @@ minimum, and never covers more than 70% of the free room, so that an 800 x
      - Fill space
      - Space to the layer
      - Space to TRANS
-   * - Metal1, Metal3 to Metal5
+   * - Metal1
      - 5 x 5, 2 x 2, 1 x 1
      - 0.42 um
      - 0.42 um
      - 1 um
-   * - Metal2
-     - 5 x 5, then bars along its north-south tracks: 2 x 5 and 1 x 5, then
+   * - Metal2, Metal4
+     - 5 x 5, then bars along their north-south tracks: 2 x 5 and 1 x 5, then
        2 x 2, 1 x 2, 1 x 1
+     - 0.42 um
+     - 0.42 um
+     - 1 um
+   * - Metal3, Metal5
+     - 5 x 5, then bars along their east-west tracks: 5 x 2 and 5 x 1, then
+       2 x 2, 2 x 1, 1 x 1
      - 0.42 um
      - 0.42 um
      - 1 um

@@ -281,3 +281,15 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 455,609 and 206,836
      - Run 17
+   * - 18
+     - both
+     - release 1.2, commit f56da14: the top's empty rows out, the
+       partition's metals filled by tiles; make signoff, SIGNOFF PASS at
+       both levels, ``--release`` PASS at both
+     - +0.572 (sign-off, top); +0.503 flat
+     - 0
+     - +0.067; +0.043 flat
+     - 0
+     - 0
+     - 455,609 and 206,836
+     - Run 18
