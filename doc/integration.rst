@@ -628,9 +628,9 @@ Open points
 
 - The top's sign-off runs the kit's main DRC rules, as any release of over
   10,000 cells does. ``make signoff-extra`` runs the top's whole sign-off with
-  the extra rules as well. On the release 1.2 layout its drc found no marker
-  on any of the 862 main and extra rule categories, and only the density
-  items below (run record "Run 17: release 1.2 sign-off").
+  the extra rules as well. On the release 1.2 layout it gave SIGNOFF PASS,
+  and its drc found no marker on any of the 590 main, 272 extra and 7
+  density rule categories (run record "Run 18: the top's density closed").
 - The kit's density rules are judged at both levels, on the filled GDS, and
   pass. The thinnest window, Metal1 at the east edge under the notch, holds
   25.25% against 25% (Fill and density).

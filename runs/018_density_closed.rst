@@ -345,6 +345,25 @@ views-stripe`` (12 s; the same views and the same sums, byte for byte), and
 
 The guard compares dates, not content; it stays as it is in this release.
 
+Extra rules and CI
+------------------
+
+``make signoff-extra`` (the top's whole sign-off with the kit's extra DRC
+rules, in its own output folder, three jobs) started once the partition's
+sign-off had passed, beside the top's two runs, and took 66 minutes::
+
+  PASS  drc          3 of 3 items passed, 2304 s
+  PASS  mutants      2 of 2 items passed, 3974 s
+  SIGNOFF PASS dmu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its drc reports, read with KLayout's report reader, hold no marker in any
+category: 540 in the main deck's back end, 41 in its front end, 9 in its
+well rules, 272 in the extra decks (179, 1, 1, 1, 2 and 88 in its six
+parts) and 7 in the density deck.
+
+``.ci/run`` passed with an empty HOME in a clean clone of f56da14 in 19.2
+minutes (1,152 s), beside the end of the sign-off-extra run.
+
 Layout
 ------
 
