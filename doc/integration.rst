@@ -227,6 +227,11 @@ abstract keep the kit's spacing to the fill. The LEF abstract shows no fill.
 Your fill and wires beside the block need only the usual spacing to the
 block's edge.
 
+The block is filled on every layer that the kit's density rules cover and
+meets them on its own, so the chip adds nothing over it: keep your fill out
+of the L outline, which the abstract obstructs on every layer, and add fill
+only beside the block and in the notch.
+
 A partition's TopMetal2 fill leaves free every track where the top draws
 TopMetal2 over it: the two supply buses along the south edge and everything
 south of them, and the straps, 6 um wide, one every 30 um. The fill keeps 3 um
