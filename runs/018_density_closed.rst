@@ -364,6 +364,24 @@ parts) and 7 in the density deck.
 ``.ci/run`` passed with an empty HOME in a clean clone of f56da14 in 19.2
 minutes (1,152 s), beside the end of the sign-off-extra run.
 
+Probe: antennas across the partitions' edges
+--------------------------------------------
+
+Sign-off's antenna check reads the database, where the partition is an
+abstract without antenna values, and the kit's antenna deck counts a gate
+as protected by a diode that only a higher metal joins. As a probe, outside
+``make signoff``, a stricter copy of the kit's antenna deck was written at
+run time from the kit's own (the diode's protection taken out of the ratio
+and of the presence test by three substitutions, nothing of it kept in the
+repository) and run on the release GDS of the top, partitions merged, with
+KLayout on 8 threads (14.5 minutes). It ran rules Ant.a to Ant.i on Metal1
+to TopMetal2 and Via1 to TopVia2 and reported no marker. The same deck on a
+small layout drawn for the purpose, a 0.13 um gate whose poly joins a 2 mm
+Metal2 line with no diode, reported Ant.b on Metal2 to TopMetal2, so it does
+find such a net. The antenna diodes that the routing stage puts beside each
+partition input (``flow/lib/partition_diodes.tcl``) are what it finds in
+place.
+
 Layout
 ------
 
