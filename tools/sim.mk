@@ -7,7 +7,7 @@ BUILD_DIR ?= build
 PDK_ROOT ?= /opt/pdk
 BENCH_DIR ?= $(BUILD_DIR)/bench
 BENCH_THREADS ?= 4
-BENCH_PERIOD_NS ?= 7.299
+BENCH_PERIOD_NS ?= 6.061
 BENCH_SEED ?= 1
 
 BENCH_TESTS ?= workload vectors reset_clk reset_coef reset_jtag frames late_rows blanking mbist backpressure held_stripe
