@@ -8,11 +8,21 @@ if {$sdc_mode ni {func shift capture mbist}} {
     error "dmu_stripe.sdc: SIGNOFF_MODE is '$sdc_mode', expected func, shift, capture or mbist"
 }
 
+# Pick the at-speed period of clk: 6.061 ns (165 MHz) unless CLK_PERIOD,
+# as a Tcl or environment variable, names another speed grade (7.299 ns for
+# 137 MHz)
+set at_speed_period 6.061
+if {[info exists ::env(CLK_PERIOD)]} { set at_speed_period $::env(CLK_PERIOD) }
+if {[info exists ::CLK_PERIOD]} { set at_speed_period $::CLK_PERIOD }
+if {![string is double -strict $at_speed_period] || $at_speed_period <= 0} {
+    error "[info script]: CLK_PERIOD is '$at_speed_period', expected a period in ns"
+}
+
 # Define the main clock
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 7.299
+    set clk_period $at_speed_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
@@ -72,16 +82,21 @@ set_input_delay {*}$clk_at -min 0.0 $top_in
 set_output_delay {*}$clk_at -max $top_share $top_out
 set_output_delay {*}$clk_at -min 0.0 $top_out
 
-# Budget scan at half the shift period, and at speed like the other top ports
+# Budget scan at half the shift period, and at speed like the other top ports.
+# At speed a scan output leaves the top at half the period on the west edge,
+# up to 1.7 ns of repeated wire away from partition 3, so the top's share of
+# it is that much more than half the period.
 if {$sdc_mode eq "shift"} {
     set scan_budget [expr {0.5 * $clk_period}]
+    set scan_out_budget $scan_budget
 } else {
     set scan_budget $top_share
+    set scan_out_budget [expr {0.5 * $clk_period + 1.7}]
 }
 set scan_in [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$clk_at -max $scan_budget $scan_in
 set_input_delay {*}$clk_at -min 0.0 $scan_in
-set_output_delay {*}$clk_at -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$clk_at -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$clk_at -min 0.0 [get_ports scan_out*]
 
 # Bound the reset
@@ -89,7 +104,7 @@ set_input_delay {*}$clk_at 0.0 [get_ports rst_n]
 # rst_n is asynchronous and reaches the reset synchronizer, or every register
 # through the bypass in test mode. Bound it to one at-speed clk period without
 # clock latency, so that its net is buffered as a timed net.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $at_speed_period -ignore_clock_latency -from [get_ports rst_n]
 # Cut the removal check of rst_n. Its release is asynchronous to clk and is
 # taken by the synchronizer, and in test mode the tester moves it with the
 # clock stopped.

@@ -8,12 +8,22 @@ if {$sdc_mode ni {func shift capture mbist jtag}} {
     error "dmu_top.sdc: SIGNOFF_MODE is '$sdc_mode', expected func, shift, capture, mbist or jtag"
 }
 
+# Pick the at-speed period of clk: 6.061 ns (165 MHz) unless CLK_PERIOD,
+# as a Tcl or environment variable, names another speed grade (7.299 ns for
+# 137 MHz)
+set at_speed_period 6.061
+if {[info exists ::env(CLK_PERIOD)]} { set at_speed_period $::env(CLK_PERIOD) }
+if {[info exists ::CLK_PERIOD]} { set at_speed_period $::CLK_PERIOD }
+if {![string is double -strict $at_speed_period] || $at_speed_period <= 0} {
+    error "[info script]: CLK_PERIOD is '$at_speed_period', expected a period in ns"
+}
+
 # Define the clocks
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set coef_period 40.0
 } else {
-    set clk_period 7.299
+    set clk_period $at_speed_period
     set coef_period 10.0
 }
 set tck_period 50.0
@@ -107,7 +117,7 @@ set_input_delay {*}$tck_at 0.0 [get_ports jtag_trst_n]
 # The resets are asynchronous and reach the reset synchronizer of their own
 # domain in every mode that leaves them free. Bound them to one at-speed clk
 # period without clock latency, so that their nets are buffered as timed nets.
-set_max_delay 7.299 -ignore_clock_latency -from $resets
+set_max_delay $at_speed_period -ignore_clock_latency -from $resets
 # Cut the removal checks of the resets. A release is asynchronous to every
 # clock and is taken by a synchronizer.
 set_false_path -hold -from $resets
@@ -118,7 +128,7 @@ set_false_path -hold -from $resets
 # qualifier selects it. Each bound is one at-speed clk period without clock
 # latency, so that the bits of a Gray pointer or of a held word arrive within
 # one cycle of each other. Hold has no meaning between these clocks.
-set crossing_bound 7.299
+set crossing_bound $at_speed_period
 
 # In shift the tester drives clk and coef_clk from one source, so the chains
 # that pass between them are timed as synchronous paths through their lockup

@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.299,
-      "target_ns": 7.299
+      "period_ns": 6.061,
+      "target_ns": 6.061
     }
   ],
   "reset": {

@@ -7,7 +7,8 @@ The panel is cut into four column stripes of 320 pixels, each corrected by one c
 of the hardened partition ``dmu_stripe``. The top level, ``dmu_top``, receives the
 coefficient stream, holds the shadow registers, keeps the stripes in step and
 contains the TAP and the memory BIST sequencer. The block is built in IHP SG13G2
-and runs at 137 MHz.
+and runs at 165 MHz, which serves a 144 Hz panel mode. The same layout serves
+the 137 MHz speed grade of the 120 Hz mode.
 
 Ports, packets, registers and the TAP are described in the interface page. This
 page gives the arithmetic, the pipeline, the memories, the clocks and modes, and
@@ -128,7 +129,9 @@ A read takes three cycles to become usable. The address is at the SRAM in cycle
 i, A_DOUT is captured by a register at the macro's pins at the end of cycle i+1,
 and that register is copied into the node cache at the end of cycle i+2. A_DOUT
 drives nothing but its pin register, because its clock-to-output time at the slow
-corner (5.13 to 5.43 ns) leaves no room for logic in a 7.299 ns cycle.
+corner (5.13 to 5.43 ns) leaves no room for logic in a 6.061 ns cycle. Each
+bank is clocked ahead of its pin register for the same reason (see "Timing
+closure at 165 MHz").
 
 The node cache is made of flip-flops. For each of the two active node rows it
 holds four column slots of P planes and three channels (2 x 4 x 4 x 30 = 960
@@ -232,7 +235,8 @@ Clocks, resets and modes
      - Period
      - Domain
    * - clk
-     - 7.299 ns (137 MHz); 40 ns in scan shift
+     - 6.061 ns (165 MHz), or 7.299 ns (137 MHz) in the slower grade; 40 ns
+       in scan shift
      - Partitions, parser, shadow registers, distributor, sequencer, BIST
    * - coef_clk
      - 10 ns (100 MHz); 40 ns in scan shift
@@ -252,19 +256,19 @@ hold uncertainty 50 ps on every clock.
      - Clocks
      - Case analysis
    * - func
-     - clk 7.299, coef_clk 10, jtag_tck 50
+     - clk 6.061, coef_clk 10, jtag_tck 50
      - test_mode 0, scan_en 0
    * - shift
      - clk 40, coef_clk 40, jtag_tck 50
      - test_mode 1, scan_en 1
    * - capture
-     - clk 7.299, coef_clk 10, jtag_tck 50
+     - clk 6.061, coef_clk 10, jtag_tck 50
      - test_mode 1, scan_en 0
    * - mbist
-     - clk 7.299, coef_clk 10, jtag_tck 50
+     - clk 6.061, coef_clk 10, jtag_tck 50
      - test_mode 0, scan_en 0, BIST running
    * - jtag
-     - clk 7.299, coef_clk 10, jtag_tck 50
+     - clk 6.061, coef_clk 10, jtag_tck 50
      - test_mode 0, scan_en 0, TAP timing to its ports
 
 The partition has the modes func, shift, capture and mbist. Every mode is closed at
@@ -336,6 +340,107 @@ late arrival less the earliest early arrival over the same flip-flops, compared
 pin by pin, so it also counts the derates on the part of the tree that two pins
 share. The timing checks remove that common-path pessimism, so no timed path
 sees the figure in parentheses.
+
+Timing closure at 165 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 layouts, timed by sign-off at 6.061 ns, miss setup at the
+slow corner in five classes. Hold and the fast corner pass. The figures come
+from run record "Run 19: release 1.2 at 6.061 ns" (``scripts/timing_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Class
+     - Ends
+     - Worst (ns)
+     - Cause
+   * - Partition reset in shift and capture
+     - 143
+     - -0.617
+     - In test mode rst_n reaches every register through the bypass. Its
+       bound of one period starts at the mean clock arrival (1.9 ns), and
+       the flow repaired mode func alone, where the tree is timed from the
+       synchronizer, so the bypass tree was left as chains of buf_1.
+   * - Top to partition 3 (ld, cfg) and sequencer to partition 0
+     - 15
+     - -0.666
+     - Wires of up to 4 mm driven by inv_1 and inv_2 repeaters (over 1 ns
+       each). The flow repaired them against 7.299 ns with the nominal
+       extraction, so they had no pressure.
+   * - Top reset to partition 3
+     - 1
+     - -0.221
+     - The same cause on rst_n's wire from the top's synchronizer.
+   * - Pixel pipeline, blend stage 5 to 6
+     - 14
+     - -0.134
+     - The weight times interpolation-difference product, repaired against
+       7.299 ns.
+   * - SRAM read into its pin register
+     - 96
+     - -0.091
+     - A_DOUT settles 5.43 ns after A_CLK with the late derate. The bank's
+       clock is balanced with the pin registers, which sit behind the core
+       gate and a gate of their own and so leave only 0.3 ns of capture
+       margin beside the 0.22 ns uncertainty and 0.31 ns of setup.
+
+The BIST compare, the port paths, the coefficient FIFO crossings and every
+hold check pass. The plan changes the flow and the clock tree, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Change
+     - Answers
+     - Expected gain and effects
+   * - Constraints take the period from CLK_PERIOD, 6.061 ns unless set, so
+       the flow repairs at 165 MHz and a run with 7.299 times the 137 MHz
+       grade on the same layout
+     - every class
+     - Repair closes misses of under 0.7 ns on wire and logic paths.
+       Latency, scan and MBIST are unchanged.
+   * - The flow times and repairs every mode that sign-off times (func,
+       shift, capture, mbist, and jtag at the top), each at the slow and fast
+       corners
+     - partition reset in the scan modes
+     - A buffered tree takes the bypassed reset to its registers in about
+       2.5 ns, so the bound is met with over 1 ns to spare. Shift paths get
+       hold repair at the fast corner.
+   * - The flow extracts as sign-off does: each via cut at the kit's
+       resistance (20 ohm up to Via4), and the slow and fast corners at 1.12
+       and 0.88 times the nominal capacitance, in its estimates too
+     - top to partition, gap to sign-off
+     - The flow's last slack lies within some tens of ps of sign-off's
+       rather than 0.6 ns optimistic.
+   * - The banks are clocked early. Each bank's A_CLK and A_BIST_CLK are
+       taken from the tree three levels above their leaf, through a buffer
+       of their own (scheduled skew)
+     - SRAM read
+     - About 0.3 ns earlier bank clock. The banks' inputs have 0.9 ns or more
+       of setup slack at 165 MHz and lose the same, hold at the banks'
+       inputs gains it, and the read's own hold at the fast corner (over
+       2 ns) loses it. SRAM clock pins are left out of the skew figure, so
+       the skew limit is unchanged.
+   * - The partition's scan outputs get the top's half period at its west
+       edge plus 1.7 ns of repeated wire from partition 3 as their at-speed
+       budget, rather than 60% of the period. The first layouts of the plan
+       missed by up to 0.18 ns on scan_out[15] to [19] in the at-speed modes.
+     - top's scan outputs
+     - The partition drives each chain's end to its pin within about 1.1 ns
+       of its clock. Shift mode keeps half of the shift period.
+   * - A register stage in the coefficient distribution near partitions 2
+       and 3, only if the repaired wires still miss
+     - top to partition 3
+     - One cycle more from a coefficient word to its bank, which the
+       row-complete flags already wait for. Not used unless needed.
+
+The flow's repair adds buffers and upsizes cells at the new period, so power
+rises with the frequency (about 1.2 times at 165 MHz) and a little with the
+repair. Latency stays at 12 cycles, and the scan chains, lockup latches and
+BIST paths are as in release 1.2.
 
 Test
 ----
@@ -1189,7 +1294,7 @@ Budgets
    * - Partition latency
      - 12 cycles, fixed
    * - Throughput
-     - one pixel a clock a partition, 548 Mpixel/s for the block
+     - one pixel a clock a partition, 660 Mpixel/s for the block at 165 MHz
    * - Main-clock skew
      - 0.6 ns across the hierarchy, measured flat
    * - Hold buffers

@@ -3,6 +3,11 @@
 include = ["signoff/dmu_stripe.limits.toml", "signoff/dmu_stripe.sources.toml"]
 design = "designs/dmu_stripe.json"
 
+# At-speed period of clk in ns, which the constraints read as CLK_PERIOD:
+# 6.061 for the 165 MHz grade; -D clk_period=7.299 times the 137 MHz grade
+[vars]
+clk_period = "6.061"
+
 # Synthesis, final layout and filled GDS from the flow
 [files]
 synth = "build/dmu_stripe/synth.v"
@@ -13,18 +18,27 @@ gds = "build/dmu_stripe/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_stripe.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dmu_stripe.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/dmu_stripe.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/dmu_stripe.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
+
+# Main clock at 165 MHz in mode func
+[[goal]]
+figure = "period_clk_ns"
+max = 6.061
 
 # Node-row banks
 [[macro]]

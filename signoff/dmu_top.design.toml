@@ -7,6 +7,9 @@ design = "designs/dmu_top.json"
 # yet routed, with -D stripe_views=FOLDER.
 [vars]
 stripe_views = "build/dmu_stripe/views"
+# At-speed period of clk in ns, which the constraints read as CLK_PERIOD:
+# 6.061 for the 165 MHz grade; -D clk_period=7.299 times the 137 MHz grade
+clk_period = "6.061"
 
 # Synthesis, final layout and filled GDS from the flow
 [files]
@@ -18,22 +21,27 @@ gds = "build/dmu_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_top.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dmu_top.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/dmu_top.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/dmu_top.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "jtag"
 sdc = ["constraints/dmu_top.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 # Node-row banks, inside each partition
 [[macro]]
@@ -106,8 +114,19 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain enters a partition 
 [power]
 mode = "func"
 
-# Power at the full-rate workload, typical corner: 15% below release 1.1's
-# 151.4 mW
+# Main clock at 165 MHz in mode func
+[[goal]]
+figure = "period_clk_ns"
+max = 6.061
+
+# Throughput of the full-rate workload at 165 MHz, in Mpixel/s for the four
+# stripes
+[[goal]]
+figure = "bench_mpixel_per_s"
+min = 660.0
+
+# Power at the full-rate workload at 165 MHz, typical corner: release 1.2's
+# 128.7 mW at 137 MHz for the same energy per pixel
 [[goal]]
 figure = "power_mw"
-max = 128.7
+max = 155.0
