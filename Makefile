@@ -75,6 +75,7 @@ define run_stage
 	@echo "$(2) of $(1)"
 	@start=$$(date +%s); \
 	BLOCK=$(1) STAGE=$(2) BLOCK_DIR=$(B)/$(1) FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) \
+	FLOW_MODES="$(if $(filter $(2),$(MULTI_MODE_STAGES)),$(MODES_$(1)))" \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	LIBS_slow="$(CELL_LIB_slow) $(MACRO_LIBS_$(1)_slow)" \
 	LIBS_typ="$(CELL_LIB_typ) $(MACRO_LIBS_$(1)_typ)" \
@@ -83,6 +84,10 @@ define run_stage
 	|| { tail -20 $(B)/$(1)/$(2)$(4).log; exit 1; }; \
 	echo "$(2) of $(1) took $$(( $$(date +%s) - start )) s"
 endef
+
+# Stages that time and repair every mode that sign-off times at the level, the
+# main mode first; the others, the views among them, time the main mode alone
+MULTI_MODE_STAGES = gpl place cts route eco fill_timing
 
 # Scripts that each stage reads
 stage_scripts = flow/lib/flow.tcl $(addprefix flow/lib/,$(2)) $(addprefix flow/$(1)/,setup.tcl $(3))
@@ -152,7 +157,10 @@ define merge_gds
 	  --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) --out $@
 endef
 
-$(B)/%/unfilled.gds: $(B)/%/final.odb scripts/merge_gds.py $$(PARTITION_GDS_$$*)
+$(B)/%/gds.sum: FORCE $(B)/%/final.odb $$(PARTITION_GDS_$$*)
+	$(call content_sum,$(B)/$*/final.def scripts/merge_gds.py $(PARTITION_GDS_$*))
+
+$(B)/%/unfilled.gds: $(B)/%/gds.sum
 	$(call merge_gds,$*,$(B)/$*/final.def)
 
 # Metal and front-end fill by the kit's filler, with own fill on a layer that it
@@ -411,7 +419,7 @@ FIGURES = $(B)/figures
 FLAT_DIR = $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
-OWN_CHECKS = flat-timing clock-skew hold-buffers utilization ir-sum tap-currents supply-taps \
+OWN_CHECKS = flat-timing clock-skew scan-enable-timing hold-buffers utilization ir-sum tap-currents supply-taps \
   signoff-idle idle-power
 FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
@@ -433,6 +441,9 @@ flat-timing: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
 
 clock-skew: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
 	$(call run_flat,clock_skew)
+
+scan-enable-timing: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+	$(call run_flat,scan_enable_timing)
 
 hold-buffers:
 	@$(PYTHON) scripts/hold_buffers.py --lef $(CHECK_LEFS_dmu_top) --figures $(FIGURES) \
@@ -603,15 +614,24 @@ $(B)/%/handoff-work/timing.done: $(B)/%/handoff-work/timing.sum
 	@touch $@
 
 # Layout, netlist, views, scan chains and the TAP description of a level; the
-# GDS and views must be newer than the final layout that they come from
+# GDS and views must have been made from the content of the final layout as it
+# stands, which their stages' sum files record
 HANDOFF_VIEWS_dmu_top = $(B)/dmu_top/handoff-work/views.done
+HANDOFF_VIEWS_SUM_dmu_stripe = $(VIEWS)/views.sum
+HANDOFF_VIEWS_SUM_dmu_top = $(B)/dmu_top/handoff-work/views.sum
+
+# Fail unless a sum file records the current content of a file
+define made_from
+	@grep -qxF "$$(sha256sum $(2))" $(1) || { echo "$(1) does not record the current content of $(2): make its stage again"; exit 1; }
+endef
 SCAN_PARTITION_dmu_top = --partition dmu_stripe --partition-chains $(B)/dmu_stripe/scan_chains.txt \
   --partition-netlist $(B)/dmu_stripe/final.v
 
 $(addprefix handoff-files-,$(BLOCKS)): handoff-files-%: $$(HANDOFF_VIEWS_$$*)
-	@for file in $(B)/$*/final.gds $(B)/$*/views/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/views/$*_$(corner).lib); do \
-	  test $$file -nt $(B)/$*/final.odb || { echo "$$file is older than $(B)/$*/final.odb"; exit 1; }; \
-	done
+	$(call made_from,$(HANDOFF_VIEWS_SUM_$*),$(B)/$*/final.odb)
+	$(call made_from,$(B)/$*/gds.sum,$(B)/$*/final.def)
+	$(call made_from,$(B)/$*/fill.sum,$(B)/$*/unfilled.gds)
+	$(call made_from,$(B)/$*/fill.sum,$(B)/$*/final.def)
 	@mkdir -p $(HANDOFF)/$*
 	@cp $(B)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	@cp $(B)/$*/final.v $(HANDOFF)/$*/$*.v
@@ -646,8 +666,8 @@ handoff: $(HANDOFF_BLOCKS)
 # the level's metal fill and with it taken as grounded metal
 .PHONY: $(addprefix fill-timing-,$(BLOCKS))
 $(addprefix fill-timing-,$(BLOCKS)): fill-timing-%: $(B)/%/final.gds flow/lib/fill_timing.tcl
-	$(call run_stage,$*,fill_timing,FILL_RECTS= SPEF_FILE=$(B)/$*/fill/bare.spef,_bare)
-	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt SPEF_FILE=$(B)/$*/fill/filled.spef,_filled)
+	$(call run_stage,$*,fill_timing,FILL_RECTS= SPEF_DIR=$(B)/$*/fill/bare,_bare)
+	$(call run_stage,$*,fill_timing,FILL_RECTS=$(B)/$*/fill/rects.txt SPEF_DIR=$(B)/$*/fill/filled,_filled)
 	@grep -h '^fill_timing:' $(B)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
 	@grep -h '^fill_timing:' $(B)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
 

@@ -8,3 +8,57 @@
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
   -distance_between_buffers 500 -max_slew 0.18 -max_skew 0.1 -apply_ndr none
+
+# Clock the banks early. A bank's read data leaves A_DOUT 5.1 to 5.4 ns after
+# its clock at the slow corner and goes straight into a pin register behind a
+# clock gate, so with the tree's balanced latency the read misses a 6.061 ns
+# cycle by about 0.1 ns. The banks' address, data and enable pins have 0.9 ns
+# or more of setup slack, so each bank's A_CLK and A_BIST_CLK move from the
+# leaf net that the tree builder gave them to the net $sram_clock_levels tree
+# buffers higher, behind a buffer of their own beside the bank (scheduled
+# skew). Hold at the bank's inputs gains what the clock moves.
+proc tree_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf* [$inst getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+set db_block [ord::get_db_block]
+set moved 0
+foreach name [instances_of $sram_master] {
+  set inst [$db_block findInst $name]
+  set groups {}
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    set leaf [$iterm getNet]
+    set net $leaf
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+      set upper [tree_input_net $net]
+      if {$upper eq ""} {
+        error "clock: the tree above [$leaf getName] has fewer than $sram_clock_levels buffers"
+      }
+      set net $upper
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict lappend groups [$net getName] $name/$pin
+    puts "clock: $name/$pin taken from [$leaf getName] to [$net getName]"
+  }
+  dict for {net_name pins} $groups {
+    insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $sram_clock_buffer \
+      -buffer_name sram_clock -net_name sram_clk
+  }
+  incr moved
+}
+puts "clock: $moved banks clocked $sram_clock_levels tree levels early"

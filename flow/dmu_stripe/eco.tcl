@@ -1,4 +1,5 @@
 # dmu_stripe ECO edits
 
-# Repair hold on extracted wires
+# Repair setup, then hold, on extracted wires in every mode
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -37,6 +37,9 @@ set placement_density 0.62
 
 # Clock tree and repair
 set hold_margin 0.1
+# Banks clocked early: tree levels above their leaf, and their own buffer
+set sram_clock_levels 3
+set sram_clock_buffer sg13g2_buf_8
 
 # Inputs that case analysis holds constant, buffered and repaired as signals
 set constant_inputs {}

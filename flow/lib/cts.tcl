@@ -8,10 +8,10 @@ source $::env(FLOW_DIR)/$block/clock.tcl
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Read the constraints again with the tree built, so that port budgets follow it
+# Read the constraints again with the tree built, so that port budgets follow
+# it, and repair in every mode
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,8 +1,7 @@
 # ECO stage on the routed block
 source $::env(FLOW_DIR)/lib/flow.tcl
-load_stage route {slow fast} 1
+load_stage route {slow fast} 1 1
 set_routing_layers -signal $signal_layers
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Edit the block, and route only what the edits touched
 global_route -start_incremental
@@ -21,5 +20,5 @@ global_connect
 
 write_def $block_dir/eco.def
 write_db $block_dir/eco.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extracted_parasitics {slow fast}
 report_stage eco

@@ -1,6 +1,9 @@
 # Timing of the final layout with its metal fill
 source $::env(FLOW_DIR)/lib/flow.tcl
-load_stage final {slow fast} 1
+read_db $block_dir/final.odb
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_modes
 
 # Add the fill as a grounded net, which the extraction takes as neighbouring
 # metal. Floating fill couples less than grounded fill, so this bounds its effect.
@@ -22,16 +25,18 @@ if {$::env(FILL_RECTS) ne ""} {
   puts "fill_timing: $count fill rectangles as net FILL"
 }
 
-# Extract with the kit's nominal rules, as the flow's parasitics stage does, and
-# time with the parasitics read back
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF_FILE)
-read_spef $::env(SPEF_FILE)
+# Extract as sign-off does, each corner with its capacitance scale, and time
+# every mode that sign-off times with the parasitics read back
+define_mode_scenes {slow fast} [read_extracted_parasitics {slow fast} $::env(SPEF_DIR)]
 
-# Report the worst slack of each corner over its path groups
+# Report the worst slack of each corner over the modes and path groups
 foreach corner {slow fast} {
+  set scenes [list $corner]
+  foreach mode [lrange [flow_modes] 1 end] {
+    lappend scenes ${mode}_$corner
+  }
   foreach {check delay} {setup max hold min} {
-    with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3}
+    with_output_to_variable text {report_checks -path_delay $delay -scenes $scenes -format slack_only -digits 3}
     set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
     if {![llength $slacks]} {
       error "cannot read the worst $check slack: $text"

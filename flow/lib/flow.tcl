@@ -24,28 +24,164 @@ proc read_kit {corners} {
   read_corners $corners
 }
 
-# Read the constraints in the flow's mode, and the wire values
-proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
-  source $::env(RC_SCRIPT)
+# Modes that the flow times and repairs, the main mode first: every mode that
+# sign-off times at the level (FLOW_MODES), else the main mode alone
+proc flow_modes {} {
+  if {[info exists ::env(FLOW_MODES)] && [llength $::env(FLOW_MODES)] > 0} {
+    return $::env(FLOW_MODES)
+  }
+  return [list $::env(SIGNOFF_MODE)]
 }
 
-# Open a saved stage; behind a built tree the constraints are read again, so
-# that port budgets follow the tree
-proc load_stage {stage {corners {slow fast}} {tree_built 0}} {
+# Read the constraints of each flow mode, in a mode of the timer of its own
+proc read_modes {} {
+  foreach mode [flow_modes] {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set ::SIGNOFF_MODE [lindex [flow_modes] 0]
+  set_mode [lindex [flow_modes] 0]
+}
+
+# Give each mode after the main one a scene for each corner; the main mode
+# times the corners themselves. With parasitics named by corner, each scene
+# takes its corner's.
+proc define_mode_scenes {corners {spef_names {}}} {
+  foreach mode [lrange [flow_modes] 1 end] {
+    foreach corner $corners {
+      set options [list -mode $mode -liberty $::env(LIBS_$corner)]
+      if {[dict exists $spef_names $corner]} {
+        lappend options -spef [dict get $spef_names $corner]
+      }
+      define_scene ${mode}_$corner {*}$options
+    }
+  }
+  set_mode [lindex [flow_modes] 0]
+}
+
+# Capacitance of each corner against the kit's nominal rules, and the
+# resistance of each via cut in ohms, as sign-off extracts them
+set ::capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set ::via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Read the constraints in the flow's modes, and the wire values
+proc read_constraints {{corners {slow fast}}} {
+  read_modes
+  define_mode_scenes $corners
+  source $::env(RC_SCRIPT)
+  record_platform_wire_values
+  set_estimate_scales $corners
+}
+
+# Scale the estimates' capacitance to each corner's, and set the vias'
+# resistance, as sign-off extracts
+proc set_estimate_scales {corners} {
+  foreach {layer ohms} $::via_ohms {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    foreach {layer resistance capacitance} $::platform_layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {kind resistance capacitance} $::platform_wire_rc {
+      set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# Set each via cut's resistance in the technology for extraction, since its
+# LEF gives one only for Cont
+proc set_via_resistance {} {
+  foreach {layer ohms} $::via_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Extract the routed wires as sign-off does: the vias' resistance set in the
+# technology, the kit's nominal rules, and one copy of the result for each
+# corner with its capacitance scaled. Each corner's copy times the main mode's
+# scene of that corner and, by name, the scenes of the other modes.
+proc read_extracted_parasitics {corners {spef_dir {}}} {
+  if {$spef_dir eq ""} {
+    set spef_dir $::block_dir/parasitics
+  }
+  file mkdir $spef_dir
+  set_via_resistance
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_dir/nominal.spef
+  set names {}
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    set in [open $spef_dir/nominal.spef]
+    set out [open $spef_dir/$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && $line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "read_extracted_parasitics: $spef_dir/nominal.spef has no C_UNIT of 1 PF"
+    }
+    read_spef -corner $corner $spef_dir/$corner.spef
+    read_spef -name spef_$corner $spef_dir/$corner.spef
+    dict set names $corner spef_$corner
+  }
+  return $names
+}
+
+# Open a saved stage in the flow's modes; behind a built tree the constraints
+# are read with the tree's latency, so that port budgets follow it. With
+# extracted = 1 the caller reads extracted parasitics, which define the other
+# modes' scenes.
+proc load_stage {stage {corners {slow fast}} {tree_built 0} {extracted 0}} {
   read_db $::block_dir/$stage.odb
   read_corners $corners
-  read_constraints
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_modes
+  if {!$extracted} {
+    define_mode_scenes $corners
+  }
+  source $::env(RC_SCRIPT)
+  record_platform_wire_values
+  set_estimate_scales $corners
 
   # Keep every port's buffer through the repairs, which otherwise take out
   # input buffers that they find idle, such as those of the resets
   set_opt_config -keep_port_buffers 1
-  if {$tree_built} {
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-  }
   uplevel #0 [list source $::env(FLOW_DIR)/$::block/setup.tcl]
+  if {$extracted} {
+    define_mode_scenes $corners [read_extracted_parasitics $corners]
+  }
+}
+
+# Keep the platform's wire values, which the corner scales multiply
+proc record_platform_wire_values {} {
+  set ::platform_layer_rc {}
+  set ::platform_wire_rc {}
+  set file [open $::env(RC_SCRIPT)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      lappend ::platform_layer_rc $layer $resistance $capacitance
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      lappend ::platform_wire_rc $kind $resistance $capacitance
+    }
+  }
+  close $file
+  if {[llength $::platform_layer_rc] == 0 || [llength $::platform_wire_rc] == 0} {
+    error "record_platform_wire_values: no layer or wire values read from $::env(RC_SCRIPT)"
+  }
 }
 
 # Find the instances of a master, in name order

@@ -7,9 +7,13 @@ estimate_parasitics -placement
 # Buffer and repair the inputs that case analysis holds constant like any
 # other net, since both steps pass constant nets over and a long one then
 # breaks the slew limit. Later stages read the constraints afresh.
-foreach port $constant_inputs {
-  unset_case_analysis [get_ports $port]
+foreach mode [flow_modes] {
+  set_mode $mode
+  foreach port $constant_inputs {
+    unset_case_analysis [get_ports $port]
+  }
 }
+set_mode [lindex [flow_modes] 0]
 
 # Buffer the ports, so that no port wire loads logic directly
 buffer_ports -inputs -outputs

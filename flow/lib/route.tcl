@@ -25,5 +25,5 @@ detailed_route -output_drc $block_dir/reports/route_drc.rpt
 # Save before extraction, which drops the router's patches
 write_def $block_dir/route.def
 write_db $block_dir/route.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extracted_parasitics {slow fast}
 report_stage route

@@ -18,7 +18,8 @@ set tie_net [odb::dbNet_create $db_block scan_tie_low]
 [$tie findITerm $tie_low_pin] connect $tie_net
 
 # Find the clock nets of the registers that stay off the chains (the TAP's),
-# through the buffers and inverters that synthesis put on them
+# through the buffers and inverters that synthesis put on them and through the
+# clock pins of clock gates
 set off_chain_nets {}
 foreach port $off_chain_clock_ports {
   set front [list [[$db_block findBTerm $port] getNet]]
@@ -28,7 +29,9 @@ foreach port $off_chain_clock_ports {
     lappend off_chain_nets $net
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set through_buffer [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+      set through_gate [expr {[regexp {^sg13g2_s?lgcp_} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+      if {[$iterm isInputSignal] && ($through_buffer || $through_gate)} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend front [$output getNet]

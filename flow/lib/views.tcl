@@ -10,7 +10,8 @@ proc set_driving_cell {args} {}
 set stage $::env(VIEW_STAGE)
 load_stage $stage $corner [expr {$stage in {cts route eco final}}]
 if {$stage in {route eco final}} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Extract as sign-off does, with the corner's capacitance scale
+  read_extracted_parasitics [list $corner] $block_dir/views/parasitics_$corner
 } else {
   estimate_parasitics -placement
 }
