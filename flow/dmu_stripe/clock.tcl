@@ -38,27 +38,44 @@ set db_block [ord::get_db_block]
 set moved 0
 foreach name [instances_of $sram_master] {
   set inst [$db_block findInst $name]
-  set groups {}
+
+  # Find the net of the tree above the functional clock pin's leaf
+  set leaf [[$inst findITerm A_CLK] getNet]
+  set leaf_name [$leaf getName]
+  set net $leaf
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set upper [tree_input_net $net]
+    if {$upper eq ""} {
+      error "clock: the tree above $leaf_name has fewer than $sram_clock_levels buffers"
+    }
+    set net $upper
+  }
+
+  # Hang both clock pins on one buffer there, since the bank's Liberty times
+  # the BIST port's reads from A_CLK alone
+  set old_nets {}
   foreach pin {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $pin]
-    set leaf [$iterm getNet]
-    set net $leaf
-    for {set level 0} {$level < $sram_clock_levels} {incr level} {
-      set upper [tree_input_net $net]
-      if {$upper eq ""} {
-        error "clock: the tree above [$leaf getName] has fewer than $sram_clock_levels buffers"
-      }
-      set net $upper
-    }
+    lappend old_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
-    dict lappend groups [$net getName] $name/$pin
-    puts "clock: $name/$pin taken from [$leaf getName] to [$net getName]"
   }
-  dict for {net_name pins} $groups {
-    insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $sram_clock_buffer \
-      -buffer_name sram_clock -net_name sram_clk
+
+  # Take out the leaf buffers that the move leaves without a load
+  foreach old [lsort -unique $old_nets] {
+    set loads [llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads == 0} {
+      set driver [$old getFirstOutput]
+      puts "clock: [[$driver getInst] getName] drives nothing after the move and is removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
   }
+
+  # Drive them from a buffer of their own beside the bank
+  insert_buffer -load_pins [list [sta::find_pin $name/A_CLK] [sta::find_pin $name/A_BIST_CLK]] \
+    -buffer_cell $sram_clock_buffer -buffer_name sram_clock -net_name sram_clk
+  puts "clock: $name taken from $leaf_name to [$net getName]"
   incr moved
 }
 puts "clock: $moved banks clocked $sram_clock_levels tree levels early"
