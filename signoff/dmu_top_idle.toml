@@ -9,5 +9,5 @@ name = "dmu_top"
 
 [power]
 workload = "test=mbist"
-from_ns = 248000
-to_ns = 264000
+from_ns = 229000
+to_ns = 245000

@@ -4,13 +4,13 @@
 module dmu_netlist_tb;
   import dmu_tb_pkg::*;
 
-  // Clocks at their functional rates, held low while clocks_on is clear
+  // Clocks at their functional rates (clk at 165 MHz), held low while clocks_on is clear
   logic clk = 1'b0;
   logic coef_clk = 1'b0;
   logic jtag_tck = 1'b0;
   bit clocks_on = 1'b1;
 
-  initial forever #3.6495 clk = clocks_on && !clk;
+  initial forever #3.0305 clk = clocks_on && !clk;
 
   initial begin
     #1.3;
