@@ -61,14 +61,25 @@ foreach name [instances_of $sram_master] {
     $iterm connect $net
   }
 
-  # Take out the leaf buffers that the move leaves without a load
-  foreach old [lsort -unique $old_nets] {
+  # Take out the tree buffers that the move leaves without a load, up the tree
+  set emptied [lsort -unique [lmap old $old_nets {$old getName}]]
+  while {[llength $emptied] > 0} {
+    set old [$db_block findNet [lindex $emptied 0]]
+    set emptied [lrange $emptied 1 end]
+    if {$old eq "NULL"} {
+      continue
+    }
     set loads [llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads == 0} {
-      set driver [$old getFirstOutput]
-      puts "clock: [[$driver getInst] getName] drives nothing after the move and is removed"
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
+    set driver [[$old getFirstOutput] getInst]
+    if {$loads > 0 || ![string match clkbuf* [$driver getName]]} {
+      continue
+    }
+    set upper [tree_input_net $old]
+    puts "clock: [$driver getName] drives nothing after the move and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    if {$upper ne "" && [$upper getName] ni $emptied} {
+      lappend emptied [$upper getName]
     }
   }
 

@@ -35,11 +35,13 @@ set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set placement_density 0.62
 
-# Clock tree and repair
+# Clock tree and repair. Setup is repaired 0.05 ns beyond the period, for
+# the metal fill, which sign-off's timing doesn't see
 set hold_margin 0.1
+set setup_margin 0.05
 # Banks clocked early: tree levels above their leaf, and their own buffer
 set sram_clock_levels 3
 set sram_clock_buffer sg13g2_buf_8
 
 # Inputs that case analysis holds constant, buffered and repaired as signals
-set constant_inputs {}
+set constant_inputs {scan_en}

@@ -1,5 +1,5 @@
 # dmu_top ECO edits
 
 # Repair setup, then hold, on extracted wires in every mode
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

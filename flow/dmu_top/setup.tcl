@@ -58,11 +58,12 @@ set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set placement_density 0.6
 
-# Clock tree and repair
+# Clock tree and repair. Setup is repaired 0.2 ns beyond the period, for the
+# metal fill, which sign-off's timing doesn't see and which cost the top
+# 0.18 ns at the slow corner, and for the partition views against flat timing
 set hold_margin 0.1
+set setup_margin 0.2
 
 # Inputs that case analysis holds constant, buffered and repaired as signals
-set constant_inputs {test_mode}
+set constant_inputs {test_mode scan_en}
 
-# Delay cell on the top's own branches of clk
-set top_branch_delay_cell sg13g2_dlygate4sd1_1

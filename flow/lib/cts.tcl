@@ -13,7 +13,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -17,3 +17,59 @@ if {$stage in {route eco final}} {
 }
 file mkdir $block_dir/views
 write_timing_model -corner $corner -library_name ${block}_$corner $block_dir/views/${block}_$corner.lib
+
+# Give the view's clock tree arcs the latency of the flip-flops, which sit
+# behind the partition's clock gates, where write_timing_model stops at the
+# gates and the early banks. The top's tree balances its own flip-flops
+# against these arcs.
+proc clock_edge_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set time {([-0-9.eE]+)}
+  foreach line [split $text \n] {
+    if {[regexp "^\\(clk \\^\\) r $time:$time f \\S+\\s*\$" $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "views: no rising arrival of clk at [get_full_name $pin]"
+}
+
+set source [clock_edge_arrival [get_ports clk]]
+set latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend latencies [expr {[clock_edge_arrival $pin] - $source}]
+}
+if {[llength $latencies] == 0} {
+  error "views: no flip-flop clock pins"
+}
+set flop_latency [dict create min_clock_tree_path [tcl::mathfunc::min {*}$latencies] \
+  max_clock_tree_path [tcl::mathfunc::max {*}$latencies]]
+
+set view_file $block_dir/views/${block}_$corner.lib
+set file [open $view_file]
+set lines [split [read $file] \n]
+close $file
+set kind ""
+set offset ""
+set patched {}
+foreach line $lines {
+  if {[regexp {timing_type : (min_clock_tree_path|max_clock_tree_path);} $line -> kind]} {
+    set offset ""
+  } elseif {$kind ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
+    set values [split $numbers ,]
+    if {$offset eq ""} {
+      set offset [expr {[dict get $flop_latency $kind] - [lindex $values 0]}]
+      puts "views: $kind of $corner moved by [format %.3f $offset] ns to [format %.3f [dict get $flop_latency $kind]] ns"
+      dict set patched $kind 1
+    }
+    set line "$head[join [lmap value $values {format %.5f [expr {$value + $offset}]}] ,]$tail"
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set kind ""
+  }
+  lappend moved_lines $line
+}
+if {[dict size $patched] != 2} {
+  error "views: found [dict size $patched] of the two clock tree path arcs in $view_file"
+}
+set file [open $view_file w]
+puts -nonewline $file [join $moved_lines \n]
+close $file
