@@ -171,9 +171,10 @@ KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
 # The partition's metal fill goes towards 40% in every 100 um tile: the top's
 # density windows of 800 um that reach into the empty notch hold the upper
-# part of partition 3, and need 34% inside the L to make the rules' 25%
+# part of partition 3, and need 34% inside the L to make the rules' 25%.
+# Metal1 is filled so too, since the window at the east edge held it at 25.25%.
 FILL_OPTIONS_dmu_stripe = --macros $(SRAM) --top-setup flow/dmu_top/setup.tcl \
-  --tile-target 0.40 --tile-layers Metal2 Metal3 Metal4 Metal5
+  --tile-target 0.40 --tile-layers Metal1 Metal2 Metal3 Metal4 Metal5
 FILL_OPTIONS_dmu_top = --blocks dmu_stripe --outline
 FILL_INPUTS_dmu_stripe = flow/dmu_top/setup.tcl
 
