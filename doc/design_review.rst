@@ -307,7 +307,8 @@ gates closed. It also recomputed the plan's figures.
      - minor
      - The specification states how the tester changes scan_en: with the
        clocks stopped, or one shift period before the capture pulse.
-     - not timed; stated in the specification's section "Test"
+     - ``make scan-enable-timing`` (from release 1.3); stated in the
+       specification's section "Test"
    * - R4-4
      - In shift the banks' clocks run and their enables come from scan
        flip-flops, so a scan test may write the banks at random.
@@ -342,3 +343,109 @@ The review found sound: the 12-cycle latency for a pixel that arrives after
 a long gap, MBIST through the core and engine gates, coefficient loading with
 the pixel path idle, and reset with every gate closed. Its recomputed
 workload and idle figures agree with the plan's estimates.
+
+Release 1.3 review
+------------------
+
+The plan for 165 MHz, in the specification's section "Timing closure at
+165 MHz", was read against the requirements and the specification alone, with
+the SRAM's and the cells' Liberty views for numbers, before the flow was run
+on it. Its figures are hand estimates from those tables. Each finding below
+names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R5-1
+     - The banks clocked 0.3 ns early sit outside the 0.6 ns spread of the
+       registers' clock arrivals, so a skew figure that counts SRAM clock
+       pins would read about 0.69 ns.
+     - major
+     - The early bank clock is scheduled skew, which the requirements' own
+       change for 165 MHz names as a means. The skew figure covers the
+       registers, as since release 1.0, and the banks' arrivals are
+       reported beside it.
+     - ``make clock-skew`` (SRAM clock pins in their own row)
+   * - R5-2
+     - The specification said that the constraints of shift and capture
+       hold the resets at 1, so the bypass is timed in no mode, while the
+       partition's misses in those modes are on its reset bypass.
+     - major (text)
+     - The top holds its resets in those modes, the partition's own
+       constraints leave rst_n free, and the partition times its bypass. The
+       section "Test" now says so.
+     - sign-off slack of dmu_stripe in shift and capture
+   * - R5-3
+     - Partition 3's scan outputs in the at-speed modes: 1.1 ns inside the
+       partition and 1.7 ns of wire against 2.81 ns leave no margin for the
+       derates, so scan_out[15] to [19] may miss by 0.1 to 0.3 ns.
+     - major
+     - Repair in every mode on the corner's parasitics, with the partition's
+       tighter scan-out budget, and judge the flat path.
+     - sign-off slack of dmu_top in capture; ``make flat-timing``
+   * - R5-4
+     - A register stage in the coefficient distribution with the present
+       ready loses a word in flight when a loader's buffer fills.
+     - major
+     - The stage is not built. The plan now states what it would need.
+     - none needed
+   * - R5-5
+     - The plan gave the read's hold at the fast corner as over 2 ns. The
+       fast view gives A_DOUT 1.84 ns, about 1.4 ns of slack after the early
+       clock.
+     - minor (text)
+     - The figure is corrected.
+     - sign-off slack of dmu_stripe, hold at the fast corner
+   * - R5-6
+     - The bank's Liberty has A_DOUT arcs from A_CLK only. Separate buffers
+       on A_CLK and A_BIST_CLK would leave BIST reads timed from the wrong
+       pin, and their skew unchecked.
+     - minor
+     - Both clock pins of a bank hang on one buffer.
+     - the clock stage's log names one net for both pins of each bank
+   * - R5-7
+     - The plan did not say which modes the 137 MHz grade is timed in.
+     - minor (text)
+     - Every mode at both corners, MBIST included.
+     - sign-off slack with clk_period 7.299, both levels
+   * - R5-8
+     - Found by the scan enable check: the TAP's 182 data and status
+       registers behind its clock gates were scan flip-flops on no chain,
+       with SCE on scan_en and SCD tied low, so a TCK edge in shift would
+       clear them.
+     - minor
+     - Scan replacement follows jtag_tck through the clock gates, so these
+       registers stay plain.
+     - ``make scan-enable-timing``
+   * - B-1
+     - Testbench fault. The partition bench drives cfg_valid, cfg_addr and
+       cfg_data from a task with nonblocking assignments after the clock
+       edge, and in Verilator the new cfg_valid reaches a clock gate's latch
+       after the edge, so a gate enabled by cfg_valid opens a cycle late.
+       With addr_q and data_q behind such a gate, ``+test=late_row`` fails
+       with "BENCH FAIL at 2843.350 ns: pixel (2, 0): output 2d6c3be4 sof 0,
+       expected 2d6c3bff sof 0", and ``+test=tall_frame`` and
+       ``+test=frame_2056`` fail at 4025.950 ns; the top bench passes.
+     - minor
+     - The bench is locked and is not mended. The configuration port's
+       address and data pin registers load on every clk cycle, which the
+       bench passes with.
+     - the partition bench, run on a scratch copy of the RTL with the gate
+
+   * - B-2
+     - Testbench fault. The top bench's workload run gives its throughput as
+       the pixels of lines 2 to 37 over the cycles they take, times a fixed
+       137.0 MHz, whatever ``+period_ns`` it is given. At 6.061 ns it prints
+       ``FIGURE mpixel_per_s 548.0``, and sign-off's goal of at least
+       660 Mpixel/s fails on it.
+     - major
+     - The bench is locked and is not mended. The figure is 4.00 pixels a
+       cycle, 660 Mpixel/s at 165 MHz, and the goal stays open in the
+       testbench's pending list with that reason.
+     - ``+test=workload`` at 6.061 ns (sign-off's bench and goals)

@@ -329,7 +329,8 @@ further away, remove the fill there and add rows.
 Clocks
 ------
 
-``clk`` (137 MHz), ``coef_clk`` (100 MHz) and ``jtag_tck`` (20 MHz) are
+``clk`` (165 MHz, or 137 MHz in the slower grade), ``coef_clk`` (100 MHz)
+and ``jtag_tck`` (20 MHz) are
 asynchronous to each other, and the block needs no phase relation between them
 in functional use. Each has its own tree inside the block. The tree of clk
 reaches the top's registers and, through each partition's clk pin, the
@@ -342,7 +343,7 @@ block draws far less power while the pixel streams pause (specification, section
 signal from you. In shift, scan_en opens every gate.
 
 The table gives each clock's insertion delay from the block's clock pin to its
-sinks in mode func, measured flat across both levels on the release 1.2
+sinks in mode func, measured flat across both levels on the release 1.3
 layouts, as the specification gives them (section "Clock insertion delays"),
 with the lockup latches from the same measurement (``make clock-skew``). The
 insertion delay of a sink is the mean of its early and late arrival, so the
@@ -358,32 +359,32 @@ symmetric 5% derates on the clock paths cancel.
      - Fast corner (ns)
    * - clk
      - Top flip-flops
-     - 3.133 to 3.392
-     - 1.248 to 1.341
+     - 3.284 to 3.518
+     - 1.295 to 1.388
    * - clk
      - Partition flip-flops
-     - 3.114 to 3.525
-     - 1.221 to 1.403
+     - 3.038 to 3.299
+     - 1.199 to 1.338
    * - clk
      - Top lockup latches (20)
-     - 3.069 to 3.312
-     - 1.252 to 1.324
+     - 2.876 to 3.340
+     - 1.198 to 1.344
    * - clk
-     - SRAM clock pins (24)
-     - 3.133 to 3.507
-     - 1.220 to 1.343
+     - SRAM clock pins (24), early by design
+     - 2.720 to 3.020
+     - 1.077 to 1.179
    * - coef_clk
      - Top flip-flops
-     - 1.236 to 1.321
-     - 0.490 to 0.530
+     - 1.271 to 1.341
+     - 0.507 to 0.551
    * - coef_clk
      - Top lockup latches (5)
-     - 1.335
-     - 0.512
+     - 1.272
+     - 0.503
    * - jtag_tck
      - Top flip-flops
-     - 2.696 to 3.019
-     - 1.077 to 1.154
+     - 2.342 to 2.537
+     - 0.952 to 1.011
 
 Skew is the spread of the insertion delay over a clock's flip-flops of both
 levels. Latches and SRAM clock pins are left out of it. The skew with derates
@@ -403,20 +404,20 @@ sees.
      - Skew, fast (ns)
      - With derates, fast
    * - clk
-     - 0.411
-     - 0.743
-     - 0.182
-     - 0.313
-   * - coef_clk
-     - 0.085
-     - 0.213
-     - 0.040
-     - 0.091
-   * - jtag_tck
-     - 0.323
-     - 0.609
-     - 0.076
+     - 0.479
+     - 0.807
      - 0.188
+     - 0.318
+   * - coef_clk
+     - 0.070
+     - 0.201
+     - 0.043
+     - 0.096
+   * - jtag_tck
+     - 0.195
+     - 0.439
+     - 0.059
+     - 0.157
 
 The specification's limit of 0.6 ns applies to clk, measured flat across both
 levels. Balance your tree so that the registers that drive or capture the
@@ -483,8 +484,8 @@ and late paths.
    * - rst_n, coef_rst_n, jtag_trst_n
      - none
      - func, mbist, jtag
-     - Asynchronous. Inside the block each is bounded to 7.299 ns, and its
-       removal is not checked.
+     - Asynchronous. Inside the block each is bounded to one period of clk
+       (6.061 ns), and its removal is not checked.
 
 The modes are those of the specification (func, shift, capture, mbist and jtag).
 jtag_tdo changes on the falling edge of jtag_tck and is sampled on the next
@@ -562,7 +563,7 @@ partition or passes between clk and coef_clk.
        because the chains pass between them through lockup latches
    * - capture
      - 1, 0
-     - clk at 137 MHz and coef_clk at 100 MHz
+     - clk at 165 MHz and coef_clk at 100 MHz
 
 In test_mode the reset synchronizers are bypassed, and every clock gate is
 enabled by scan_en. Keep rst_n, coef_rst_n and jtag_trst_n released during
@@ -592,10 +593,11 @@ first. It then times the hand-off netlist, parasitics and constraints in every
 mode and compares the worst slack with the sign-off run of the same layout,
 and fails where the two disagree. The partition's files carry the same names
 with ``dmu_stripe``. You need them only to time the block flat. The partition
-has no jtag mode and no TAP file. Its timing views give the latency of its
-tree up to its clock gates, not to the registers behind them, which sit about
-0.3 ns later at the slow corner (specification, section "Clock insertion
-delays").
+has no jtag mode and no TAP file. Its timing views give the earliest and
+latest clock latency of its flip-flops, behind its clock gates, as the clk
+pin's clock tree arcs, so a tree that takes these arcs as the pin's latency
+balances against the partition's registers (specification, section "Clock
+insertion delays").
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,8 @@ Block ports
    * - clk
      - in
      -
-     - Main clock, 137 MHz (40 ns in scan shift)
+     - Main clock, 165 MHz, or 137 MHz in the slower grade (40 ns in scan
+       shift)
    * - rst_n
      - in
      - async

@@ -281,11 +281,12 @@ Clock insertion delays
 The chip's clock tree must balance to the block's insertion delays, because the
 port budgets count from the clock at the block's registers. The table gives
 them from each clock pin of ``dmu_top`` in mode func, measured flat across both
-levels on the release 1.2 layouts (``make clock-skew``, run record "Run 17:
-release 1.2 sign-off"). A sink's insertion delay is the mean of its early and
+levels on the release 1.3 layouts (``make clock-skew``, run record "Run 21:
+release 1.3 sign-off"). A sink's insertion delay is the mean of its early and
 late arrival, so the symmetric 5% derates cancel. Skew is the spread of that
-delay over a clock's flip-flops of both levels, and latches and SRAM clock pins
-are left out of it.
+delay over a clock's flip-flops of both levels. Latches and SRAM clock pins
+are left out of it, and the banks' clock pins sit early by design (see
+"Timing closure at 165 MHz").
 
 .. list-table::
    :header-rows: 1
@@ -297,43 +298,48 @@ are left out of it.
      - Fast (ns)
    * - clk
      - Partition flip-flops
-     - 3.114 to 3.525
-     - 1.221 to 1.403
+     - 3.038 to 3.299
+     - 1.199 to 1.338
    * - clk
      - Top flip-flops
-     - 3.133 to 3.392
-     - 1.248 to 1.341
+     - 3.284 to 3.518
+     - 1.295 to 1.388
    * - clk
      - SRAM clock pins
-     - 3.133 to 3.507
-     - 1.220 to 1.343
+     - 2.720 to 3.020
+     - 1.077 to 1.179
    * - clk
      - Skew (with derates)
-     - 0.411 (0.743)
-     - 0.182 (0.313)
+     - 0.479 (0.807)
+     - 0.188 (0.318)
    * - coef_clk
      - Top flip-flops
-     - 1.236 to 1.321
-     - 0.490 to 0.530
+     - 1.271 to 1.341
+     - 0.507 to 0.551
    * - coef_clk
      - Skew (with derates)
-     - 0.085 (0.213)
-     - 0.040 (0.091)
+     - 0.070 (0.201)
+     - 0.043 (0.096)
    * - jtag_tck
      - Top flip-flops
-     - 2.696 to 3.019
-     - 1.077 to 1.154
+     - 2.342 to 2.537
+     - 0.952 to 1.011
    * - jtag_tck
      - Skew (with derates)
-     - 0.323 (0.609)
-     - 0.076 (0.188)
+     - 0.195 (0.439)
+     - 0.059 (0.157)
 
-The partition's timing view gives the latency of its tree up to its clock
-gates, not to the registers behind them, which sit about 0.3 ns later at the
-slow corner. The top's own branches of clk that reach no partition therefore
-carry one delay cell (sg13g2_dlygate4sd1_1) each, which the top's clock stage
-inserts after the tree is built, so that the top's registers meet the
-partitions' in the middle of their spread.
+The partition's timing views give the earliest and latest clock latency of
+its flip-flops, from the clk pin and behind the clock gates, as their clock
+tree arcs (min_clock_tree_path and max_clock_tree_path), and the top's tree
+balances its own flip-flops against them. The view stage measures the
+flip-flops' latency in its own session and sets the arcs to it. The banks'
+early clock pins are not part of that spread. Release 1.2's top carried a
+delay cell on each of its own branches of clk, for a latency that its views
+were found to leave out. On the views of release 1.3 the stage moves the
+arcs by less than 1 ps, and that cell put the top's registers up to 0.8 ns
+late, so that the flat skew read 1.117 ns. The cell is gone (run record "Run
+20: timing closed at 6.061 ns").
 
 The skew limit of 0.6 ns applies to clk. The skew with derates is the latest
 late arrival less the earliest early arrival over the same flip-flops, compared
@@ -421,9 +427,11 @@ hold check pass. The plan changes the flow and the clock tree, not the RTL.
      - SRAM read
      - About 0.3 ns earlier bank clock. The banks' inputs have 0.9 ns or more
        of setup slack at 165 MHz and lose the same, hold at the banks'
-       inputs gains it, and the read's own hold at the fast corner (over
-       2 ns) loses it. SRAM clock pins are left out of the skew figure, so
-       the skew limit is unchanged.
+       inputs gains it, and the read's own hold at the fast corner (about
+       1.5 ns) loses it. Both of a bank's clock pins hang on one buffer,
+       because the bank's Liberty times BIST reads from A_CLK alone. The
+       banks' clock pins are early by design and are reported apart from the
+       skew figure, which covers the registers.
    * - The partition's scan outputs get the top's half period at its west
        edge plus 1.7 ns of repeated wire from partition 3 as their at-speed
        budget, rather than 60% of the period. The first layouts of the plan
@@ -434,13 +442,15 @@ hold check pass. The plan changes the flow and the clock tree, not the RTL.
    * - A register stage in the coefficient distribution near partitions 2
        and 3, only if the repaired wires still miss
      - top to partition 3
-     - One cycle more from a coefficient word to its bank, which the
-       row-complete flags already wait for. Not used unless needed.
+     - Not built, since repair closed the wires. It would need a staged
+       ready with one more word of credit in the loader, and ld_clear in the
+       same stage, or a word in flight is lost when a loader buffer fills.
 
 The flow's repair adds buffers and upsizes cells at the new period, so power
 rises with the frequency (about 1.2 times at 165 MHz) and a little with the
 repair. Latency stays at 12 cycles, and the scan chains, lockup latches and
-BIST paths are as in release 1.2.
+BIST paths are as in release 1.2. The 137 MHz grade is timed on the same
+layouts with CLK_PERIOD at 7.299 ns, in every mode at both corners.
 
 Test
 ----
@@ -453,18 +463,27 @@ coef_clk. Chains are ordered by placement. The TAP and the rest of the jtag_tck
 domain are not on the chains. In test_mode the reset synchronizers are bypassed
 and every clock gate is enabled by scan_en.
 
-scan_en reaches every clock gate's SCE pin, and case analysis holds it at 1
-in shift and at 0 in capture, so its own change is not timed at the gates.
-The tester changes scan_en with the clocks stopped, or leaves at least one
-shift period (40 ns) between its fall and the first capture pulse. The banks'
+scan_en reaches every clock gate's SCE pin and every scan flip-flop's SCE
+pin. Case analysis holds it at 1 in shift and at 0 in capture, so the timing
+modes don't time its change. ``make scan-enable-timing`` does: it lifts the
+case value in shift and times the paths from the port to every such pin of
+both levels, flat, against the shift clocks with the port's budget of half
+the shift period, setup at the slow corner and hold at the fast one. The
+TAP's two clock gates also take scan_en, but jtag_tck is no scan clock, so
+their pins are listed and left out. The tester changes scan_en with the
+clocks stopped, or leaves at least one shift period (40 ns) between its fall
+and the first capture pulse. The banks'
 clocks run in shift and their enables come from scan flip-flops, so a scan
 test may read and write the banks at random: their contents are undefined
 after it, and BIST or a reload of the node rows follows.
 
 During shift and capture the tester keeps rst_n, coef_rst_n and jtag_trst_n
-released, and moves a reset only while the clocks are stopped. The constraints
-of those modes hold the resets at 1, so the reset bypass is timed in no mode. The
-TAP is off the chains, so jtag_trst_n may also stay asserted during a scan test.
+released, and moves a reset only while the clocks are stopped. The top's
+constraints of those modes hold the resets at 1. The partition's own
+constraints leave its rst_n free in every mode, because the partition is timed
+without the top, so its bypass is timed there, in shift and capture, against
+the same bound of one at-speed period as the synchronized reset. The TAP is off
+the chains, so jtag_trst_n may also stay asserted during a scan test.
 
 Floorplan
 ---------

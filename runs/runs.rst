@@ -293,3 +293,26 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 455,609 and 206,836
      - Run 18
+   * - 19
+     - both
+     - release 1.2 layouts timed by sign-off at 6.061 ns in every mode; flat
+       timing of both levels
+     - -0.617 (partition), -0.666 (top); -0.646 flat
+     - -38.98 flat
+     - +0.067; +0.043 flat
+     - 0
+     - 0
+     - 455,609 and 206,836
+     - Run 19
+   * - 20
+     - both
+     - flow repairs at 6.061 ns in every mode on sign-off's parasitics, banks
+       clocked early, scan-out budget, the top's delay cells removed, setup
+       margins; sign-off slack and the flat checks
+     - see the record
+     -
+     - see the record
+     - 0 to 1
+     - 0
+     - see the record
+     - Run 20
