@@ -169,10 +169,11 @@ Frame start pause
 At 2,800 lines, node row 0 of the next frame can be written once the last block
 row (lines 2,792 to 2,799) has begun, but rows 1 and 2 only once the last line has
 been read. A frame start therefore waits for four row loads of 165 words at 10 ns
-(6.6 us, about 900 cycles of clk), plus the copy (about 100 cycles) and the
-first node-column fetch (about 20 cycles). pix_in_ready is low during this pause,
-which the source's vertical blanking must cover. The testbench prints the
-measured figure as ``frame_gap_cycles``.
+(6.6 us, about 1,090 cycles of clk at 165 MHz and 900 at 137 MHz), plus the
+copy (about 100 cycles) and the first node-column fetch (about 20 cycles).
+pix_in_ready is low during this pause, which the source's vertical blanking
+must cover. The testbench prints the measured figure as ``frame_gap_cycles``:
+1,085 cycles at 165 MHz, 904 at 137 MHz.
 
 Coefficient stream
 ------------------

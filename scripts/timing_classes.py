@@ -45,7 +45,7 @@ def classify(mode, start, end, ports):
     return port_class(start, end, ports) or "other"
 
 
-def read_run(folder):
+def read_run(folder, every=False):
     timing = pathlib.Path(folder) / "timing"
     if not timing.is_dir():
         sys.exit(f"no timing folder in {folder}")
@@ -66,7 +66,7 @@ def read_run(folder):
             sys.exit(f"{facts}: no slack lines")
         for fields in slacks:
             side, check, slack, end, start = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
-            if slack >= 0:
+            if slack >= 0 and not every:
                 continue
             rows.append(dict(mode=mode, corner=corner, side=side, check=check, slack=slack, end=end,
                              start=start, cls=classify(mode, start, end, ports)))
@@ -76,10 +76,16 @@ def read_run(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders with timing/MODE/CORNER/sta.tsv")
+    parser.add_argument("--every", action="store_true",
+                        help="class every setup and recovery check at the slow corner, not only the failing ones")
     args = parser.parse_args()
     for folder in args.runs:
-        rows = read_run(folder)
-        print(f"{folder}: {len(rows)} failing checks")
+        rows = read_run(folder, args.every)
+        if args.every:
+            rows = [row for row in rows if row["side"] == "max" and row["corner"].startswith("slow")]
+            print(f"{folder}: {len(rows)} setup and recovery checks at the slow corner")
+        else:
+            print(f"{folder}: {len(rows)} failing checks")
         summary = {}
         for row in rows:
             key = (row["cls"], row["mode"], row["corner"], row["check"])

@@ -125,6 +125,15 @@ max = 6.061
 figure = "bench_mpixel_per_s"
 min = 660.0
 
+# Recorded beside it, with no bound: the throughput at the period that the run
+# judges, from the bench's own figure. The bench scales its pixels per cycle by
+# a fixed 137.0 MHz whatever period it is given (review table, B-2), so this is
+# its pixels per cycle times 1,000 / period_clk_ns. It judges nothing, and the
+# goal above stays open while the bench prints 548.
+[[goal]]
+figure = "mpixel_per_s_at_clk"
+value = "bench_mpixel_per_s / 137.0 * 1000.0 / period_clk_ns"
+
 # Power at the full-rate workload at 165 MHz, typical corner: release 1.2's
 # 128.7 mW at 137 MHz for the same energy per pixel
 [[goal]]
