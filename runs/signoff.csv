@@ -25,8 +25,9 @@ dmu_top,excepted_endpoints,3662
 dmu_top,exceptions,15
 dmu_top,hold_slack_ns,0.108937
 dmu_top,max_delays_ns,6.061
+dmu_top,mpixel_per_s_at_clk,659.957
 dmu_top,period_ns,6.061
-dmu_top,power_mw,5.58682
+dmu_top,power_mw,118.888
 dmu_top,setup_slack_ns,0.490125
 dmu_top,synth_cells,7048
 dmu_top,timed_endpoints,27800
