@@ -52,6 +52,9 @@ MACRO_GDS_dmu_stripe = $(SRAM_GDS)
 PARTITION_GDS_dmu_top = $(B)/dmu_stripe/final.gds
 MACRO_GDS_dmu_top = $(SRAM_GDS) $(PARTITION_GDS_dmu_top)
 VIEW_DEPS_dmu_top = $(VIEW_CORNERS) $(VIEWS)/dmu_stripe.lef
+# The top's timed stages read the partition's timing views, which can change
+# while its floorplan doesn't
+TIMING_VIEWS_dmu_top = $(VIEW_CORNERS)
 SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 
 .PHONY: all clean FORCE $(foreach stage,synth floorplan gpl place cts route gds eco picture,$(addprefix $(stage)-,$(BLOCKS))) views-stripe
@@ -115,7 +118,7 @@ $(B)/%/floorplan.odb: $(B)/%/floorplan.sum
 
 # Global placement and scan stitching
 $(B)/%/gpl.sum: FORCE $(B)/%/floorplan.odb
-	$(call content_sum,$(B)/$*/floorplan.odb $(SDC_$*) $(call stage_scripts,$*,gpl.tcl scan_stitch.tcl scan_chains.tcl) $(SCAN_CHAINS_$*))
+	$(call content_sum,$(B)/$*/floorplan.odb $(SDC_$*) $(call stage_scripts,$*,gpl.tcl scan_stitch.tcl scan_chains.tcl) $(SCAN_CHAINS_$*) $(TIMING_VIEWS_$*))
 
 $(B)/%/gpl.odb: $(B)/%/gpl.sum
 	$(call run_stage,$*,gpl)
@@ -123,21 +126,21 @@ $(B)/%/gpl.odb: $(B)/%/gpl.sum
 
 # Repair and detailed placement
 $(B)/%/place.sum: FORCE $(B)/%/gpl.odb
-	$(call content_sum,$(B)/$*/gpl.odb $(SDC_$*) $(call stage_scripts,$*,place.tcl scan_chains.tcl) $(SCAN_CHAINS_$*))
+	$(call content_sum,$(B)/$*/gpl.odb $(SDC_$*) $(call stage_scripts,$*,place.tcl scan_chains.tcl) $(SCAN_CHAINS_$*) $(TIMING_VIEWS_$*))
 
 $(B)/%/place.odb: $(B)/%/place.sum
 	$(call run_stage,$*,place)
 
 # Clock tree
 $(B)/%/cts.sum: FORCE $(B)/%/place.odb
-	$(call content_sum,$(B)/$*/place.odb $(SDC_$*) $(call stage_scripts,$*,cts.tcl,clock.tcl))
+	$(call content_sum,$(B)/$*/place.odb $(SDC_$*) $(call stage_scripts,$*,cts.tcl,clock.tcl) $(TIMING_VIEWS_$*))
 
 $(B)/%/cts.odb: $(B)/%/cts.sum
 	$(call run_stage,$*,cts)
 
 # Routing
 $(B)/%/route.sum: FORCE $(B)/%/cts.odb
-	$(call content_sum,$(B)/$*/cts.odb $(SDC_$*) $(call stage_scripts,$*,route.tcl partition_diodes.tcl))
+	$(call content_sum,$(B)/$*/cts.odb $(SDC_$*) $(call stage_scripts,$*,route.tcl partition_diodes.tcl) $(TIMING_VIEWS_$*))
 
 $(B)/%/route.odb: $(B)/%/route.sum
 	$(call run_stage,$*,route)
@@ -193,7 +196,7 @@ $(B)/%/final.gds: $(B)/%/fill.sum
 
 # ECO round on the routed block
 $(B)/%/eco.sum: FORCE $(B)/%/route.odb
-	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl))
+	$(call content_sum,$(B)/$*/route.odb $(SDC_$*) $(call stage_scripts,$*,eco.tcl,eco.tcl) $(TIMING_VIEWS_$*))
 
 $(B)/%/eco.odb: $(B)/%/eco.sum
 	$(call run_stage,$*,eco)

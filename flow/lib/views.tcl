@@ -18,10 +18,13 @@ if {$stage in {route eco final}} {
 file mkdir $block_dir/views
 write_timing_model -corner $corner -library_name ${block}_$corner $block_dir/views/${block}_$corner.lib
 
-# Give the view's clock tree arcs the latency of the flip-flops, which sit
-# behind the partition's clock gates, where write_timing_model stops at the
-# gates and the early banks. The top's tree balances its own flip-flops
-# against these arcs.
+# Give the view's clock tree arcs the earliest and latest arrival of clk at
+# the registers and banks behind the clock gates, where write_timing_model
+# stops at the gates. The top's tree balances its own flip-flops against
+# these arcs.
+# At the top, the partitions' clk pins are left out, since their trees are
+# in their own views, and so are the TAP and coefficient registers, which
+# have no arrival of clk. The other clocks' arcs stay as written.
 proc clock_edge_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 6 $pin]
   set time {([-0-9.eE]+)}
@@ -35,7 +38,10 @@ proc clock_edge_arrival {pin} {
 
 set source [clock_edge_arrival [get_ports clk]]
 set latencies {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "dmu_stripe"} {
+    continue
+  }
   lappend latencies [expr {[clock_edge_arrival $pin] - $source}]
 }
 if {[llength $latencies] == 0} {
@@ -51,8 +57,11 @@ close $file
 set kind ""
 set offset ""
 set patched {}
+set pin_name ""
 foreach line $lines {
-  if {[regexp {timing_type : (min_clock_tree_path|max_clock_tree_path);} $line -> kind]} {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin_name]} {
+    set kind ""
+  } elseif {$pin_name eq "clk" && [regexp {timing_type : (min_clock_tree_path|max_clock_tree_path);} $line -> kind]} {
     set offset ""
   } elseif {$kind ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
     set values [split $numbers ,]
@@ -68,7 +77,7 @@ foreach line $lines {
   lappend moved_lines $line
 }
 if {[dict size $patched] != 2} {
-  error "views: found [dict size $patched] of the two clock tree path arcs in $view_file"
+  error "views: found [dict size $patched] of the two clock tree path arcs of clk in $view_file"
 }
 set file [open $view_file w]
 puts -nonewline $file [join $moved_lines \n]
