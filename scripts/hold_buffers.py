@@ -2,6 +2,7 @@
 """Hold-buffer area of both levels."""
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 
@@ -9,6 +10,9 @@ from check_floorplan import read_lef
 from figures import Check, read_layout
 
 HOLD_NAME = re.compile(r"hold\d+")
+
+# Each stage's database, and the sum of the stage that reads it
+CHAIN = [("place.odb", "cts.sum"), ("cts.odb", "route.sum"), ("route.odb", "eco.sum"), ("eco.odb", "final.sum")]
 SURVIVING_SHARE = 0.9
 
 
@@ -19,10 +23,37 @@ def cell_area(macros, master):
     return cell["size"][0] * cell["size"][1]
 
 
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_descent(check, name, placed_def, final_def):
+    """Follow the stage chain from the placed to the final database by the
+    content digests that each stage's sum recorded for its input."""
+    folder = os.path.dirname(placed_def)
+    if os.path.dirname(final_def) != folder:
+        raise ValueError(f"{placed_def} and {final_def} are not in one build folder")
+    for database, stage_sum in CHAIN:
+        sum_path = os.path.join(folder, stage_sum)
+        database_path = os.path.join(folder, database)
+        with open(sum_path) as stream:
+            recorded = [line.split() for line in stream if line.rstrip().endswith("/" + database)]
+        if len(recorded) != 1:
+            raise ValueError(f"{sum_path} names {database} {len(recorded)} times, expected once")
+        if recorded[0][0] != file_digest(database_path):
+            raise ValueError(f"{database_path} is not the input that {sum_path} was built from, "
+                             f"so {placed_def} and {final_def} come from different runs")
+    check.progress(f"{name}: the final layout descends from the placed one by content "
+                   f"({', '.join(stage_sum for _, stage_sum in CHAIN)})")
+
+
 def level_figures(check, name, placed_def, final_def, macros, delay_pattern):
     check.progress(f"{name}: reading {placed_def} and {final_def}")
-    if os.path.getmtime(placed_def) > os.path.getmtime(final_def):
-        raise ValueError(f"{placed_def} is newer than {final_def}, so they come from different runs")
+    check_descent(check, name, placed_def, final_def)
     _, placed = read_layout(placed_def)
     _, final = read_layout(final_def)
 
