@@ -1,15 +1,15 @@
 Integration guide
 =================
 
-You receive ``dmu_top`` as a hard block of 6,226.6 x 1,062.2 um in the shape of
+You receive ``dmu_top`` as a hard block of 6,228.5 x 1,062.2 um in the shape of
 an L. Four ``dmu_stripe`` partitions stand in a row along its south edge, and
 the top's own logic fills the strip above them west of the notch. The notch at
 the northeast corner is left empty for the OTP trim macro and the charge pump.
 This page gives what you need to place the block, connect it and run its test.
 The ports and their behaviour are described in the interface page.
 
-Measured figures on this page come from the final layouts of release 1.2 and
-from run record "Run 17: release 1.2 sign-off". Figures that rest on the
+Measured figures on this page come from the final layouts of release 1.3 and
+from run record "Run 21: release 1.3 sign-off". Figures that rest on the
 typical corner alone are marked as estimates.
 
 Outline
@@ -22,14 +22,15 @@ Outline
    * - Item
      - Size or position (um, origin at the southwest corner)
    * - Die, bounding box
-     - 6,226.56 x 1,062.18 (6,613,728 um2)
+     - 6,228.48 x 1,062.18 (6,615,767 um2)
    * - Notch
-     - x 4,669.92 to 6,226.56, y 846.72 to 1,062.18 (1,556.64 x 215.46)
+     - x 4,671.36 to 6,228.48, y 846.72 to 1,062.18 (1,557.12 x 215.46)
    * - Partitions ``u_stripe0`` to ``u_stripe3``
-     - 1,531.68 x 771.12 each, at x = 19.68, 1,571.52, 3,123.36 and 4,674.72,
+     - 1,532.16 x 771.12 each, at x = 19.68, 1,572.00, 3,124.32 and 4,676.16,
        y = 30.24, orientation R0
    * - Channels and east and west margins
-     - 20.16 (19.68 at the west margin)
+     - 20.16 (19.68 at the west margin and between ``u_stripe2`` and
+       ``u_stripe3``)
    * - South margin
      - 30.24, for the pixel outputs and the supply buses
    * - Routing corridor above the partitions
@@ -39,8 +40,8 @@ Outline
 
 In ``dmu_top.lef`` the macro's SIZE is the bounding box. The OVERLAP layer and
 the obstruction of every routing layer are one polygon each, the L without the
-notch: (0, 0), (6,226.56, 0), (6,226.56, 846.72), (4,669.92, 846.72),
-(4,669.92, 1,062.18), (0, 1,062.18). On Metal4 the polygon also leaves a slot
+notch: (0, 0), (6,228.48, 0), (6,228.48, 846.72), (4,671.36, 846.72),
+(4,671.36, 1,062.18), (0, 1,062.18). On Metal4 the polygon also leaves a slot
 above each of stripe 3's pixel inputs (see Pins). You can therefore place your
 own macros in the notch and route there on any layer. Nothing of the block (no cell, pin,
 wire or supply strap) lies in the notch, which the hand-off checks when it
@@ -64,21 +65,21 @@ buses.
      - Order
    * - clk, rst_n
      - north
-     - x 3,113.28 and 3,115.68
+     - x 3,114.24 and 3,116.64
      - clk to the west
    * - Pixel inputs, stripes 0, 1 and 2
      - north
-     - x 382.08 to 458.88, 1,933.92 to 2,010.72 and 3,485.76 to 3,562.56
+     - x 382.08 to 458.88, 1,934.40 to 2,011.20 and 3,486.72 to 3,563.52
      - West to east at a 2.4 um pitch: pix_in_data (low bit first),
        pix_in_ready, pix_in_sof, pix_in_valid
    * - Pixel inputs, stripe 3
      - notch's lower edge
-     - x 5,037.12 to 5,113.92, pin centre y 845.94
+     - x 5,038.56 to 5,115.36, pin centre y 845.94
      - As for the other stripes
    * - Pixel outputs, stripes 0 to 3
      - south
-     - x 513.60 to 558.24, 2,065.44 to 2,110.08, 3,617.28 to 3,661.92 and
-       5,168.64 to 5,213.28
+     - x 514.08 to 558.72, 2,066.40 to 2,111.04, 3,618.72 to 3,663.36 and
+       5,170.56 to 5,215.20
      - West to east at a 1.44 um pitch: pix_out_valid, pix_out_sof,
        pix_out_data (low bit first)
    * - Coefficient stream, JTAG, scan and test
@@ -119,9 +120,9 @@ the edge, so you can feed every tap with a straight TopMetal2 wire from the
 south. Connect your supply to those pins alone, because the block's drop was
 measured with ideal sources there. The top's power grid stage draws the taps
 together with the grid, so every layout that the flow builds has them. It
-spreads them evenly over the die's width, so in release 1.2 every tap but the
-westmost stands 9 to 83 um further west than in release 1.1. A chip feed
-drawn for release 1.1 must be moved to the pins below.
+spreads them evenly over the die's width, so in release 1.3 every tap but the
+two westmost stands 0.48 to 1.92 um further east than in release 1.2. A chip
+feed drawn for release 1.2 must be moved to the pins below.
 
 .. list-table::
    :header-rows: 1
@@ -132,34 +133,34 @@ drawn for release 1.1 must be moved to the pins below.
      - Current at the workload (estimate: typical corner)
    * - VDD
      - 10.56 to 34.56
-     - 11.2 mA
+     - 12.73 mA
    * - VSS
      - 679.68 to 703.68
-     - 20.9 mA
+     - 24.38 mA
    * - VDD
-     - 1,371.36 to 1,395.36
-     - 16.2 mA
+     - 1,371.84 to 1,395.84
+     - 19.57 mA
    * - VSS
-     - 2,063.52 to 2,087.52
-     - 20.2 mA
+     - 2,064.00 to 2,088.00
+     - 23.57 mA
    * - VDD
-     - 2,755.20 to 2,779.20
-     - 18.5 mA
+     - 2,756.16 to 2,780.16
+     - 21.37 mA
    * - VSS
-     - 3,446.88 to 3,470.88
-     - 18.1 mA
+     - 3,447.84 to 3,471.84
+     - 21.17 mA
    * - VDD
-     - 4,138.08 to 4,162.08
-     - 19.1 mA
+     - 4,139.04 to 4,163.04
+     - 22.15 mA
    * - VSS
-     - 4,830.72 to 4,854.72
-     - 15.3 mA
+     - 4,832.16 to 4,856.16
+     - 17.78 mA
    * - VDD
-     - 5,545.92 to 5,569.92
-     - 19.9 mA
+     - 5,547.36 to 5,571.36
+     - 23.25 mA
    * - VSS
-     - 6,189.12 to 6,213.12
-     - 10.3 mA
+     - 6,191.04 to 6,215.04
+     - 12.07 mA
 
 Keep each feed within its pin's 24 um width where it crosses the die's edge.
 The VDD columns pass the VSS bus and the VSS margin strip (y 4.13 to 7.88 um)
@@ -183,14 +184,14 @@ inside the partition, measured from the south ends of its TopMetal1 straps, and
 0.9% at the top, measured from the taps. The two drops add, so their sum at
 each partition is held to 1.6%. The two budgets take the whole limit, measured
 from the taps, and the drop in your grid up to the taps comes on top. In
-release 1.2 the top's worst cell sees 0.37% (VDD, in the corridor under the
-notch), and inside the partitions the two drops add up to at most 0.30% (VDD,
-``u_stripe3``). Your grid may therefore drop up to 1.23% of the supply at the
-workload's power (1.54% at 1.25 times that power) before any cell of the block
-is past the limit. The block draws 101.8 mW at
-the workload (estimate: typical corner), of which the four partitions take
-97.0 mW. The drops and the power come from the sign-off runs of both levels
-in run record "Run 17: release 1.2 sign-off".
+release 1.3 the top's worst cell sees 0.30% (VDD, in the corridor above
+``u_stripe1``), and inside the partitions the two drops add up to at most
+0.38% (VDD, ``u_stripe3``), which is the larger of the two. Your grid may
+therefore drop up to 1.22% of the supply at the workload's power (1.53% at
+1.25 times that power) before any cell of the block is past the limit. The
+block draws 118.9 mW at the workload (estimate: typical corner), of which the
+four partitions take 113.3 mW. The drops and the power come from the sign-off
+runs of both levels in run record "Run 21: release 1.3 sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -198,21 +199,21 @@ in run record "Run 17: release 1.2 sign-off".
 
    * - Drop at workload power
      - Budget
-     - Release 1.2 (estimate: typical corner)
+     - Release 1.3 (estimate: typical corner)
    * - Partition
      - 0.7%
-     - 0.17% on VDD, 0.16% on VSS
+     - 0.23% on VDD, 0.23% on VSS
    * - Top, from the taps
      - 0.9%
-     - 0.37% on VDD, 0.24% on VSS
+     - 0.30% on VDD, 0.27% on VSS
    * - Sum at the worst partition (``u_stripe3`` on VDD, ``u_stripe0`` on VSS)
      - 1.6%
-     - 0.30% on VDD, 0.25% on VSS
+     - 0.38% on VDD, 0.33% on VSS
 
-At 1.25 times the workload's power the most loaded tap carries 26.1 mA, which
-is 1.09 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
-the most loaded TopVia2 array carries 0.43 mA a cut against 10 mA (``make
-tap-currents``, run record "Run 17: release 1.2 sign-off").
+At 1.25 times the workload's power the most loaded tap carries 30.5 mA, which
+is 1.27 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and
+the most loaded TopVia2 array carries 0.50 mA a cut against 10 mA (``make
+tap-currents``, run record "Run 21: release 1.3 sign-off").
 
 Fill and density
 ----------------
@@ -243,7 +244,7 @@ The top's GDS draws its L outline on prBoundary (189/0). The kit's density
 rules take that outline as the area of the design, so they judge the block
 inside the L and leave the notch out. Global density of each level inside its
 own outline, from the kit's density rules in the release sign-off runs (run
-record "Run 18: the top's density closed"):
+record "Run 21: release 1.3 sign-off"):
 
 .. list-table::
    :header-rows: 1
@@ -256,56 +257,56 @@ record "Run 18: the top's density closed"):
      - Maximum
      - Top below the maximum
    * - Activ
-     - 35.76%
-     - 38.47%
+     - 35.79%
+     - 38.45%
      - 35%
      - 55%
-     - 16.5 points
+     - 16.6 points
    * - GatPoly
-     - 24.13%
-     - 21.17%
+     - 24.07%
+     - 21.26%
      - 15%
      -
      -
    * - Metal1
-     - 36.70%
-     - 39.60%
+     - 41.91%
+     - 39.89%
      - 35%
      - 60%
-     - 20.4 points
+     - 20.1 points
    * - Metal2
-     - 37.54%
-     - 38.61%
+     - 37.52%
+     - 38.69%
      - 35%
      - 60%
-     - 21.4 points
+     - 21.3 points
    * - Metal3
-     - 38.84%
+     - 38.71%
      - 38.55%
      - 35%
      - 60%
      - 21.5 points
    * - Metal4
-     - 40.44%
-     - 40.01%
+     - 40.59%
+     - 39.91%
      - 35%
      - 60%
-     - 20.0 points
+     - 20.1 points
    * - Metal5
-     - 40.62%
-     - 38.99%
+     - 40.72%
+     - 39.06%
      - 35%
      - 60%
-     - 21.0 points
+     - 20.9 points
    * - TopMetal1
-     - 35.47%
-     - 35.62%
+     - 35.46%
+     - 35.63%
      - 25%
      - 70%
      - 34.4 points
    * - TopMetal2
      - 30.31%
-     - 46.15%
+     - 46.14%
      - 25%
      - 70%
      - 23.9 points
@@ -313,12 +314,14 @@ record "Run 18: the top's density closed"):
 Every rule of the kit's density deck passes at both levels, every 800 x 800
 um window included (25% to 75% on the metals, 25% to 65% on Activ). The
 rules count the notch as empty, so the windows of the top row that reach
-into it are the block's thinnest: by an own estimate that places the windows
-as the kit's rules do, they hold 26.4% to 28.4% on Metal2 to Metal5, 26.7%
-on Activ and 25.25% on Metal1 (x 5,426.6 to 6,226.6 um, y 262 to 1,062 um).
-What you place and fill in the notch only adds to them. Your chip's global
-density follows from the block's figures, weighted by its 6,278,334 um2
-inside the L, and from your own layout.
+into it are the block's thinnest. By an own estimate that places the windows
+as the kit's rules do (``scripts/density_windows.py`` on the release 1.3
+GDS), the thinnest windows are those from x 4,800 to 5,600 um and at the
+east edge (x 5,428.5 to 6,228.5 um), both from y 262 to 1,062 um. They hold
+26.46% on Metal2, 27.26% on Metal3, 28.23% on Metal4 and 28.34% on Metal5 in
+the first, and 26.76% on Activ and 28.92% on Metal1 in the second, against
+25%. What you place and fill in the notch only adds to them. Your chip's global density follows from the block's figures, weighted
+by its 6,280,270 um2 inside the L, and from your own layout.
 
 The top's rows hold cells only where its logic stands: stretches of row with
 no cell over 100 um, beyond 50 um beside each cell, were taken out, and
@@ -594,10 +597,14 @@ mode and compares the worst slack with the sign-off run of the same layout,
 and fails where the two disagree. The partition's files carry the same names
 with ``dmu_stripe``. You need them only to time the block flat. The partition
 has no jtag mode and no TAP file. Its timing views give the earliest and
-latest clock latency of its flip-flops, behind its clock gates, as the clk
-pin's clock tree arcs, so a tree that takes these arcs as the pin's latency
-balances against the partition's registers (specification, section "Clock
-insertion delays").
+latest clock latency of its registers and SRAM banks, behind its clock
+gates, as the clk pin's clock tree arcs, so a tree that takes these arcs as
+the pin's latency balances against the partition's registers
+(specification, section "Clock insertion delays"). The top's views give
+the latency of the top's own clk registers in the same way, which leaves
+out the partitions' registers, up to 0.25 ns earlier at the slow corner
+(the insertion delay table under Clocks). Their coef_clk and jtag_tck arcs
+are as the timer writes them.
 
 .. list-table::
    :header-rows: 1
@@ -635,22 +642,23 @@ Open points
 
 - The top's sign-off runs the kit's main DRC rules, as any release of over
   10,000 cells does. ``make signoff-extra`` runs the top's whole sign-off with
-  the extra rules as well. On the release 1.2 layout it gave SIGNOFF PASS,
-  and its drc found no marker on any of the 590 main, 272 extra and 7
-  density rule categories (run record "Run 18: the top's density closed").
+  the extra rules as well. On the release 1.3 layout its drc ran the kit's
+  862 main and extra rules and the density rules and found no marker. The
+  run ended OPEN on the throughput goal alone, as the top's sign-off does
+  (run record "Run 21: release 1.3 sign-off").
 - The kit's density rules are judged at both levels, on the filled GDS, and
-  pass. The thinnest window, Metal1 at the east edge under the notch, holds
-  25.25% against 25% (Fill and density).
+  pass. The thinnest 800 um windows, under the notch, hold 26.46% on
+  Metal2 and 26.76% on Activ against 25% (Fill and density).
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants
-  of release 1.2, against bars of 85% and 70%. Two survivors are left. A
+  of release 1.3, against bars of 85% and 70%. Two survivors are left. A
   prefetch slot whose landed flag is not cleared is always refilled before it
   is read, by reasoning, and two proof attempts in release 1.1 ended
   undecided. A core clock gate held open in every cycle changes power alone,
   and the check's proof did not decide it in its time. The top's check
   catches 27 of 30 and 16 of 20 mutants of the whole block, with the
-  partitions as RTL, and run record "Run 17: release 1.2 sign-off" lists its
+  partitions as RTL, and run record "Run 21: release 1.3 sign-off" lists its
   survivors.
 - The SPEF comes from the kit's nominal extraction rules, scaled per corner as
   sign-off does. The kit's separate minimum and maximum rule files give 2.2 to

@@ -452,6 +452,26 @@ repair. Latency stays at 12 cycles, and the scan chains, lockup latches and
 BIST paths are as in release 1.2. The 137 MHz grade is timed on the same
 layouts with CLK_PERIOD at 7.299 ns, in every mode at both corners.
 
+Two changes joined the plan during closure (run record "Run 20: timing
+closed at 6.061 ns"). The partition's timing views give their clock tree
+arcs the latency of the flip-flops behind the clock gates, and the top's
+fixed delay cells on its own branches of clk are gone, since with the views
+extracted as sign-off does they made the top's registers late and the flat
+skew read 1.117 ns. The flow repairs setup 0.05 ns beyond the period at the
+partition and 0.2 ns at the top, for the difference between the views and
+flat timing and for the fill that sign-off's timing doesn't see.
+
+On the release layouts (run record "Run 21: release 1.3 sign-off") every
+class of run 19 passes at 6.061 ns in every mode at both corners. The
+tightest at the partition's slow corner are the SRAM read (+0.183 ns, 96
+ends), the pixel pipeline (+0.263 ns, the blend stage) and the scan outputs
+(+0.316 ns); the partition's reset in shift and capture has +1.244 ns. The
+top's worst is +0.490 ns, and flat timing across the hierarchy gives
++0.108 ns of setup and +0.098 ns of hold. The RTL is unchanged from release
+1.2, so latency, scan, MBIST and the bench's function are too. The block
+draws 118.9 mW at the workload (1.17 times release 1.2's 101.8 mW; estimate:
+typical corner), and the flat skew of clk is 0.479 ns.
+
 Test
 ----
 

@@ -51,6 +51,20 @@ otherwise by the flow's own timer, which now times what sign-off times.
      - +0.131
      -
      -
+   * - f
+     - the partition's views give the flip-flops' latency; the top's delay
+       cells removed; flat timing and skew
+     - see the record
+     -
+     -
+     -
+   * - g
+     - setup repaired 0.05 ns (partition) and 0.2 ns (top) beyond the
+       period; sign-off (the release layouts, run 21)
+     - +0.183
+     - +0.126
+     - +0.490
+     - +0.109
 
 Try a: the flow's repair in capture and shift gave the partition's reset
 bypass a tree of sg13g2_buf_8 and buf_2, 2.1 ns from the port where it had
@@ -84,3 +98,20 @@ from A_CLK alone, so both clock pins of a bank now share one buffer. The
 flat checks then found the leaf buffers that had driven the banks left
 without a load, and unannotated; they and any buffer above them that the
 move empties are removed.
+
+Try f answers the requirement on the partition's view latency. The views now
+set their clock tree arcs to the earliest and latest latency of the
+flip-flops behind the partition's clock gates, measured in each view's own
+session, which on this layout moves them by under 1 ps. With the views
+extracted as sign-off does, the top's fixed delay cell on each of its own
+branches of clk had made the top's registers up to 0.8 ns late, and the flat
+skew of clk read 1.117 ns at the slow corner; with the cells removed and the
+top's tree balanced against the views, 0.479 ns (``make clock-skew``).
+
+Try g: flat timing across the hierarchy then missed by 0.042 ns on
+scan_out[15] at the slow corner, where each level alone passed. The flow now
+repairs setup 0.05 ns beyond the period at the partition and 0.2 ns at the
+top, for the difference between the views and flat timing and for the fill
+that sign-off's timing doesn't see, and the flat setup slack became
++0.108 ns. These are the release layouts of run record "Run 21: release 1.3
+sign-off".

@@ -316,3 +316,16 @@ table give the paths, the diagnosis and the fix.
      - 0
      - see the record
      - Run 20
+   * - 21
+     - both
+     - release 1.3, commit c528d3c, at 6.061 ns: make signoff, partition
+       SIGNOFF PASS, top SIGNOFF OPEN on the throughput goal alone (bench
+       fault B-2); 118.9 mW at the workload, 6.4 mW idle; the 137 MHz grade
+       timed on the same layouts
+     - +0.183 (partition), +0.490 (top); +0.108 flat
+     - 0
+     - +0.126, +0.109; +0.098 flat
+     - 1 track at each level
+     - 0
+     - 458,588 and 214,618
+     - Run 21
