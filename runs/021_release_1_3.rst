@@ -35,7 +35,8 @@ Three earlier candidates ran in another clone, on one build:
 - ``make signoff`` on bd0a224 in that clone then failed the own check
   hold-buffers alone: "build/dmu_top/place.def is newer than
   build/dmu_top/final.def, so they come from different runs". The rerun
-  placement had rewritten place.def with the same content. c528d3c makes
+  placement had rewritten place.def, while the final stage, whose input
+  came out the same, had not run again. c528d3c makes
   the check follow the stage chain by the digests in the stages' sums
   instead of the dates (on a copy with route.odb changed by one byte it
   fails with "route.odb is not the input that eco.sum was built from"),
@@ -169,8 +170,8 @@ The partition's worst check is the SRAM read, which the bank's early clock
 answers: the bank's clock pins now arrive at 2.72 to 3.02 ns at the slow
 corner against the partition's flip-flops at 3.04 to 3.30 ns. The top's
 worst is a pixel output of partition 0, which leaves the partition 2.46 ns
-after its clock pin and crosses the top's delay cell and hold buffer to
-the pin.
+after its clock pin and crosses the top's port buffer, a delay cell since
+hold repair, and a hold buffer to the pin (0.33 and 0.73 ns).
 
 Flat timing across the hierarchy (``make flat-timing``, both levels' final
 netlists with the flow's parasitics scaled per corner), every mode at the
@@ -336,8 +337,9 @@ which sign-off's goals check judged, and 101.83 mW in release 1.2 at
   the same 6.6 us at 100 MHz, so the frame start pause grows from 904 to
   1,085 cycles and the run from 28,560 to 29,145 cycles (+2.0%), and the
   gated core clocks stop for a larger share of them;
-- the partition's clock tree rose 10.5%, less than the clock, because each
-  SRAM bank hangs on one buffer and the emptied leaf buffers are gone;
+- the partition's clock tree rose 10.5%, less than the clock; its cells
+  changed too, since each bank now hangs on one buffer and the leaf buffers
+  that this emptied were removed;
 - the top's combinational power rose 33%: repair at 6.061 ns in every mode
   on the corner's parasitics gave the top's long wires larger repeaters,
   and its cell area grew from 206,836 to 214,618 um2 (+3.8%); the
