@@ -286,8 +286,9 @@ module dmu_tb;
       if (sb.line_last_out[k + 37] > end_cycle)
         end_cycle = sb.line_last_out[k + 37];
     end
-    rate = real'(STRIPES * STRIPE_WIDTH * 36) / real'(end_cycle - start_cycle + 1) * 137.0;
+    rate = real'(STRIPES * STRIPE_WIDTH * 36) / (real'(end_cycle - start_cycle + 1) * period_ns) * 1000.0;
     $display("FIGURE mpixel_per_s %0.1f", rate);
+    $display("FIGURE pixels_per_cycle %0.3f", real'(STRIPES * STRIPE_WIDTH * 36) / real'(end_cycle - start_cycle + 1));
 
     // Frame gap: cycles with pix_in_ready[0] low from the last pixel of the
     // first frame to the acceptance of the second frame's pixel 2, which
