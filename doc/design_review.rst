@@ -445,7 +445,11 @@ names the run that covers it.
        ``FIGURE mpixel_per_s 548.0``, and sign-off's goal of at least
        660 Mpixel/s fails on it.
      - major
-     - The bench is locked and is not mended. The figure is 4.00 pixels a
-       cycle, 660 Mpixel/s at 165 MHz, and the goal stays open in the
-       testbench's pending list with that reason.
-     - ``+test=workload`` at 6.061 ns (sign-off's bench and goals)
+     - Mended in commit 9380d0d, in release 1.3.1: the workload run divides
+       its pixels by the time they take at ``+period_ns`` and prints its
+       pixels per cycle beside the rate. Nothing else in the bench changed.
+       Release 1.3 had kept the bench locked and the goal open in the
+       testbench's pending list, which has lost that row.
+     - ``+test=workload`` at 6.061 ns (660.0) and at 7.299 ns (548.0), both
+       at 4.000 pixels a cycle; sign-off's bench and throughput goal in run
+       record "Run 22: release 1.3.1 sign-off"

@@ -9,8 +9,11 @@ This page gives what you need to place the block, connect it and run its test.
 The ports and their behaviour are described in the interface page.
 
 Measured figures on this page come from the final layouts of release 1.3 and
-from run record "Run 21: release 1.3 sign-off". Figures that rest on the
-typical corner alone are marked as estimates.
+from run record "Run 21: release 1.3 sign-off". Release 1.3.1 builds the
+same layouts, with equal GDS digests, and mends only a testbench figure; its
+sign-off (run record "Run 22: release 1.3.1 sign-off") gave the same timing,
+power, drop and density figures. Figures that rest on the typical corner
+alone are marked as estimates.
 
 Outline
 -------
@@ -642,24 +645,24 @@ Open points
 
 - The top's sign-off runs the kit's main DRC rules, as any release of over
   10,000 cells does. ``make signoff-extra`` runs the top's whole sign-off with
-  the extra rules as well. On the release 1.3 layout its drc ran the kit's
-  862 main and extra rules and the density rules and found no marker. The
-  run ended OPEN on the throughput goal alone, as the top's sign-off does
-  (run record "Run 21: release 1.3 sign-off").
+  the extra rules as well. On the release 1.3.1 layout its drc ran the kit's
+  862 main and extra rules and the density rules and found no marker, and
+  the run gave SIGNOFF PASS (run record "Run 22: release 1.3.1 sign-off").
 - The kit's density rules are judged at both levels, on the filled GDS, and
   pass. The thinnest 800 um windows, under the notch, hold 26.46% on
   Metal2 and 26.76% on Activ against 25% (Fill and density).
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
-- Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants
-  of release 1.3, against bars of 85% and 70%. Two survivors are left. A
-  prefetch slot whose landed flag is not cleared is always refilled before it
-  is read, by reasoning, and two proof attempts in release 1.1 ended
+- Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants of
+  release 1.3 and 1.3.1, against bars of 85% and 70%, with the partition bench
+  as well; the top bench alone, which binds at a release, catches 26 of 30 and
+  18 of 20, and the partition bench catches four more. Two survivors are left.
+  A prefetch slot whose landed flag is not cleared is always refilled before
+  it is read, by reasoning, and two proof attempts in release 1.1 ended
   undecided. A core clock gate held open in every cycle changes power alone,
-  and the check's proof did not decide it in its time. The top's check
-  catches 27 of 30 and 16 of 20 mutants of the whole block, with the
-  partitions as RTL, and run record "Run 21: release 1.3 sign-off" lists its
-  survivors.
+  and the check's proof did not decide it in its time. The top's check catches
+  27 of 30 and 16 of 20 mutants of the whole block, with the partitions as
+  RTL, and run record "Run 21: release 1.3 sign-off" lists its survivors.
 - The SPEF comes from the kit's nominal extraction rules, scaled per corner as
   sign-off does. The kit's separate minimum and maximum rule files give 2.2 to
   2.8 times the nominal capacitance and agree with no sign-off corner, so they

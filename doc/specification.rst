@@ -472,6 +472,13 @@ top's worst is +0.490 ns, and flat timing across the hierarchy gives
 draws 118.9 mW at the workload (1.17 times release 1.2's 101.8 mW; estimate:
 typical corner), and the flat skew of clk is 0.479 ns.
 
+Release 1.3.1 keeps these layouts byte for byte (equal GDS digests) and
+mends the top bench's throughput figure, which had scaled the pixels per
+cycle by a fixed 137.0 MHz. The workload moves 4.000 pixels a cycle, which
+the bench gives as 660.0 Mpixel/s at 6.061 ns against the goal of at least
+659.9, and both levels are signed off at 165 MHz (run record "Run 22:
+release 1.3.1 sign-off").
+
 Test
 ----
 

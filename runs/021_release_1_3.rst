@@ -102,10 +102,15 @@ The period goal (``period_clk_ns`` at most 6.061) and the power goal
 (``power_mw`` at most 155.0) passed at the top, and the period goal at the
 partition. The lock check compared the locked files at both levels.
 
-Mutants and coverage, the design's own bench alone: the partition caught 29
-of 30 and 19 of 20 (survivors 17 and 106, as in release 1.2) with 99.7% of
-lines and 99.2% of branches; the top caught 27 of 30 and 16 of 20, with
-99.5% of lines and 97.9% of branches.
+Mutants and coverage with every bench: the partition caught 29 of 30 and 19
+of 20 (survivors 17 and 106, as in release 1.2) with 99.7% of lines and
+99.2% of branches; the top caught 27 of 30 and 16 of 20, with 99.5% of
+lines and 97.9% of branches. By the design's own bench alone, which binds at
+a release, the partition caught 26 of 30 and 18 of 20 with 99.3% of lines
+and 98.8% of branches (its ``--release`` run lists survivors 5, 10, 17, 21,
+100 and 106), and the top's figures are the same as above. This paragraph
+first gave the figures with every bench as the own bench's; the reports say
+otherwise.
 
 Timing at 6.061 ns by class
 ---------------------------

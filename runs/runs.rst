@@ -5,7 +5,11 @@ Each row is one run of the flow or of sign-off that decided something. Slack and
 hold are the flow's own reports at the slow and fast corners unless the row says
 sign-off; overflow is the global router's; DRC counts the detailed router's
 violations; area is the standard-cell area without fill. The records beside this
-table give the paths, the diagnosis and the fix.
+table give the paths, the diagnosis and the fix. The flow aims at no overflow;
+from run 20 on it misses that aim by one track at each level, one gcell edge
+over the capacity that the layer adjustments reduce, with free tracks left. The
+miss stands because the detailed routes are clean and sign-off's routing check
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +333,15 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 458,588 and 214,618
      - Run 21
+   * - 22
+     - both
+     - release 1.3.1, commit da8032a, at 6.061 ns: the bench's throughput
+       figure mended (B-2), make signoff, SIGNOFF PASS at both levels,
+       ``--release`` PASS at both levels; GDS digests equal to release 1.3's
+     - +0.183 (partition), +0.490 (top); +0.108 flat
+     - 0
+     - +0.126, +0.109; +0.098 flat
+     - 1 track at each level (aim of none missed; detailed routes clean)
+     - 0
+     - 458,588 and 214,618
+     - Run 22
