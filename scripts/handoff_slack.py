@@ -2,10 +2,11 @@
 """Worst slack of the hand-off views against the sign-off run of the same layout."""
 import argparse
 import csv
-import hashlib
 import json
 import os
 import sys
+
+from file_digest import file_digest
 
 
 def read_slacks(paths):
@@ -37,14 +38,6 @@ def signoff_slacks(report, modes, corners):
     return slacks
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", required=True)
@@ -67,7 +60,7 @@ def main():
                    if os.path.realpath(path) == os.path.realpath(args.layout)), None)
     if signed is None:
         raise ValueError(f"{args.report} names no input {args.layout}")
-    if signed != sha256(args.layout):
+    if signed != file_digest(args.layout):
         raise ValueError(f"{args.report} is of another {args.layout}: run the sign-off of {args.block} again")
 
     handoff = read_slacks(args.handoff)

@@ -2,12 +2,12 @@
 """Hold-buffer area of both levels."""
 import argparse
 import fnmatch
-import hashlib
 import os
 import re
 
 from check_floorplan import read_lef
 from figures import Check, read_layout
+from file_digest import file_digest
 
 HOLD_NAME = re.compile(r"hold\d+")
 
@@ -21,14 +21,6 @@ def cell_area(macros, master):
     if cell is None or cell["size"] is None:
         raise KeyError(f"no LEF size for {master}")
     return cell["size"][0] * cell["size"][1]
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def check_descent(check, name, placed_def, final_def):

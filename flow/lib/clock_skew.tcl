@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/lib/flat_design.tcl
 set check clock_skew
 set main_clock clk
-set max_skew [expr {[info exists ::env(MAX_SKEW_NS)] ? $::env(MAX_SKEW_NS) : 0.6}]
+set max_skew [env_limit MAX_SKEW_NS 0.6]
 set mode func
 set kinds {flip_flops latches sram_clock_pins}
 set kind_names {flip_flops flip-flops latches latches sram_clock_pins {SRAM clock pins}}
@@ -44,12 +44,9 @@ proc widen {range_name group value pin} {
   }
 }
 
-set start [clock seconds]
 if {[catch {
-  puts "$check: reading both levels"
   load_flat
-  link_flat
-  read_mode $mode
+  link_flat $mode
 
   # Take the clocks from the constraints, main clock first, unless CLOCKS names them
   if {[info exists ::env(CLOCKS)]} {

@@ -5,11 +5,17 @@ set flat_dir $::env(FLAT_DIR)
 set figures_dir $::env(FIGURES_DIR)
 file mkdir $flat_dir $figures_dir
 set corners {slow fast}
+set start [clock seconds]
 
 # The kit's extraction rules are nominal only, so the slow corner takes 1.12
 # times their capacitance and the fast corner 0.88 times, as the sign-off run
 # does; resistance stays nominal at both
 set capacitance_scale {slow 1.12 fast 0.88}
+
+# A limit from the environment, else its default
+proc env_limit {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
 
 # JSON text of a string, an object from key and JSON value pairs, and an array
 proc json_string {text} {
@@ -64,6 +70,7 @@ proc scale_parasitics {spef scale target} {
 # Read the kit and both final netlists, and scale both levels' parasitics for
 # each corner; the parasitics must be newer than the netlists
 proc load_flat {} {
+  puts "$::check: reading both levels"
   foreach level {TOP PARTITION} {
     set netlist $::env(${level}_NETLIST)
     set spef $::env(${level}_SPEF)
@@ -90,9 +97,11 @@ proc load_flat {} {
   }
 }
 
-# Link the top with its partitions kept as hierarchy, and annotate each level's
-# parasitics; linking again deletes the constraints and the parasitics
-proc link_flat {} {
+# Link the top with its partitions kept as hierarchy, annotate each level's
+# parasitics and read the top's constraints in one mode, with the clock trees
+# built. Linking again deletes the constraints and the parasitics, so every
+# mode is linked anew.
+proc link_flat {mode} {
   link_design -hier $::block
   set ::partitions {}
   foreach cell [get_cells -filter {is_hierarchical == 1} *] {
@@ -113,10 +122,7 @@ proc link_flat {} {
   if {![regexp {Found 0 unannotated drivers} $text] || ![regexp {Found 0 partially unannotated drivers} $text]} {
     error "parasitics are missing: [string trim $text]"
   }
-}
 
-# Read the top's constraints in one mode, with the clock trees built
-proc read_mode {mode} {
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC_FILE)

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/lib/flat_design.tcl
 set check flat_timing
 set modes $::env(MODES)
-set min_slack [expr {[info exists ::env(MIN_SLACK_NS)] ? $::env(MIN_SLACK_NS) : 0.0}]
+set min_slack [env_limit MIN_SLACK_NS 0.0]
 set path_count 3
 
 # Describe the worst paths that pass a partition's ports
@@ -18,17 +18,14 @@ proc crossing_paths {pins delay corner} {
   return [lrange [lsort -real -index 5 $paths] 0 [expr {$::path_count - 1}]]
 }
 
-set start [clock seconds]
 if {[catch {
-  puts "$check: reading both levels"
   load_flat
   set results {}
   set report $flat_dir/$check.rpt
   file delete $report
 
   foreach mode $modes {
-    link_flat
-    read_mode $mode
+    link_flat $mode
     set ports [get_pins -of_objects [get_cells $partitions]]
     puts "$check: mode $mode, [llength $ports] partition ports"
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/lib/flat_design.tcl
 set check scan_enable_timing
 set mode shift
 set port_name $scan_enable_port
-set min_slack [expr {[info exists ::env(MIN_SLACK_NS)] ? $::env(MIN_SLACK_NS) : 0.0}]
+set min_slack [env_limit MIN_SLACK_NS 0.0]
 set path_count 5
 # The kit's scan flip-flops name their scan enable SCE, as the clock gate does
 set targets {
@@ -61,12 +61,9 @@ proc at {value pin} {
   return [format "%.3f ns at %s" $value $pin]
 }
 
-set start [clock seconds]
 if {[catch {
-  puts "$check: reading both levels"
   load_flat
-  link_flat
-  read_mode $mode
+  link_flat $mode
   set levels [concat top $partitions]
 
   # Lift the case value on the port so that its change is timed
