@@ -172,8 +172,10 @@ been read. A frame start therefore waits for four row loads of 165 words at 10 n
 (6.6 us, about 1,090 cycles of clk at 165 MHz and 900 at 137 MHz), plus the
 copy (about 100 cycles) and the first node-column fetch (about 20 cycles).
 pix_in_ready is low during this pause, which the source's vertical blanking
-must cover. The testbench prints the measured figure as ``frame_gap_cycles``:
-1,085 cycles at 165 MHz, 904 at 137 MHz.
+must cover. The testbench prints the measured figure as ``frame_gap_cycles``.
+Release 1.3.1 gave 1,085 cycles at 165 MHz and 904 at 137 MHz. The copy now
+writes one word more (BLACK_LEVEL), and this release's figure is
+FRAME_START_PAUSE_TBD.
 
 Coefficient stream
 ------------------
@@ -287,6 +289,11 @@ whole word must lie in 16 to 2800 or the write is ignored. A configuration
 packet that runs past address 0xFF does not wrap, and its words beyond 0xFF
 write nothing.
 
+The frame-start copy writes the registers in address order, from CTRL at 0x00
+to BLACK_LEVEL at 0x68, and skips the addresses from 0x02 + P to 0x0F. That
+is 95 words at P = 4, one more than in release 1.3.1, whose copy ended at
+0x67.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 16 12 14 44
@@ -323,6 +330,13 @@ write nothing.
      - 0
      - Cross-talk coefficients {k2[15:8], k1[7:0]} of channel c (0 R, 1 G,
        2 B) in gray band n = gray[9:7]; signed, in units of 1/128
+   * - 0x68
+     - BLACK_LEVEL
+     - [9:0]
+     - 0
+     - Black-level guard. A subpixel whose own gray level is below this value
+       leaves unchanged, at the same latency, while the pixel's other
+       channels are corrected. At 0 no subpixel is guarded.
 
 The partition receives the same map over its ``cfg_`` bus (address [6:0], data
 [15:0]).

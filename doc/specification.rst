@@ -59,11 +59,27 @@ Cross-talk mix
    (for R: G and B; for G: R and B; for B: R and G):
    X = 128 B + k1 B1 + k2 B2, a signed 24-bit value in units of 1/8192 code.
 
+Black-level guard
+   A subpixel with g < BLACK_LEVEL is guarded, and its X is taken as 0. A
+   subpixel with g >= BLACK_LEVEL is not guarded, so one at exactly
+   BLACK_LEVEL is corrected as usual.
+
 Add and clamp
    corr = (X + 4096) >>> 13, and the output is g + corr clamped to 0 to 1023.
-   With CTRL[0] clear the output is g.
+   A guarded subpixel has corr = 0 and therefore leaves with g. With CTRL[0]
+   clear the output is g, whatever BLACK_LEVEL holds.
 
-Each channel uses its own gray level for plane select, blend weight and band.
+Each channel uses its own gray level for plane select, blend weight, band and
+guard.
+
+The guard keeps black subpixels black whatever the calibration data hold.
+PLANE_LEVEL[0] resets to 0, so a gray level of 0 to 15 takes lo = 0 and hi = 1,
+and with CURVE[0] = 0 it takes plane 0's offset in full. A positive offset
+there would lift a subpixel of code 0 above black. The guard acts on each
+channel alone. The other channels of the pixel are corrected as before, and
+their cross-talk mix still takes the guarded channel's B. BLACK_LEVEL = 0
+guards no subpixel, and every output value is then as in release 1.3.1.
+BLACK_LEVEL = 1023 guards every gray level but 1023, which is still corrected.
 
 Partition pipeline
 ------------------
@@ -81,7 +97,8 @@ t+12, so the latency is fixed at 12 cycles.
      - Work
    * - 0
      - ``dmu_stripe_ctrl``
-     - Pin registers and input buffer; issue decision; x and y counters
+     - Pin registers and input buffer; issue decision; x and y counters;
+       black-level compare
    * - 1
      - ``dmu_plane_interp``
      - Plane bracket from gi, blend weight and cross-talk band lookup
@@ -105,7 +122,7 @@ t+12, so the latency is fixed at 12 cycles.
      - Cross-talk products
    * - 8
      - ``dmu_xtalk_mix``
-     - Sum X
+     - Sum X, or 0 for a guarded subpixel
    * - 9
      - ``dmu_xtalk_mix``
      - Rounding and add to g
@@ -115,6 +132,16 @@ t+12, so the latency is fixed at 12 cycles.
    * - 11
      - ``dmu_stripe_ctrl``
      - Output registers
+
+The black-level guard adds no stage, so the latency stays at 12 cycles. As a
+pixel issues from the input buffer in stage 0, each channel's g is compared
+with BLACK_LEVEL. The three flags (``guard_pipe`` in ``dmu_stripe_ctrl``)
+travel with the pixel through stages 1 to 8 on the stage gates' clocks. At
+stage 8 the X register of a flagged channel (``mix_s9`` in ``dmu_xtalk_mix``)
+loads 0 in place of 128 B + k1 B1 + k2 B2. BLACK_LEVEL, like every active
+register, is written only by the frame-start copy, which runs outside a frame
+with every pipeline empty. Every pixel of a frame therefore sees one value,
+and a write inside a frame takes effect at the next frame start.
 
 Memories and node cache
 -----------------------
@@ -1047,9 +1074,9 @@ valid-only gate hold an old value in cycles in which nothing reads them.
      - Opens when
      - Kind
    * - ``u_ctrl.g_stage_gate[k]``, k = 0 to 10
-     - Stage k+1 of the pipeline in every channel, with slot and fx; stage 11
-       is ``pix_out_data``
-     - 1,011
+     - Stage k+1 of the pipeline in every channel, with slot and fx, and the
+       guard flags for k = 0 to 7; stage 11 is ``pix_out_data``
+     - 1,035
      - A pixel is in stage k (k = 0: a pixel issues)
      - Valid only
    * - ``u_ctrl.g_ring[e]``, e = 0 to 9
@@ -1129,8 +1156,8 @@ valid-only gate hold an old value in cycles in which nothing reads them.
      - A start, a run, the finish pulse
      - Exact
    * - ``u_cfg`` register gates
-     - LINES, PLANE_LEVEL, CURVE and XTALK
-     - 932
+     - LINES, PLANE_LEVEL, CURVE, XTALK and BLACK_LEVEL
+     - 942
      - A write to the register
      - Exact
 
@@ -1202,8 +1229,8 @@ through a gate, listed below.
      - Bits
    * - ``u_shadow_regs.u_write_gate``
      - a write to the register map
-     - CTRL, LINES, PLANE_LEVEL, CURVE, XTALK
-     - 933
+     - CTRL, LINES, PLANE_LEVEL, CURVE, XTALK, BLACK_LEVEL
+     - 943
    * - ``u_shadow_regs.u_copy_gate``
      - the copy issues a register
      - ``cfg_addr``, ``cfg_data``
@@ -1268,7 +1295,7 @@ through a gate, listed below.
 The register map of the shadow registers is clocked only by a
 configuration write to it, and the word that the frame-start copy broadcasts
 only while the copy issues. Both enables are the registers' own load
-conditions. Between configuration packets and frame starts the 956
+conditions. Between configuration packets and frame starts the 966
 flip-flops receive no clock edge. The copy's own control (busy, issue, done,
 address and settle count) stays on clk, because it must see each frame
 start.
@@ -1323,6 +1350,83 @@ state, against 9.5 mW for all of the top's registers at the workload in
 release 1.1. The tree to the partitions and to the gates stays, and
 at the workload it takes 3.1 mW of the top's 5.9 mW (estimate: typical
 corner).
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds the black-level guard to release 1.3.1's layouts as a
+functional ECO. You start from release 1.3.1's routed databases, the
+partition's final layout first and then the top's. The frozen RTL and flow stay
+as they are, and ``make`` still builds release 1.3.1 from them. The change to
+the RTL, the reference model and the benches is a set of patches in ``eco/``,
+which make applies to a copy of them in ``build/guard/src``. The ECO's targets
+and files are named ``guard`` (``make guard``, ``build/guard/LEVEL``), to keep
+them apart from the flow's stage ``eco``, which is the closure round on a
+routed block.
+
+At each level the patched RTL is synthesized as the flow synthesizes it. That
+netlist is the reference of sign-off's equivalence check and gives the new
+registers their names. The new logic between registers is written as a small
+module of its own (``flow/guard/LEVEL_patch.sv``), synthesized with the same
+settings, and bound to the released netlist at register pins: the input
+buffer's entries, the configuration pin registers and the mix registers in the
+partition, the parser's write registers and the copy's state registers at the
+top. Where the function of a released register changes, its old input net
+becomes an input of the module and the register takes the module's output. A
+script (``scripts/guard_eco.py``) turns this into cell edits of the routed
+database:
+
+- Every start cell keeps its place. A new cell goes into a run of filler cells
+  next to the logic that it serves, the filler cells under it are removed, and
+  the rest of the run is filled again. Sign-off's frozen check leaves filler
+  cells out, so the removed ones are listed in the edit's summary
+  (``build/guard/LEVEL/edit.json``), not among its exceptions.
+- A new register is a scan flip-flop. It takes its clock from a leaf net of its
+  clock gate's tree that has a spare load within 25 um, or else from a new
+  leaf buffer of that tree, and its reset and scan enable from nets of its
+  module's registers with a spare load. It is stitched into a chain after a
+  register of the same clock near it. At the top every one of the 20 chains
+  then stays within 3% of the mean length, the lockup latches are unchanged,
+  and the chain-order file is written again.
+- The router reroutes only the nets whose pins changed (incremental global and
+  detailed routing). The antennas are checked on the result.
+- The pins that the edit connected are timed at the fast corner in every mode.
+  Each pin under the flow's hold margin of 0.1 ns gets a delay cell ahead of it
+  in a second, smaller edit.
+- The GDS and the level's metal fill are made again from the new layout, and
+  sign-off checks the density.
+
+The partition's ECO comes first. Its abstract (LEF) must equal release 1.3.1's,
+and the build stops if it does not. The top's ECO reads the changed partition's
+timing views, GDS and chain file. Each level has its own sign-off configuration
+(``signoff/dmu_stripe_guard.toml`` and ``signoff/dmu_top_guard.toml``) with
+release 1.3.1's locked limits. Its frozen table starts from release 1.3.1's
+database of that level and keeps the ports, pins, pin order, outline and
+placement. The targets are release 1.3.1's, and the cells added may be at most
+2% of the level's placed cells in release 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Partition
+     - Top
+   * - Period of clk
+     - 6.061 ns (165 MHz)
+     - 6.061 ns (165 MHz)
+   * - Bench throughput
+     -
+     - at least 659.9 Mpixel/s
+   * - Power at the workload
+     -
+     - at most 155.0 mW
+   * - Cells added
+     - at most 515
+     - at most 233
+   * - Start cells moved
+     - 0
+     - 0
 
 Budgets
 -------
