@@ -99,15 +99,20 @@ stage_scripts = flow/lib/flow.tcl $(addprefix flow/lib/,$(2)) $(addprefix flow/$
 $(B)/%/synth.sum: FORCE $$(VIEW_DEPS_$$*)
 	$(call content_sum,$(RTL_FILES) $(SDC_$*) tools/synth.tcl $(CELL_LIB_slow) $(MACRO_LIBS_$*_slow) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*),$(RTL_FILES) $(DONT_USE_CELLS))
 
+# Synthesize a design into the target: design, sources, constraints, macro
+# Liberty, macro LEFs, log
+define synthesize
+	@DESIGN=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) SDC_DIR=/opt/signoff \
+	LIB_FILES="$(CELL_LIB_slow) $(4)" LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(5)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) NETLIST=$@.new \
+	$(SYNTHESIS) > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@mv $@.new $@
+	@grep -E '^(cells|registers|area|worst slack) ' $(6)
+endef
+
 $(B)/%/synth.v: $(B)/%/synth.sum
 	@echo "synthesis of $*"
-	@DESIGN=$* RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_$*) SDC_DIR=/opt/signoff \
-	LIB_FILES="$(CELL_LIB_slow) $(MACRO_LIBS_$*_slow)" \
-	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*)" \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) NETLIST=$@.new \
-	$(SYNTHESIS) > $(B)/$*/synth.log 2>&1 || { tail -20 $(B)/$*/synth.log; exit 1; }
-	@mv $@.new $@
-	@grep -E '^(cells|registers|area|worst slack) ' $(B)/$*/synth.log
+	$(call synthesize,$*,$(RTL_FILES),$(SDC_$*),$(MACRO_LIBS_$*_slow),$(MACRO_LEFS_$*),$(B)/$*/synth.log)
 
 # Floorplan, scan replacement and power grid
 $(B)/%/floorplan.sum: FORCE $(B)/%/synth.v
@@ -184,15 +189,20 @@ FILL_INPUTS_dmu_stripe = flow/dmu_top/setup.tcl
 $(B)/%/fill.sum: FORCE $(B)/%/unfilled.gds
 	$(call content_sum,$(B)/$*/unfilled.gds $(B)/$*/final.def scripts/fill_gds.py $(KIT_FILLER) $(FILL_INPUTS_$*),$(FILL_OPTIONS_$*))
 
-$(B)/%/final.gds: $(B)/%/fill.sum
-	@echo "fill of $*"
+# Fill the GDS of a level in a folder: level, folder
+define fill_level
+	@echo "fill of $(2)"
 	@start=$$(date +%s); \
-	$(PYTHON) scripts/fill_gds.py --gds $(B)/$*/unfilled.gds --def $(B)/$*/final.def --work $(B)/$*/fill \
-	  $(FILL_OPTIONS_$*) --rects $(B)/$*/fill/rects.txt --out $@.new > $(B)/$*/fill.log 2>&1 \
-	  || { tail -20 $(B)/$*/fill.log; exit 1; }; \
+	$(PYTHON) scripts/fill_gds.py --gds $(2)/unfilled.gds --def $(2)/final.def --work $(2)/fill \
+	  $(FILL_OPTIONS_$(1)) --rects $(2)/fill/rects.txt --out $@.new > $(2)/fill.log 2>&1 \
+	  || { tail -20 $(2)/fill.log; exit 1; }; \
 	mv $@.new $@; \
-	grep -E 'density|left out' $(B)/$*/fill.log; \
-	echo "fill of $* took $$(( $$(date +%s) - start )) s"
+	grep -E 'density|left out' $(2)/fill.log; \
+	echo "fill of $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(B)/%/final.gds: $(B)/%/fill.sum
+	$(call fill_level,$*,$(B)/$*)
 
 # ECO round on the routed block
 $(B)/%/eco.sum: FORCE $(B)/%/route.odb
@@ -244,6 +254,7 @@ CI_STEPS = gpl-dmu_stripe stage-check-dmu_stripe equiv-dmu_stripe early-dmu_stri
   early-dmu_top floorplan-check-dmu_stripe floorplan-check-dmu_top
 
 include tools/equiv.mk
+include flow/guard/guard.mk
 
 .PHONY: ci-flow $(foreach check,equiv early stage-check floorplan-check,$(addprefix $(check)-,$(BLOCKS)))
 
@@ -294,8 +305,9 @@ ci-flow:
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; echo "ci-flow passed"
 
 # Continuous integration: model tests, the bench, coverage and mutants of
-# both levels, the full-height frame, the partition bench and the mutant
-# proofs side by side, then the flow checks
+# both levels, of release 1.3.1 and of the guard ECO's patched sources, the
+# full-height frame, the partition bench and the mutant proofs side by side,
+# then the flow checks
 SIGNOFF_JOBS ?= 7
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -326,9 +338,12 @@ $(addprefix function-,$(BLOCKS)): function-%:
 ci:
 	@mkdir -p $(B)
 	@$(MAKE) --no-print-directory model-test
+	@$(MAKE) --no-print-directory guard-model-test
 	@failed=""; \
 	$(MAKE) --no-print-directory function-dmu_top > $(B)/ci-function-dmu_top.out 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dmu_stripe > $(B)/ci-function-dmu_stripe.out 2>&1 & stripe=$$!; \
+	$(MAKE) --no-print-directory guard-function-dmu_top > $(B)/ci-guard-function-dmu_top.out 2>&1 & guard_top=$$!; \
+	$(MAKE) --no-print-directory guard-function-dmu_stripe > $(B)/ci-guard-function-dmu_stripe.out 2>&1 & guard_stripe=$$!; \
 	$(MAKE) --no-print-directory bench-full-frame > $(B)/ci-full-frame.out 2>&1 & frame=$$!; \
 	{ $(MAKE) --no-print-directory bench-stripe && $(MAKE) --no-print-directory prove-mutants; } \
 	  > $(B)/ci-stripe-proofs.out 2>&1 & proofs=$$!; \
@@ -337,7 +352,10 @@ ci:
 	wait $$stripe || failed="$$failed function-dmu_stripe"; \
 	wait $$frame || failed="$$failed bench-full-frame"; \
 	wait $$proofs || failed="$$failed bench-stripe/prove-mutants"; \
-	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out $(B)/ci-stripe-proofs.out; \
+	wait $$guard_top || failed="$$failed guard-function-dmu_top"; \
+	wait $$guard_stripe || failed="$$failed guard-function-dmu_stripe"; \
+	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out $(B)/ci-guard-function-dmu_top.out \
+	  $(B)/ci-guard-function-dmu_stripe.out $(B)/ci-stripe-proofs.out; \
 	grep -E '^(full_frame|pixels checked|case generated)' $(B)/ci-full-frame.out; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
@@ -345,37 +363,48 @@ ci:
 signoff/dmu_stripe.sources.toml: $(B)/dmu_stripe/final.odb scripts/power_sources.py
 	@$(PYTHON) scripts/power_sources.py --def $(B)/dmu_stripe/final.def --out $@
 
-# Full sign-off: both levels from the RTL to GDS, the partition first, then the
-# own checks on the sign-off reports. The netlist simulations and the
-# full-height frame run beside the sign-off runs. Every step runs, and the
-# summary at the end fails the target on any miss.
+# Full sign-off: both levels from the RTL to GDS and the black-level guard ECO
+# of both, then sign-off of release 1.3.1 and of the ECO side by side, the
+# partition first in each, then the own checks on the sign-off reports. The
+# netlist simulations and the full-height frames run beside the sign-off
+# runs. Every step runs, and the summary at the end fails the target on any
+# miss.
 SIGNOFF_RUN = $(B)/signoff-run
-SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame bench-stripe prove-mutants
-SIGNOFF_STEPS = $(OWN_CHECKS) $(SIGNOFF_SIMS)
+SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame bench-stripe prove-mutants \
+  guard-sim-scan guard-sim-reset guard-sim-mbist guard-sim-tap guard-bench-full-frame guard-bench-stripe guard-model-test
+SIGNOFF_STEPS = $(OWN_CHECKS) $(GUARD_OWN_CHECKS) $(SIGNOFF_SIMS)
+SIGNOFF_LEVELS = $(BLOCKS) $(addsuffix _guard,$(BLOCKS))
 
 # Run one step into its own log and status file
 define signoff_step
 	$(MAKE) --no-print-directory $(1) > $(SIGNOFF_RUN)/$(1).log 2>&1; echo $$? > $(SIGNOFF_RUN)/$(1).status
 endef
 
-.PHONY: signoff signoff-sims
-signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
-	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN)
-	@echo "netlist simulations and the full-height frame, in the background"
-	@$(MAKE) --no-print-directory signoff-sims > $(SIGNOFF_RUN)/sims.out 2>&1 & sims=$$!; \
-	for level in $(BLOCKS); do \
+# Sign-off of some configurations, one after the other
+define signoff_levels
+	for level in $(1); do \
 	  echo "sign-off of $$level"; start=$$(date +%s); \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_RUN)/$$level.log 2>&1; \
 	  grep -E '^(FAIL|OPEN)|^SIGNOFF' $(SIGNOFF_RUN)/$$level.log; \
 	  echo "sign-off of $$level took $$(( $$(date +%s) - start )) s"; \
-	done; \
+	done
+endef
+
+.PHONY: signoff signoff-sims
+signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top guard
+	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN)
+	@echo "netlist simulations and the full-height frames, in the background"
+	@$(MAKE) --no-print-directory signoff-sims > $(SIGNOFF_RUN)/sims.out 2>&1 & sims=$$!; \
+	{ $(call signoff_levels,$(BLOCKS)); } & release=$$!; \
+	{ $(call signoff_levels,$(addsuffix _guard,$(BLOCKS))); } & guard=$$!; \
+	wait $$release; wait $$guard; \
 	mkdir -p $(FIGURES); \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(GUARD_OWN_CHECKS); do \
 	  echo "own check $$check"; \
 	  $(call signoff_step,$$check); \
 	done; \
 	wait $$sims
-	@$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_RUN) --levels $(BLOCKS) --steps $(SIGNOFF_STEPS)
+	@$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_RUN) --levels $(SIGNOFF_LEVELS) --steps $(SIGNOFF_STEPS)
 
 # The top's whole sign-off with the kit's extra DRC rules as well, in a folder
 # of its own; run it after make signoff, whose partition report it reads
@@ -419,16 +448,20 @@ signoff-sims:
 
 # Own checks of the targets that sign-off leaves out, on the final layouts and
 # the sign-off reports of both levels
-FIGURES = $(B)/figures
-FLAT_DIR = $(B)/flat
+FIGURES ?= $(B)/figures
+FLAT_DIR ?= $(B)/flat
 SIGNOFF_OUT_dmu_stripe ?= $(B)/signoff/dmu_stripe
 SIGNOFF_OUT_dmu_top ?= $(B)/signoff/dmu_top
+# Layout folders of the levels that the own checks read
+LEVEL_dmu_stripe ?= $(B)/dmu_stripe
+LEVEL_dmu_top ?= $(B)/dmu_top
+LEVEL_VIEWS ?= $(VIEWS)
 OWN_CHECKS = flat-timing clock-skew scan-enable-timing hold-buffers utilization ir-sum tap-currents supply-taps \
   signoff-idle idle-power
-FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(B)/dmu_top FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
+FLAT_ENV = BLOCK=dmu_top BLOCK_DIR=$(LEVEL_dmu_top) FLOW_DIR=flow SDC_FILE=$(SDC_dmu_top) MACRO_LEFS="$(SRAM_LEF)" \
   LIBS_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBS_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
-  TOP_NETLIST=$(B)/dmu_top/final.v PARTITION_NETLIST=$(B)/dmu_stripe/final.v \
-  TOP_SPEF=$(B)/dmu_top/final.spef PARTITION_SPEF=$(B)/dmu_stripe/final.spef \
+  TOP_NETLIST=$(LEVEL_dmu_top)/final.v PARTITION_NETLIST=$(LEVEL_dmu_stripe)/final.v \
+  TOP_SPEF=$(LEVEL_dmu_top)/final.spef PARTITION_SPEF=$(LEVEL_dmu_stripe)/final.spef \
   FLAT_DIR=$(FLAT_DIR) FIGURES_DIR=$(FIGURES) MODES="$(MODES_dmu_top)"
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -440,42 +473,42 @@ define run_flat
 	grep -q '^PASS $(1):' $(FLAT_DIR)/$(1).log || { grep -q '^FAIL $(1):' $(FLAT_DIR)/$(1).log || tail -5 $(FLAT_DIR)/$(1).log; exit 1; }
 endef
 
-flat-timing: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+flat-timing: $(LEVEL_dmu_stripe)/final.spef $(LEVEL_dmu_top)/final.spef
 	$(call run_flat,flat_timing)
 
-clock-skew: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+clock-skew: $(LEVEL_dmu_stripe)/final.spef $(LEVEL_dmu_top)/final.spef
 	$(call run_flat,clock_skew)
 
-scan-enable-timing: $(B)/dmu_stripe/final.spef $(B)/dmu_top/final.spef
+scan-enable-timing: $(LEVEL_dmu_stripe)/final.spef $(LEVEL_dmu_top)/final.spef
 	$(call run_flat,scan_enable_timing)
 
 hold-buffers:
 	@$(PYTHON) scripts/hold_buffers.py --lef $(CHECK_LEFS_dmu_top) --figures $(FIGURES) \
-	  --partition dmu_stripe $(B)/dmu_stripe/place.def $(B)/dmu_stripe/final.def \
-	  --top dmu_top $(B)/dmu_top/place.def $(B)/dmu_top/final.def
+	  --partition dmu_stripe $(B)/dmu_stripe/place.def $(LEVEL_dmu_stripe)/final.def \
+	  --top dmu_top $(B)/dmu_top/place.def $(LEVEL_dmu_top)/final.def
 
 utilization:
-	@$(PYTHON) scripts/utilization.py --def $(B)/dmu_stripe/final.def --lef $(CHECK_LEFS_dmu_stripe) --figures $(FIGURES)
+	@$(PYTHON) scripts/utilization.py --def $(LEVEL_dmu_stripe)/final.def --lef $(CHECK_LEFS_dmu_stripe) --figures $(FIGURES)
 
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --partition-report $(SIGNOFF_OUT_dmu_stripe) --top-report $(SIGNOFF_OUT_dmu_top) \
-	  --partition-def $(B)/dmu_stripe/final.def --top-def $(B)/dmu_top/final.def --figures $(FIGURES)
+	  --partition-def $(LEVEL_dmu_stripe)/final.def --top-def $(LEVEL_dmu_top)/final.def --figures $(FIGURES)
 
 # Current of each supply tap and TopVia2 cut at 1.25 times the workload's power
 tap-currents:
 	@mkdir -p $(FIGURES)
-	@$(PYTHON) scripts/tap_currents.py --ir-dir $(SIGNOFF_OUT_dmu_top)/ir --def $(B)/dmu_top/final.def \
+	@$(PYTHON) scripts/tap_currents.py --ir-dir $(SIGNOFF_OUT_dmu_top)/ir --def $(LEVEL_dmu_top)/final.def \
 	  --tech-lef $(TECH_LEF) --scale 1.25 --out $(FIGURES)/tap_currents.csv
 
 # Supply taps of the top on its abstract and GDS
 TAP_CHECK = $(PYTHON) scripts/check_supply_taps.py --cell dmu_top --taps-per-rail 5
 
-$(B)/dmu_top/taps/%.lef: $(B)/dmu_top/%.odb flow/lib/handoff_lef.tcl flow/lib/flow.tcl
-	@mkdir -p $(@D) $(B)/dmu_top/handoff-work
-	@$(call handoff_run,dmu_top,handoff_lef,LAYOUT_STAGE=$* LEF_FILE=$@,abstract_$*)
+$(LEVEL_dmu_top)/taps/%.lef: $(LEVEL_dmu_top)/%.odb flow/lib/handoff_lef.tcl flow/lib/flow.tcl
+	@mkdir -p $(@D) $(LEVEL_dmu_top)/handoff-work
+	@$(call handoff_run,dmu_top,handoff_lef,LAYOUT_STAGE=$* LEF_FILE=$@ BLOCK_DIR=$(LEVEL_dmu_top),abstract_$*)
 
-supply-taps: $(B)/dmu_top/taps/final.lef $(B)/dmu_top/final.gds
-	@$(TAP_CHECK) --lef $< --gds $(B)/dmu_top/final.gds
+supply-taps: $(LEVEL_dmu_top)/taps/final.lef $(LEVEL_dmu_top)/final.gds
+	@$(TAP_CHECK) --lef $< --gds $(LEVEL_dmu_top)/final.gds
 
 # Every own check runs, and any failure fails the whole
 own-checks:

@@ -1,6 +1,6 @@
 # dmu_top sign-off configuration
 
-include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.design.toml"]
+include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.design.toml", "signoff/dmu_top.common.toml"]
 
 # The kit's extra DRC rules take over an hour on this die, in parts of one
 # core each, so the top is signed off with the kit's main rules, as a release

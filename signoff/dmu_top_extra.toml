@@ -6,7 +6,7 @@
 # folder and more time (make signoff-extra). It signs under the level's own
 # name, whose recorded figures it shares.
 
-include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.design.toml"]
+include = ["signoff/dmu_top.limits.toml", "signoff/dmu_top.design.toml", "signoff/dmu_top.common.toml"]
 name = "dmu_top"
 patience = 5
 

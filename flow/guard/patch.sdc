@@ -1,0 +1,1 @@
+# Constraints of the guard patch logic: none, so that synthesis maps it for area
