@@ -483,13 +483,13 @@ names the run that covers each, or says that it is still to be written.
        ``cfg_`` write that meets pixels in flight. The partition bench cannot test
        a write that takes effect only at the next frame start.
      - major
-     - The interface page states the partition's outcome (pixels that issue
-       from the second cycle after the one with cfg_valid take the new value,
-       each pixel whole) and that the top never writes ``cfg_`` inside a frame. The
-       partition bench tests that outcome, and the top bench tests the wait
-       for the frame start.
-     - ``+test=black_level`` in ``dmu_stripe_tb`` (write at the port in
-       mid-frame) and in ``dmu_tb`` (write inside a frame), to be written
+     - The interface page says that a stripe's registers take a ``cfg_`` write at
+       once, from the second cycle after it, and that the top writes ``cfg_`` only
+       in the frame-start copy, so a write inside a frame waits for the next
+       frame start.
+     - ``+test=black_level`` in ``dmu_tb`` (four writes inside frames, each
+       with the old value to the frame's end) and in ``dmu_stripe_tb`` (a write
+       at the port with pixels held at its input)
    * - E-2
      - The frame start pause is left as a placeholder, and its derivation adds
        the copy to the four row loads (1,090 + 100 + 20 cycles), while
@@ -498,23 +498,23 @@ names the run that covers each, or says that it is still to be written.
        extra word should not move the pause. With correction disabled the
        copy (95 words and 6 settle cycles) sets it, one cycle longer.
      - minor (text)
-     - The pause is given as the longer of the row loads and the copy, with
-       the figures measured on the patched RTL at 6.061 and 7.299 ns.
+     - The interface page gives the measured pause: 1,085 cycles at 165 MHz, as
+       in release 1.3.1, since the copy runs while the rows load, and 118
+       cycles (117 in release 1.3.1) where the copy alone sets the pace.
      - ``+test=workload`` in ``dmu_tb`` on the patched RTL
-       (``frame_gap_cycles``); the pause of a correction-disabled frame, to
-       be written
+       (``frame_gap_cycles``); ``+test=black_level`` checks the 118 cycles
+       after a frame with correction disabled
    * - E-3
      - rst_n in mid-traffic returns BLACK_LEVEL to 0 at both levels. A host
        that then resends release 1.3.1's configuration packet (104 words
        from 0x00, as the frame vectors do) ends at 0x67, so every later
        frame runs unguarded with no error.
      - minor (text)
-     - The interface page and the integration guide say that a configuration
-       packet must reach 0x68 (105 words from 0x00) to set the guard, and that
-       it must be written again after rst_n.
-     - ``+test=black_level`` in ``dmu_tb`` (rst_n alone in mid-traffic, then a
-       pixel in the first cycle after it, with BLACK_LEVEL back at 0); the
-       reset simulation on the ECO's netlist (``make sim-reset``)
+     - The interface page says that a packet must reach 0x68 (105 words) to set
+       the guard and be sent again after rst_n.
+     - ``+test=black_level`` in ``dmu_tb`` (rst_n alone in mid-traffic, a pixel
+       in the first cycle after it, and the guard back at 0); ``make guard-sim-
+       reset`` on the ECO's netlist
    * - E-4
      - The guard is compared at stage 0 on the input buffer's head and
        applied at stage 8 to the X register. That adds 24 flag flip-flops per
@@ -522,12 +522,14 @@ names the run that covers each, or says that it is still to be written.
        and loads the issue path with three
        comparators. The ring already holds each pixel's g at stage 9.
      - major
-     - Compare gray_s9 with BLACK_LEVEL, register three flags on the stage-9
-       clock and add them to stage 10's correction-enable select. The outputs
-       are the same, the partition gains 13 flip-flops instead of 34, and no
-       adder path or issue path is touched.
-     - ``+test=black_level`` in both benches, on the patched RTL and on the
-       ECO's netlist; sign-off equivalence and slack of ``dmu_stripe``
+     - Not taken. gray_s9 and gray_s10 are outputs of the ring's AND-OR
+       readout, which synthesis merged into the adder and the clamp, so the
+       routed partition has no such nets. A compare there would rebuild the
+       readout of ten entries for 30 bits. The compare at stage 0 reads the
+       input buffer's registers, and the gate at the X register met 0.835 ns of
+       slack in release 1.3.1.
+     - sign-off slack of ``dmu_stripe-guard`` (run record "Run 23");
+       ``+test=black_level`` in both benches and on the ECO's netlist
    * - E-5
      - The ECO section gives new flip-flops a clock from an existing leaf
        with spare fanout. The partition's BLACK_LEVEL sits behind a new gate
@@ -536,12 +538,13 @@ names the run that covers each, or says that it is still to be written.
        branch. On a free core_clk leaf a flag would move on during a bubble
        and leave its pixel.
      - major
-     - The section says how a new gate is placed, fed from a core_clk leaf,
-       buffered to its sinks and its enable timed, and that each new register
-       takes a leaf of the gate that clocks it in the RTL.
-     - sign-off clocks and slack (gate enables) of ``dmu_stripe_guard``;
-       ``make clock-skew``; sign-off equivalence; ``+test=black_level`` with
-       input stalls on the ECO's netlist, to be written
+     - The specification's ECO section gives the rule: the new gate takes a
+       core_clk leaf, two clock buffers of five registers each follow it, and
+       each guard flag takes a leaf of the stage gate that clocks it in the
+       RTL, or a new leaf buffer of that tree.
+     - sign-off clocks, equivalence (clock sources) and slack of ``dmu_stripe-
+       guard``; ``+test=black_level`` with input gaps in both benches and in
+       sign-off's gate simulation
    * - E-6
      - Scan chains. Release 1.3.1's chains hold 865 to 867 flip-flops. The 34
        new partition flip-flops and the top's 10 raise the mean to about
@@ -549,14 +552,12 @@ names the run that covers each, or says that it is still to be written.
        can put all 34 into one partition segment, and its four chains then
        reach up to 902 (+3.3%).
      - major
-     - The section gives the spread: at most 7 per partition segment (7, 7,
-       7, 7, 6) and the top's 10 on ten top segments of the shorter chains,
-       each beside a register of the same clock domain and never between a
-       lockup latch and its neighbours.
-     - the chain check of ``scripts/check_floorplan.py`` on the ECO's layout
-       at both levels, to be written for the guard configurations; the scan
-       shift simulation through every chain on the ECO's netlist (``make
-       sim-scan``)
+     - The edit shares the new registers among the segments, the shortest
+       first, with at most four beyond an even share in the partition and none
+       at the top, after a register of the same clock and never beside a lockup
+       latch. The layout's chain trace fails the edit outside 3%.
+     - chain trace of ``guard_edit`` at both levels (run records "Run 23" and
+       "Run 24"); ``make guard-sim-scan`` on the ECO's netlists
    * - E-7
      - Hold on the new links. A new scan link, or a guard flag passed from
        one stage gate's branch to the next, joins registers whose clocks
@@ -564,10 +565,11 @@ names the run that covers each, or says that it is still to be written.
        own delay. The ECO section has no hold repair, so the first sign-off
        at the fast corner can fail in shift and in func.
      - major
-     - Hold repair runs after the incremental route on the ECO's nets only,
-       and its buffers count in cells added.
-     - sign-off slack of both guard configurations, hold at the fast corner in
-       every mode; ``make hold-buffers``; the ECO's run records
+     - A hold round follows the edit. The pins that it connected are timed at
+       the fast corner in every mode, and each under 0.1 ns gets a delay cell
+       in a second edit, counted in cells added.
+     - sign-off slack of both guard configurations; ``guard_hold`` in the run
+       records
    * - E-8
      - The ECO section removes only filler cells. At the top the copy's last
        address moves from 0x67 to 0x68, which inverts four literals of the
@@ -575,50 +577,48 @@ names the run that covers each, or says that it is still to be written.
        or left driving nothing, which leaves cells that serve no function.
        Whether a start cell may be resized is not said.
      - major
-     - Logic that the change replaces is removed and listed, each cell with
-       its reason, among the frozen table's exceptions, as filler is. A
-       resized start cell keeps its place and is counted in the figures.
-     - sign-off frozen and equivalence of ``dmu_top_guard``; the ECO's run
-       record (cells added, removed, resized)
+     - No start cell is removed or resized. The top keeps the release's
+       compare, and the guard logic takes over the next state of copy_issue and
+       settle at 0x67 and 0x68 only, ahead of their registers.
+     - sign-off frozen (cells_removed, cells_resized, cells_moved) and
+       equivalence of ``dmu_top-guard``
    * - E-9
      - The patch netlist is made "from the difference" of a full synthesis of
        the patched RTL. That netlist differs from the routed one throughout
        (restructured logic, layout buffers and sizes), and combinational nets
        such as head_data or the X sums need not exist under their RTL names.
      - major
-     - Only the new logic is synthesized, as a small module whose inputs and
-       outputs are register pins or ports that keep their names. The edit
-       script joins it by name, and the edited netlist is proved against the
-       patched RTL (sign-off's equiv against its resynthesis and its rtl check
-       on the patched copy).
-     - stage logs of ``guard_synth`` and ``guard_edit``; sign-off equivalence
-       and rtl of both guard configurations
+     - Taken. The guard logic is a module of its own
+       (``flow/guard/LEVEL_patch.sv``), synthesized alone and joined at
+       register pins, and the edited netlist is proved against the patched RTL.
+     - sign-off equiv and rtl of both guard configurations
    * - E-10
      - The partition's fill timing was +0.020 ns in release 1.3.1. The ECO
        redoes the whole level's metal fill from the new layout, and its
        targets table leaves out the fill timing and the 137 MHz grade.
      - major
-     - The fill is redone only in the density windows that new cells or
-       rerouted nets touch. The table adds fill timing at least 0 at both
-       levels and the 137 MHz grade.
-     - ``make fill-timing-dmu_stripe`` and ``fill-timing-dmu_top`` on the
-       ECO's layouts, to be written for the guard configurations; sign-off
-       density; sign-off slack at 7.299 ns
+     - The whole level's fill is redone, as in the release flow, and the fill
+       timing of both levels and the 137 MHz grade are run on the ECO's
+       layouts.
+     - ``make guard-fill-timing-dmu_stripe`` and ``guard-fill-timing-dmu_top``;
+       sign-off density; sign-off slack at 7.299 ns (run record "Run 25")
    * - E-11
      - The incremental route of the changed nets has no antenna step, and a
        diode that a repair adds is a new cell that the section does not
        place or count.
      - minor
-     - An antenna check and repair follow the incremental route, and diodes
-       count in cells added.
-     - sign-off antenna check of both guard configurations; the ECO's run
-       records
+     - The edit checks the antennas after the incremental route and stops on
+       any violation.
+     - ``guard_edit`` log at both levels; sign-off antenna of both guard
+       configurations
    * - E-12
      - The guard flags sit behind the valid-only stage gates, so a stage with
        no pixel holds the last pixel's flags. The specification's section
        "Clock gates" asks for a proof that such a stale value changes no
        output, and none is planned.
      - minor
-     - ``make prove-mutants`` gains a proof for the guard flags, with a control
-       that must fail.
-     - ``make prove-mutants`` on the patched RTL, to be written
+     - Not written. A flag register loads only with its own stage's data, so a
+       stale flag sits beside a stale pixel that no output reads. The benches
+       run bubbles through the pipeline, but no proof covers it.
+     - ``+test=black_level`` with input gaps in both benches; the proof is an
+       open item of the README

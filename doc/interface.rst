@@ -174,8 +174,11 @@ copy (about 100 cycles) and the first node-column fetch (about 20 cycles).
 pix_in_ready is low during this pause, which the source's vertical blanking
 must cover. The testbench prints the measured figure as ``frame_gap_cycles``.
 Release 1.3.1 gave 1,085 cycles at 165 MHz and 904 at 137 MHz. The copy now
-writes one word more (BLACK_LEVEL), and this release's figure is
-FRAME_START_PAUSE_TBD.
+writes one word more (BLACK_LEVEL), but it runs while the rows load, so the
+pause is still 1,085 cycles at 165 MHz on the patched RTL (``+test=workload``).
+Only a frame start that waits for nothing but the copy, such as the one after a
+frame with correction disabled, grows by one cycle: 118 cycles against
+release 1.3.1's 117 (``+test=black_level`` checks the 118).
 
 Coefficient stream
 ------------------
@@ -292,7 +295,16 @@ write nothing.
 The frame-start copy writes the registers in address order, from CTRL at 0x00
 to BLACK_LEVEL at 0x68, and skips the addresses from 0x02 + P to 0x0F. That
 is 95 words at P = 4, one more than in release 1.3.1, whose copy ended at
-0x67.
+0x67. A configuration packet that sets the guard must therefore reach 0x68
+(105 words from 0x00), and since rst_n returns BLACK_LEVEL to 0, it must be
+sent again after a reset. A packet of release 1.3.1's length leaves the guard
+off.
+
+A stripe's active registers take a write on its ``cfg_`` port at once: pixels
+that issue from the second cycle after the one with cfg_valid see the new
+value, each pixel whole. The top writes ``cfg_`` only during the frame-start
+copy, outside a frame and with every pipeline empty, so a BLACK_LEVEL write
+inside a frame takes effect at the next frame start.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +500,7 @@ and seq_line_count then becomes y+1. seq_frame_start clears it. The top drives
 seq_line_limit with the smallest seq_line_count of the four stripes, and holds it
 at 0 outside a frame and for the first four cycles of a frame. seq_early_sof from
 any stripe makes the top pulse seq_frame_end to all four. seq_ready reflects a
-cfg_ write within three cycles; the top samples it no earlier than four cycles
+``cfg_`` write within three cycles; the top samples it no earlier than four cycles
 after the last write of the copy.
 
 Where requests meet

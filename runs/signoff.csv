@@ -16,6 +16,25 @@ dmu_stripe,setup_slack_ns,0.183119
 dmu_stripe,synth_cells,21744
 dmu_stripe,timed_endpoints,48490
 dmu_stripe,wire_length_um,1.29952e+06
+dmu_stripe-guard,bench_cycles,29145
+dmu_stripe-guard,bench_frame_gap_cycles,1085
+dmu_stripe-guard,bench_frame_start_copy_cycles,118
+dmu_stripe-guard,bench_guard_frame_gap_cycles,1085
+dmu_stripe-guard,bench_mpixel_per_s,660
+dmu_stripe-guard,bench_pixels_per_cycle,4
+dmu_stripe-guard,cell_area_um2,462385
+dmu_stripe-guard,core_area_um2,1.16257e+06
+dmu_stripe-guard,die_area_um2,1.18148e+06
+dmu_stripe-guard,excepted_endpoints,16268
+dmu_stripe-guard,exceptions,4
+dmu_stripe-guard,hold_slack_ns,0.12141
+dmu_stripe-guard,max_delays_ns,6.061
+dmu_stripe-guard,period_ns,6.061
+dmu_stripe-guard,power_mw,28.8162
+dmu_stripe-guard,setup_slack_ns,0.189786
+dmu_stripe-guard,synth_cells,21858
+dmu_stripe-guard,timed_endpoints,48902
+dmu_stripe-guard,wire_length_um,1.32468e+06
 dmu_top,bench_cycles,29145
 dmu_top,bench_frame_gap_cycles,1085
 dmu_top,bench_mpixel_per_s,660
@@ -33,3 +52,22 @@ dmu_top,setup_slack_ns,0.490125
 dmu_top,synth_cells,7048
 dmu_top,timed_endpoints,27800
 dmu_top,wire_length_um,1.29798e+06
+dmu_top-guard,bench_cycles,29145
+dmu_top-guard,bench_frame_gap_cycles,1085
+dmu_top-guard,bench_frame_start_copy_cycles,118
+dmu_top-guard,bench_guard_frame_gap_cycles,1085
+dmu_top-guard,bench_mpixel_per_s,660
+dmu_top-guard,bench_pixels_per_cycle,4
+dmu_top-guard,cell_area_um2,215803
+dmu_top-guard,core_area_um2,6.55856e+06
+dmu_top-guard,die_area_um2,6.61577e+06
+dmu_top-guard,excepted_endpoints,3662
+dmu_top-guard,exceptions,15
+dmu_top-guard,hold_slack_ns,0.10894
+dmu_top-guard,max_delays_ns,6.061
+dmu_top-guard,period_ns,6.061
+dmu_top-guard,power_mw,120.858
+dmu_top-guard,setup_slack_ns,0.415511
+dmu_top-guard,synth_cells,7119
+dmu_top-guard,timed_endpoints,27930
+dmu_top-guard,wire_length_um,1.31534e+06

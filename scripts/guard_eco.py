@@ -330,7 +330,8 @@ class Plan:
 
     def tree(self, gate):
         """Leaf nets behind a clock gate's output, and the nets that drive their buffers."""
-        leaves, parents, queue, seen = [], {}, [(self.net_of(gate, "GCLK"), None)], set()
+        root = self.net_of(gate, "GCLK")
+        leaves, parents, queue, seen = [], {}, [(root, None)], set()
         while queue:
             net, feeder = queue.pop()
             if net in seen:
@@ -347,7 +348,9 @@ class Plan:
                     registers = True
             if registers:
                 leaves.append(net)
-                if feeder:
+                # A clock gate's own output drives its tree's first buffer
+                # alone: a new buffer there would load the gate
+                if feeder and feeder[0] != root:
                     parents[feeder[0]] = feeder[1]
         if not leaves:
             fail(f"no register behind {gate}")
@@ -376,6 +379,24 @@ class Plan:
             distance = math.hypot(x - near[0], y - near[1]) / 1000.0
             if self.loads[net] < FANOUT_LIMIT and distance <= CLOCK_REACH_UM and (best is None or distance < best[0]):
                 best = (distance, net)
+        spare_parents = [net for net in tree["parents"] if self.loads[net] < FANOUT_LIMIT]
+        if best is None and not spare_parents:
+            # A small tree with no buffer level to take a new leaf: its leaf
+            # with a spare load, however far
+            for net in tree["leaves"]:
+                if self.loads[net] < FANOUT_LIMIT:
+                    x, y = self.centre(net)
+                    distance = math.hypot(x - near[0], y - near[1]) / 1000.0
+                    if best is None or distance < best[0]:
+                        best = (distance, net)
+            # Draw the register to that leaf's registers, so that the clock
+            # wire stays short and the data wire takes the distance
+            if best is not None:
+                group = f"{inst}/near_clock"
+                self.anchors.append((group, inst))
+                for sink, pin in self.layout["nets"][best[1]]:
+                    if pin == "CLK":
+                        self.anchors.append((group, sink))
         if best is None:
             parent = self.spare_net(sorted(tree["parents"]), near, what=f"a new leaf buffer for {inst}")
             buffer = f"guard_clock_{len(self.clock_buffers)}"
@@ -432,9 +453,6 @@ class Plan:
                 points = [point for point in points if point is not None]
                 if points:
                     cell["guess"] = self.mean(points)
-        for name, cell in self.cells.items():
-            if cell["guess"] is None:
-                fail(f"no placed neighbour for {name}")
 
     @staticmethod
     def mean(points):
@@ -442,16 +460,24 @@ class Plan:
 
     def place_all(self):
         self.guess_places()
+        for name, cell in self.cells.items():
+            if cell["guess"] is None and name not in self.clock_buffers:
+                fail(f"no placed neighbour for {name}")
         for inst, pin, nets in self.ties:
             if isinstance(nets, dict):
                 self.tie_clock(inst, nets)
             else:
                 self.connect(inst, pin, self.spare_net(nets, self.cells[inst]["guess"], what=f"{inst}/{pin}"),
                              attract=False)
-        # A new leaf buffer stands among the registers that it clocks
+        # Place again with the registers that a clock leaf draws, then put each
+        # new leaf buffer among the registers that it clocks
+        self.guess_places()
         for buffer, net in self.clock_buffers.items():
             sinks = [self.cells[inst]["guess"] for inst, pin, other, _ in self.connections if other == net and pin == "CLK"]
             self.cells[buffer]["guess"] = self.mean(sinks)
+        for name, cell in self.cells.items():
+            if cell["guess"] is None:
+                fail(f"no placed neighbour for {name}")
         order = sorted(self.cells, key=lambda name: (-self.sizes[self.cells[name]["master"]][0], name))
         for name in order:
             cell = self.cells[name]

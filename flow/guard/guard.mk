@@ -199,8 +199,10 @@ $(addprefix guard-function-,$(BLOCKS)): guard-function-%: $(GUARD_SRC)/applied
 	grep -q '^SIGNOFF PARTIAL' $(B)/guard-function-$*.log && [ $$status -eq 0 ]
 
 # Own checks of the changed layouts, on their sign-off reports. The idle power
-# runs read release 1.3.1's configurations and are not repeated.
-GUARD_OWN_CHECKS = $(addprefix guard-,flat-timing clock-skew scan-enable-timing hold-buffers utilization ir-sum \
+# runs read release 1.3.1's configurations, and the hold buffer count follows
+# the release flow's stages, so neither is repeated: the edit's hold round
+# lists its own delay cells.
+GUARD_OWN_CHECKS = $(addprefix guard-,flat-timing clock-skew scan-enable-timing utilization ir-sum \
   tap-currents supply-taps)
 GUARD_CHECK_VARS = LEVEL_dmu_stripe=$(GUARD)/dmu_stripe LEVEL_dmu_top=$(GUARD)/dmu_top \
   SIGNOFF_OUT_dmu_stripe=$(B)/signoff/dmu_stripe-guard SIGNOFF_OUT_dmu_top=$(B)/signoff/dmu_top-guard \
@@ -224,3 +226,10 @@ $(addprefix guard-fill-timing-,$(BLOCKS)): guard-fill-timing-%: $(GUARD)/%/final
 	$(call run_guard_stage,$*,fill_timing,FILL_RECTS=$(GUARD)/$*/fill/rects.txt SPEF_DIR=$(GUARD)/$*/fill/filled,_filled)
 	@grep -h '^fill_timing:' $(GUARD)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
 	@grep -h '^fill_timing:' $(GUARD)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
+
+# Hand-off views of the changed levels: the hand-off of release 1.3.1, made in
+# the guard folder from the changed layouts and compared with their sign-off
+.PHONY: guard-handoff
+guard-handoff:
+	@$(MAKE) --no-print-directory handoff BUILD_DIR=$(GUARD) \
+	  SIGNOFF_OUT_dmu_stripe=$(B)/signoff/dmu_stripe-guard SIGNOFF_OUT_dmu_top=$(B)/signoff/dmu_top-guard
