@@ -15,6 +15,30 @@ sign-off (run record "Run 22: release 1.3.1 sign-off") gave the same timing,
 power, drop and density figures. Figures that rest on the typical corner
 alone are marked as estimates.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the black-level guard (register BLACK_LEVEL at 0x68, see the
+interface page) as an ECO on release 1.3.1's routed layouts. For the chip
+team, these change:
+
+- The register map: BLACK_LEVEL at 0x68 is reset to 0, which leaves every
+  output as in release 1.3.1. A configuration packet must reach 0x68 to set
+  it, and must be sent again after rst_n.
+- The GDS and netlist of both levels, and the timing views (Liberty) of the
+  top. The ECO adds 205 cells to each partition and 58 to the top's own
+  logic, in sites that held filler cells, and moves no other cell.
+- The scan chain order: the partition's 34 new flip-flops and the top's 10
+  are on the chains, which hold 868 to 877 flip-flops (0.53% from the mean).
+  Use the hand-off's new chain-order file.
+
+These stay as they were in release 1.3.1: every pin, its shape and its order,
+the LEF (``dmu_top.lef`` and the partition's abstract are equal byte for
+byte), the outline and the notch, the supply taps, the clocks and their
+periods, the latency and the frame-start pause of 1,085 cycles at 165 MHz.
+The figures below that come from the release 1.3 layouts hold for release
+1.4 within the differences that run records "Run 23" and "Run 24" give.
+
 Outline
 -------
 

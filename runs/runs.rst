@@ -345,3 +345,26 @@ passes.
      - 0
      - 458,588 and 214,618
      - Run 22
+   * - 23
+     - dmu_stripe
+     - black-level guard ECO on release 1.3.1's routed partition: 205 cells
+       added in filler sites, 467 nets rerouted, sign-off of the ECO
+       configuration SIGNOFF PASS
+     - +0.190 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - incremental route
+     - 0
+     - 462,385
+     - Run 23
+   * - 24
+     - dmu_top
+     - black-level guard ECO on release 1.3.1's routed top with run 23's
+       partition: 58 cells added, 156 nets rerouted, SIGNOFF PASS
+     - +0.416 (sign-off); +0.091 flat
+     - 0
+     - +0.109 (sign-off); +0.103 flat
+     - incremental route
+     - 0
+     - 215,803
+     - Run 24
