@@ -29,6 +29,14 @@ The incremental route took 8 s on 8 threads and rerouted 467 nets, with no
 detailed-route violation and no antenna violation. The abstract equals
 release 1.3.1's, byte for byte.
 
+The new cells (red) stand in two groups: by the input buffer and the
+configuration registers in the northwest, and by the three channels' X
+registers in the middle. The flags of stages 1 to 7 lie between them
+(``make runs/023_guard_cells.png``, drawn by ``scripts/guard_picture.py``):
+
+.. image:: 023_guard_cells.png
+   :alt: The partition's cells in grey, its three SRAMs along the south edge, and the ECO's 205 new cells in red
+
 What failed first
 -----------------
 

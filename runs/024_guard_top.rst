@@ -28,7 +28,12 @@ The new registers went to the top segments of the chains whose partition
 segments are the shortest, and the 20 chains hold 868 to 877 flip-flops
 (mean 872.4, at most 0.53% from it). The incremental route rerouted 156 nets,
 with no violation. The top's abstract (``make guard-handoff``) equals release
-1.3.1's byte for byte, as the partition's does.
+1.3.1's byte for byte, as the partition's does. The new cells (red) stand
+beside the shadow registers in the strip above the partitions (``make
+runs/024_guard_cells.png``):
+
+.. image:: 024_guard_cells.png
+   :alt: The top's own cells in grey in the strip above the four partitions, and the ECO's 58 new cells in red among the shadow registers
 
 What failed first
 -----------------

@@ -233,3 +233,15 @@ $(addprefix guard-fill-timing-,$(BLOCKS)): guard-fill-timing-%: $(GUARD)/%/final
 guard-handoff:
 	@$(MAKE) --no-print-directory handoff BUILD_DIR=$(GUARD) \
 	  SIGNOFF_OUT_dmu_stripe=$(B)/signoff/dmu_stripe-guard SIGNOFF_OUT_dmu_top=$(B)/signoff/dmu_top-guard
+
+# Pictures of the new cells on each changed level, for the run records
+runs/023_guard_cells.png: $(GUARD)/dmu_stripe/final.odb scripts/guard_picture.py
+	@$(PYTHON) scripts/guard_picture.py --def $(GUARD)/dmu_stripe/final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --edits $(GUARD)/dmu_stripe/edit.tcl $(GUARD)/dmu_stripe/hold.tcl --width 1200 --out $@
+
+runs/024_guard_cells.png: $(GUARD)/dmu_top/final.odb scripts/guard_picture.py
+	@$(PYTHON) scripts/guard_picture.py --def $(GUARD)/dmu_top/final.def --lef $(TECH_LEF) $(CELL_LEF) $(GUARD_VIEWS)/dmu_stripe.lef \
+	  --edits $(GUARD)/dmu_top/edit.tcl $(GUARD)/dmu_top/hold.tcl --width 1600 --out $@
+
+.PHONY: guard-pictures
+guard-pictures: runs/023_guard_cells.png runs/024_guard_cells.png
