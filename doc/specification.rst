@@ -1383,8 +1383,11 @@ database:
   (``build/guard/LEVEL/edit.json``), not among its exceptions.
 - A new register is a scan flip-flop. It takes its clock from a leaf net of its
   clock gate's tree that has a spare load within 25 um, or else from a new
-  leaf buffer of that tree, and its reset and scan enable from nets of its
-  module's registers with a spare load. It is stitched into a chain after a
+  leaf buffer on a net of that tree that drives leaf buffers. A new buffer
+  never goes on a clock gate's own output, which it would load: where a tree
+  is a single buffer, the register takes that buffer's leaf and is placed
+  among its registers. The register takes its reset and scan enable from nets
+  of its module's registers with a spare load. It is stitched into a chain after a
   register of the same clock near it. At the top every one of the 20 chains
   then stays within 3% of the mean length, the lockup latches are unchanged,
   and the chain-order file is written again.
