@@ -65,12 +65,15 @@ SCAN_CHAINS_dmu_top = $(B)/dmu_stripe/scan_chains.txt
 all: place-dmu_stripe
 
 # Rewrite a sum file only when the content of its inputs or settings changes, so
-# that a stage reruns on new content and never on a new date alone
+# that a stage reruns on new content and never on a new date alone. The new
+# sum is written under the shell's process number, since two makes that share
+# a source stage, such as CI's sign-off runs of both ECO levels, may write it
+# at once.
 define content_sum
 	@mkdir -p $(@D)
 	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
-	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Run one stage of the layout flow in a session of its own
