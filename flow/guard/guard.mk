@@ -188,7 +188,10 @@ guard-bench-full-frame: $(GUARD_SRC)/applied
 
 guard-model-test: $(GUARD_SRC)/applied
 	@echo "model tests on the patched model"
-	@$(PYTHON) -m pytest -q $(GUARD_SRC)/tests/test_model.py
+	@$(PYTHON) -m pytest -q $(GUARD_SRC)/tests/test_model.py > $(GUARD)/model-test.log 2>&1; status=$$?; \
+	tail -1 $(GUARD)/model-test.log; \
+	if [ $$status -eq 0 ]; then echo "PASS guard-model-test: $$(tail -1 $(GUARD)/model-test.log)"; \
+	else tail -20 $(GUARD)/model-test.log; echo "FAIL guard-model-test: exit $$status"; exit 1; fi
 
 # Sign-off's function checks of each level's ECO configuration
 $(addprefix guard-function-,$(BLOCKS)): guard-function-%: $(GUARD_SRC)/applied
