@@ -368,3 +368,16 @@ passes.
      - 0
      - 215,803
      - Run 24
+   * - 25
+     - both
+     - release 1.4, commit 6e7c06d: make signoff from an empty build, SIGNOFF
+       PASS for release 1.3.1 and the guard ECO at both levels, release
+       1.3.1's GDS digests unchanged; ``--release`` PASS on the ECO at both
+       levels
+     - ECO +0.190 (partition), +0.416 (top); +0.091 flat
+     - 0
+     - ECO +0.121, +0.109; +0.103 flat
+     - incremental route
+     - 0
+     - 462,385 and 215,803
+     - Run 25
