@@ -601,7 +601,7 @@ names the run that covers each, or says that it is still to be written.
        timing of both levels and the 137 MHz grade are run on the ECO's
        layouts.
      - ``make guard-fill-timing-dmu_stripe`` and ``guard-fill-timing-dmu_top``;
-       sign-off density; sign-off slack at 7.299 ns (run record "Run 25")
+       sign-off density; sign-off slack at 7.299 ns (run record "Run 24")
    * - E-11
      - The incremental route of the changed nets has no antenna step, and a
        diode that a repair adds is a new cell that the section does not
