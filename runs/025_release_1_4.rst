@@ -6,10 +6,11 @@ an empty folder, was built by ``make signoff`` on 15 cores with the flow at
 four threads: release 1.3.1's layouts of both levels from the RTL, then the
 black-level guard's ECO of each level (runs 23 and 24), then sign-off of all
 four configurations, release 1.3.1's and the ECO's side by side, the own checks
-of both and the netlist simulations. ``signoff run --release`` ran on the
-ECO's configuration of each level on the clean build of 9164205, whose layouts
-6e7c06d builds byte for byte (below), and ``make guard-handoff`` wrote the
-ECO's views. The commits after 6e7c06d change documents only.
+of both and the netlist simulations. ``signoff run --release`` then ran on the
+ECO's configuration of each level, on that build and on the clean build of
+9164205, whose layouts 6e7c06d builds byte for byte (below), and ``make
+guard-handoff`` wrote the ECO's views. The commits after 6e7c06d change
+documents only.
 
 Before the release commit
 -------------------------
@@ -92,8 +93,8 @@ The four GDS of both clean builds have the same SHA-256 digests:
      - d156b9aa1bb92031d9f7d374aa8c13633a500d72a9b6593fea56ee2dac88ab21
 
 ``signoff run signoff/dmu_stripe_guard.toml --release`` and ``signoff run
-signoff/dmu_top_guard.toml --release`` (on the build of 9164205, each in a
-folder of its own) gave::
+signoff/dmu_top_guard.toml --release``, each in a folder of its own, gave on
+the build of 6e7c06d, as on that of 9164205::
 
   SIGNOFF PASS dmu_stripe-guard: 32 passed; not applicable: rebuilt, levels
   SIGNOFF PASS dmu_top-guard: 32 passed; not applicable: rebuilt, faults
