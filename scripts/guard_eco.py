@@ -234,6 +234,8 @@ class Rows:
 # Edit plan
 
 class Plan:
+    title = "Cell edits of the black-level guard ECO, written by scripts/guard_eco.py"
+
     def __init__(self, layout, sizes):
         self.layout = layout
         self.sizes = sizes
@@ -438,7 +440,7 @@ class Plan:
         return near
 
     def is_driver(self, inst, pin):
-        return pin in ("Y", "X", "Q", "GCLK", "Q_N")
+        return pin in ("Y", "X", "Q", "GCLK", "Q_N", "L_HI", "L_LO")
 
     def guess_places(self):
         """Spread the new cells between their neighbours before legalizing."""
@@ -487,7 +489,7 @@ class Plan:
             cell["at"] = (x + width / 2, y + height / 2)
 
     def write_tcl(self, path):
-        lines = ["# Cell edits of the black-level guard ECO, written by scripts/guard_eco.py",
+        lines = [f"# {self.title}",
                  "set guard_block [ord::get_db_block]",
                  "proc guard_inst {name} {",
                  "  set inst [$::guard_block findInst $name]",
@@ -756,7 +758,7 @@ def top_plan(plan, patch_cells, patch_ports, arguments):
     return black_level
 
 
-def hold_plan(plan, path, master):
+def hold_plan(plan, path, master, prefix="guard"):
     """A delay cell ahead of each pin that the edit left under the hold margin."""
     count = 0
     for line in Path(path).read_text().splitlines():
@@ -764,15 +766,28 @@ def hold_plan(plan, path, master):
             continue
         inst, pin, slack = line.split()
         inst = plain(inst)
-        buffer = f"guard_hold_{count}"
+        buffer = f"{prefix}_hold_{count}"
         count += 1
         plan.add_cell(buffer, master)
         plan.new_nets.add(f"{buffer}_net")
         old = plan.reconnect(inst, pin, f"{buffer}_net")
         plan.connect(buffer, "A", old, attract=False)
         plan.connect(buffer, "X", f"{buffer}_net", load=False)
-        print(f"guard_eco: {master} ahead of {inst}/{pin}, hold slack {slack} ns")
+        print(f"{prefix}_eco: {master} ahead of {inst}/{pin}, hold slack {slack} ns")
     return count
+
+
+def hold_round(plan, arguments, prefix):
+    """Write the second edit of an ECO: a delay cell ahead of each listed pin."""
+    plan.rows.filler_prefix = f"{prefix}_hold_fill_"
+    count = hold_plan(plan, arguments.hold_pins, arguments.delay_cell, prefix)
+    plan.place_all()
+    plan.write_tcl(arguments.tcl)
+    summary = {"cells": len(plan.cells), "fillers_added": len(plan.rows.added_fillers),
+               "fillers_removed": sorted(plan.rows.removed)}
+    Path(arguments.summary).write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"{prefix}_eco: {count} delay cells and {len(plan.rows.added_fillers)} fill cells added, "
+          f"{len(plan.rows.removed)} fill cells removed")
 
 
 LEVELS = {"dmu_stripe": stripe_plan, "dmu_top": top_plan}
@@ -805,15 +820,7 @@ def main():
 
     # Second round: delay cells where hold is short
     if arguments.hold_pins:
-        plan.rows.filler_prefix = "guard_hold_fill_"
-        count = hold_plan(plan, arguments.hold_pins, arguments.delay_cell)
-        plan.place_all()
-        plan.write_tcl(arguments.tcl)
-        summary = {"cells": len(plan.cells), "fillers_added": len(plan.rows.added_fillers),
-                   "fillers_removed": sorted(plan.rows.removed)}
-        Path(arguments.summary).write_text(json.dumps(summary, indent=1) + "\n")
-        print(f"guard_eco: {count} delay cells and {len(plan.rows.added_fillers)} fill cells added, "
-              f"{len(plan.rows.removed)} fill cells removed")
+        hold_round(plan, arguments, "guard")
         return
 
     for option in ("patch", "module", "chains", "reference", "pins"):

@@ -8,7 +8,7 @@
 
 GUARD = $(B)/guard
 GUARD_SRC = $(GUARD)/src
-GUARD_PATCHES = $(sort $(wildcard eco/*.patch))
+GUARD_PATCHES = eco/black_level_bench.patch eco/black_level_model.patch eco/black_level_rtl.patch
 GUARD_RTL = $(GUARD_SRC)/rtl/dmu_pkg.sv $(filter-out $(GUARD_SRC)/rtl/dmu_pkg.sv,$(patsubst rtl/%,$(GUARD_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 GUARD_VIEWS = $(GUARD)/dmu_stripe/views
 GUARD_VIEW_CORNERS = $(foreach corner,$(CORNERS),$(GUARD_VIEWS)/dmu_stripe_$(corner).lib)
@@ -26,38 +26,44 @@ GUARD_DEPS_dmu_top = $(GUARD_VIEW_CORNERS) $(GUARD_VIEWS)/dmu_stripe.lef $(GUARD
 .PHONY: guard-sources guard $(GUARD_BLOCKS) guard-views-stripe guard-bench guard-bench-stripe guard-bench-full-frame \
   guard-model-test $(addprefix guard-function-,$(BLOCKS))
 
-# Apply the patches to a copy of the sources
-$(GUARD_SRC)/patches.sum: FORCE
-	$(call content_sum,$(sort $(wildcard rtl/*.sv model/*.py tb/* tests/cases/*/*)) tests/test_model.py scripts/gen_vectors.py \
-	  $(GUARD_PATCHES))
-
-$(GUARD_SRC)/applied: $(GUARD_SRC)/patches.sum
-	@echo "patches of eco/ on a copy of the sources"
-	@rm -rf $(addprefix $(GUARD_SRC)/,rtl model tb tests scripts) && mkdir -p $(GUARD_SRC)/tests $(GUARD_SRC)/scripts
-	@cp -r rtl model tb $(GUARD_SRC)/ && cp -r tests/test_model.py tests/cases $(GUARD_SRC)/tests/
-	@cp scripts/gen_vectors.py $(GUARD_SRC)/scripts/
-	@for patch in $(GUARD_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -p1 -d $(GUARD_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+# Apply an ECO's patches, in order, to a copy of the sources: folder, patches
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv model/*.py tb/* tests/cases/*/*)) tests/test_model.py scripts/gen_vectors.py
+define apply_patches
+	@echo "patches of eco/ on a copy of the sources in $(1)"
+	@rm -rf $(addprefix $(1)/,rtl model tb tests scripts) && mkdir -p $(1)/tests $(1)/scripts
+	@cp -r rtl model tb $(1)/ && cp -r tests/test_model.py tests/cases $(1)/tests/
+	@cp scripts/gen_vectors.py $(1)/scripts/
+	@for patch in $(2); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(1) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+endef
+
+$(GUARD_SRC)/patches.sum: FORCE
+	$(call content_sum,$(ECO_SOURCES) $(GUARD_PATCHES))
+
+$(GUARD_SRC)/applied: $(GUARD_SRC)/patches.sum
+	$(call apply_patches,$(GUARD_SRC),$(GUARD_PATCHES))
 
 guard-sources: $(GUARD_SRC)/applied
 
-# Run one guard stage of a level in the router, in the level's guard folder;
-# the edit and its report time every mode, the views the main mode alone
-GUARD_MULTI_MODE_STAGES = guard_edit guard_hold guard_report fill_timing
-define run_guard_stage
-	@echo "$(2) of $(1)"
+# Run one stage of an ECO on a level in the router, in the ECO's folder of the
+# level: ECO (GUARD or REPAIR), level, stage, settings, log suffix. The edits
+# and their reports time every mode, the views the main mode alone.
+ECO_MULTI_MODE_STAGES = guard_edit guard_hold guard_report fill_timing
+define run_eco_stage
+	@echo "$(3) of $(2)"
 	@start=$$(date +%s); \
-	BLOCK=$(1) STAGE=$(2) BLOCK_DIR=$(GUARD)/$(1) FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) \
-	FLOW_MODES="$(if $(filter $(2),$(GUARD_MULTI_MODE_STAGES)),$(MODES_$(1)))" MACRO_LEFS="$(GUARD_MACRO_LEFS_$(1))" \
-	LIBS_slow="$(CELL_LIB_slow) $(GUARD_MACRO_LIBS_$(1)_slow)" \
-	LIBS_typ="$(CELL_LIB_typ) $(GUARD_MACRO_LIBS_$(1)_typ)" \
-	LIBS_fast="$(CELL_LIB_fast) $(GUARD_MACRO_LIBS_$(1)_fast)" \
-	$(3) $(PNR) -log $(GUARD)/$(1)/$(2)$(4).log flow/lib/$(2).tcl > /dev/null \
-	|| { tail -20 $(GUARD)/$(1)/$(2)$(4).log; exit 1; }; \
-	echo "$(2) of $(1) took $$(( $$(date +%s) - start )) s"
+	BLOCK=$(2) STAGE=$(3) BLOCK_DIR=$($(1))/$(2) FLOW_DIR=flow SDC_FILE=$(SDC_$(2)) \
+	FLOW_MODES="$(if $(filter $(3),$(ECO_MULTI_MODE_STAGES)),$(MODES_$(2)))" MACRO_LEFS="$($(1)_MACRO_LEFS_$(2))" \
+	LIBS_slow="$(CELL_LIB_slow) $($(1)_MACRO_LIBS_$(2)_slow)" \
+	LIBS_typ="$(CELL_LIB_typ) $($(1)_MACRO_LIBS_$(2)_typ)" \
+	LIBS_fast="$(CELL_LIB_fast) $($(1)_MACRO_LIBS_$(2)_fast)" \
+	$(4) $(PNR) -log $($(1))/$(2)/$(3)$(5).log flow/lib/$(3).tcl > /dev/null \
+	|| { tail -20 $($(1))/$(2)/$(3)$(5).log; exit 1; }; \
+	echo "$(3) of $(2) took $$(( $$(date +%s) - start )) s"
 endef
+run_guard_stage = $(call run_eco_stage,GUARD,$(1),$(2),$(3),$(4))
 
 # Synthesis of the patched RTL: the reference of the equivalence checks, and
 # the names of the new registers
