@@ -258,6 +258,7 @@ CI_STEPS = gpl-dmu_stripe stage-check-dmu_stripe equiv-dmu_stripe early-dmu_stri
 
 include tools/equiv.mk
 include flow/guard/guard.mk
+include flow/repair/repair.mk
 
 .PHONY: ci-flow $(foreach check,equiv early stage-check floorplan-check,$(addprefix $(check)-,$(BLOCKS)))
 
@@ -308,7 +309,7 @@ ci-flow:
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; echo "ci-flow passed"
 
 # Continuous integration: model tests, the bench, coverage and mutants of
-# both levels, of release 1.3.1 and of the guard ECO's patched sources, the
+# both levels, of release 1.3.1 and of release 1.5's patched sources, the
 # full-height frame, the partition bench and the mutant proofs side by side,
 # then the flow checks
 SIGNOFF_JOBS ?= 7
@@ -341,12 +342,12 @@ $(addprefix function-,$(BLOCKS)): function-%:
 ci:
 	@mkdir -p $(B)
 	@$(MAKE) --no-print-directory model-test
-	@$(MAKE) --no-print-directory guard-model-test
+	@$(MAKE) --no-print-directory repair-model-test
 	@failed=""; \
 	$(MAKE) --no-print-directory function-dmu_top > $(B)/ci-function-dmu_top.out 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dmu_stripe > $(B)/ci-function-dmu_stripe.out 2>&1 & stripe=$$!; \
-	$(MAKE) --no-print-directory guard-function-dmu_top > $(B)/ci-guard-function-dmu_top.out 2>&1 & guard_top=$$!; \
-	$(MAKE) --no-print-directory guard-function-dmu_stripe > $(B)/ci-guard-function-dmu_stripe.out 2>&1 & guard_stripe=$$!; \
+	$(MAKE) --no-print-directory repair-function-dmu_top > $(B)/ci-repair-function-dmu_top.out 2>&1 & repair_top=$$!; \
+	$(MAKE) --no-print-directory repair-function-dmu_stripe > $(B)/ci-repair-function-dmu_stripe.out 2>&1 & repair_stripe=$$!; \
 	$(MAKE) --no-print-directory bench-full-frame > $(B)/ci-full-frame.out 2>&1 & frame=$$!; \
 	{ $(MAKE) --no-print-directory bench-stripe && $(MAKE) --no-print-directory prove-mutants; } \
 	  > $(B)/ci-stripe-proofs.out 2>&1 & proofs=$$!; \
@@ -355,10 +356,10 @@ ci:
 	wait $$stripe || failed="$$failed function-dmu_stripe"; \
 	wait $$frame || failed="$$failed bench-full-frame"; \
 	wait $$proofs || failed="$$failed bench-stripe/prove-mutants"; \
-	wait $$guard_top || failed="$$failed guard-function-dmu_top"; \
-	wait $$guard_stripe || failed="$$failed guard-function-dmu_stripe"; \
-	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out $(B)/ci-guard-function-dmu_top.out \
-	  $(B)/ci-guard-function-dmu_stripe.out $(B)/ci-stripe-proofs.out; \
+	wait $$repair_top || failed="$$failed repair-function-dmu_top"; \
+	wait $$repair_stripe || failed="$$failed repair-function-dmu_stripe"; \
+	cat $(B)/ci-function-dmu_top.out $(B)/ci-function-dmu_stripe.out $(B)/ci-repair-function-dmu_top.out \
+	  $(B)/ci-repair-function-dmu_stripe.out $(B)/ci-stripe-proofs.out; \
 	grep -E '^(full_frame|pixels checked|case generated)' $(B)/ci-full-frame.out; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
@@ -366,17 +367,19 @@ ci:
 signoff/dmu_stripe.sources.toml: $(B)/dmu_stripe/final.odb scripts/power_sources.py
 	@$(PYTHON) scripts/power_sources.py --def $(B)/dmu_stripe/final.def --out $@
 
-# Full sign-off: both levels from the RTL to GDS and the black-level guard ECO
-# of both, then sign-off of release 1.3.1 and of the ECO side by side, the
-# partition first in each, then the own checks on the sign-off reports. The
-# netlist simulations and the full-height frames run beside the sign-off
-# runs. Every step runs, and the summary at the end fails the target on any
-# miss.
+# Full sign-off: both levels from the RTL to GDS, the ECOs of releases 1.4
+# and 1.5 on both, then sign-off of release 1.3.1 and of release 1.5 side by
+# side, the partition first in each, then the own checks on the sign-off
+# reports. The netlist simulations and the full-height frames run beside the
+# sign-off runs. Every step runs, and the summary at the end fails the target
+# on any miss. Release 1.4's own sign-off configurations and checks stay in
+# the guard ECO's make include, outside this run.
 SIGNOFF_RUN = $(B)/signoff-run
 SIGNOFF_SIMS = sim-scan sim-reset sim-mbist sim-tap bench-full-frame bench-stripe prove-mutants \
-  guard-sim-scan guard-sim-reset guard-sim-mbist guard-sim-tap guard-bench-full-frame guard-bench-stripe guard-model-test
-SIGNOFF_STEPS = $(OWN_CHECKS) $(GUARD_OWN_CHECKS) $(SIGNOFF_SIMS)
-SIGNOFF_LEVELS = $(BLOCKS) $(addsuffix _guard,$(BLOCKS))
+  repair-sim-scan repair-sim-reset repair-sim-mbist repair-sim-tap repair-bench repair-bench-full-frame \
+  repair-bench-stripe repair-model-test
+SIGNOFF_STEPS = $(OWN_CHECKS) $(REPAIR_OWN_CHECKS) $(SIGNOFF_SIMS)
+SIGNOFF_LEVELS = $(BLOCKS) $(addsuffix _repair,$(BLOCKS))
 
 # Run one step into its own log and status file
 define signoff_step
@@ -394,15 +397,15 @@ define signoff_levels
 endef
 
 .PHONY: signoff signoff-sims
-signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top guard
+signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top repair
 	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN)
 	@echo "netlist simulations and the full-height frames, in the background"
 	@$(MAKE) --no-print-directory signoff-sims > $(SIGNOFF_RUN)/sims.out 2>&1 & sims=$$!; \
 	{ $(call signoff_levels,$(BLOCKS)); } & release=$$!; \
-	{ $(call signoff_levels,$(addsuffix _guard,$(BLOCKS))); } & guard=$$!; \
-	wait $$release; wait $$guard; \
+	{ $(call signoff_levels,$(addsuffix _repair,$(BLOCKS))); } & repair=$$!; \
+	wait $$release; wait $$repair; \
 	mkdir -p $(FIGURES); \
-	for check in $(OWN_CHECKS) $(GUARD_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(REPAIR_OWN_CHECKS); do \
 	  echo "own check $$check"; \
 	  $(call signoff_step,$$check); \
 	done; \

@@ -69,8 +69,11 @@ reason = "four-phase request and acknowledge handshakes between jtag_tck and clk
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_seq.bist_result", "u_mbist_seq.status_snapshot"]
-reason = "BIST results and STATUS snapshot, held steady in the clk domain and captured on jtag_tck only with the synchronized done or acknowledge"
+from = ["u_mbist_seq.status_snapshot"]
+reason = "STATUS snapshot, held steady in the clk domain and captured on jtag_tck only with the synchronized acknowledge"
+
+# The BIST results' crossing, whose reason differs by release, stands in each
+# release's configuration
 
 # Scan
 [[crossing]]

@@ -40,3 +40,10 @@ max = 233
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# BIST results on the TAP. rst_n clears them together with done, and the
+# synchronized done follows up to two TCK edges later.
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_seq.bist_result"]
+reason = "BIST results, held steady in the clk domain while done is set and captured on jtag_tck only with the synchronized done"
