@@ -543,11 +543,16 @@ Floorplan
 ---------
 
 The partition is a 2:1 rectangle. Its core is sized by the flow from the
-synthesized cell area after scan replacement (419,620 um2 at P = 4), 12% of
-growth for the clock tree, repair and hold buffers, and the three SRAMs
-(148,465 um2), at 52% utilization: 1,189,300 um2, or 1,542.7 x 774.9 um after
-snapping to the rows (die 1,552.3 x 782.5 um). The growth figure was measured on
-the first routed run, and the final utilization is 51.5% (run record "Run 3: both levels routed at P = 4").
+synthesized cell area after scan replacement (420,533 um2 at P = 4, as the
+floorplan stage reports it), 8% of growth for the clock tree, repair and hold
+buffers, and the three SRAMs (148,465 um2), at 52% utilization: 1,158,924 um2.
+That is 1,522.45 um wide at 2:1, snapped up to the 0.48 um site to 1,522.56 um,
+and half of that, snapped up to the 3.78 um row, gives 763.56 um (202 rows).
+Margins of 4.8 um east and west and 3.78 um north and south make the die
+1,532.16 x 771.12 um. The released layout holds 458,588 um2 of cells without
+fill, 9.0% over the scan netlist with the tree and the repair at 165 MHz, so
+its utilization is 52.22% of the 1,162,566 um2 core (run record "Run 22:
+release 1.3.1 sign-off").
 
 The three SRAMs sit in one row along the south edge, mirrored so that their pins
 face north into the logic, with 80 um between them and 15 um halos. The SRAM
@@ -559,14 +564,19 @@ pixel inputs after them, and clk at the middle.
 
 The block is an L. The four partitions stand in a row along the south edge with
 20 um channels and a 30 um south margin for the pixel outputs and the supply
-buses. The routing corridor above them is set to 44 um, and the 3.78 um row grid
-makes it 45.4 um, from the partitions' top at 812.70 um to the notch's lower
-edge at 858.06 um. The notch for the OTP trim macro and charge pump is the east
-quarter of the width and the top 20% of the height, 1,577.3 x 219.2 um of a
-6,309.1 x 1,077.3 um die, with its west edge at 4,731.84 um. The corridor runs
-under it, so partition 3's wires reach their pins there. The notch has no rows
-and is blocked on every layer. The top's logic fills the strip above the
-corridor west of the notch.
+buses. Four partition pitches of 1,552.16 um and one more channel make the die
+6,228.64 um wide, 6,228.48 um on the site grid, and each partition's x snaps
+down to that grid, so the channels and margins are 19.68 or 20.16 um. The south
+margin snaps up to the row grid, which puts the partitions at y = 30.24 um and
+their top at 801.36 um. The routing corridor above them is set to 44 um, and
+the notch's lower edge snaps up to the row grid at 846.72 um, so the corridor
+is 45.36 um high. The notch for the OTP trim macro and charge pump is the east
+quarter of the width and the top 20% of the height. Its lower edge divided by
+0.8 and snapped to the rows, plus the 3.78 um margin, makes the die 1,062.18 um
+high, and the notch 1,557.12 x 215.46 um, with its west edge at 4,671.36 um.
+The corridor runs under it, so partition 3's wires reach their pins there. The
+notch has no rows and is blocked on every layer. The top's logic fills the
+strip above the corridor west of the notch.
 
 All 152 control wires of partition 3 come down from the strip west of the notch
 and turn east into the corridor at the channel between partitions 2 and 3. The
@@ -582,7 +592,9 @@ reach, and the other rails east of the channel are fed from the east margin
 
 The outline goals are a die area of at most 1,226,000 um2 for the partition and
 6,832,000 um2 for the top's bounding box. The release layouts have
-1,214,628 um2 and 6,796,815 um2 (run record "Run 7: release sign-off").
+1,181,479 um2 and 6,615,767 um2, of which 6,280,270 um2 lie inside the L (run
+record "Run 22: release 1.3.1 sign-off"). Release 1.4's ECO keeps both
+outlines.
 
 Power and layers
 ----------------
