@@ -552,7 +552,9 @@ Resets.
    * - jtag_trst_n
      - jtag_tck
      - Hold low for at least three jtag_tck cycles. It resets the TAP alone.
-       While you do not use the TAP, you can keep it low.
+       The TAP stays in Test-Logic-Reset for the first two rising edges of
+       jtag_tck after the release, so keep jtag_tms high for them. While you
+       do not use the TAP, you can keep it low.
 
 After power-up, start the clocks, release rst_n and coef_rst_n in either
 order, and then load the block:
@@ -566,8 +568,10 @@ order, and then load the block:
 4. Near the end of a frame, send the next frame's rows 0, 1 and 2, and cover
    the frame start pause (interface page, Frames) with vertical blanking.
 
-After a memory BIST run, an rst_n or a coef_rst_n, send the configuration again
-and restart at node row 0. For frames with correction disabled, send no rows.
+Send a frame's node rows only after the frame before it has started. After a
+memory BIST run, an rst_n or a coef_rst_n, drop the packets that you still have
+queued, send the configuration again and restart at node row 0. For frames
+with correction disabled, send no rows.
 
 Test
 ----

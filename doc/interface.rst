@@ -57,7 +57,8 @@ Block ports
    * - pix_out_sof[3:0]
      - out
      - clk
-     - Marks the output of the first pixel of a frame
+     - Marks the output of the first pixel of a frame, 0 while pix_out_valid
+       is low
    * - coef_clk
      - in
      -
@@ -101,8 +102,9 @@ Block ports
 
 All valid/ready interfaces transfer a word in each cycle in which both valid and
 ready are high. pix_in_ready and coef_in_ready come straight from registers and
-never depend on the valid input of the same cycle. A source may hold valid high
-without waiting for ready, and may change its data only after a transfer.
+never depend on the valid input of the same cycle. A source may raise valid
+without waiting for ready, and may lower it again before a transfer. It changes
+its data only after a transfer or while valid is low.
 
 Pixel streams
 -------------
@@ -122,7 +124,9 @@ low while a pixel is held.
 A pixel is held when:
 
 - it carries ``pix_in_sof`` and the frame has not been started by the top;
-- it is the first pixel of line y > 0 and some stripe has not yet begun line y-1;
+- it is the first pixel of line y > 0 and some stripe has not yet begun line y-1
+  (it then leaves the buffer four cycles after the last stripe has begun line
+  y-1);
 - correction is enabled and the node columns of its block have not yet landed in
   the node cache, because the node row that holds them is not complete.
 
@@ -139,11 +143,15 @@ Frames
 
 The number of lines in a frame is the LINES register. A stripe's frame ends
 after it has accepted the last pixel of line LINES-1. A frame ends early when
-any stripe sees a pixel with ``pix_in_sof`` before the end of its frame. The top
-then ends the frame in all four stripes. Pixels of the ended frame that were
-already accepted still leave the pipeline. Each stripe then discards pixels
-until its own start-of-frame pixel. Pixels beyond line LINES-1 (a frame that is
-longer than the register) are discarded in the same way.
+any stripe sees a pixel with ``pix_in_sof`` before the end of its frame. The
+stripe sees the pixel when it reaches the head of its input buffer, and the top
+ends the frame in all four stripes three cycles later. Pixels that leave their
+input buffers until then belong to the ended frame. Pixels of the ended frame
+that have left the input buffer still leave the pipeline. A pixel of the ended
+frame that is still held in the buffer is discarded and counted in STATUS, as it
+is when a BIST start or coef_rst_n ends the frame. Each stripe then discards
+pixels until its own start-of-frame pixel. Pixels beyond line LINES-1 (a frame
+that is longer than the register) are discarded in the same way.
 
 The top starts a new frame when all of the following hold:
 
@@ -155,30 +163,59 @@ The top starts a new frame when all of the following hold:
    complete and node columns 0 and 1 of line 0 in its node cache;
 4. no memory BIST run is in progress.
 
+All four stripes begin the frame in the same cycle. Their start-of-frame pixels
+leave the input buffers at most five cycles after the last of these conditions
+holds, and a pixel accepted behind a held start-of-frame pixel belongs to the
+new frame.
+
 A node-row packet never delays the copy, so it can stay stalled inside the
 distributor while the frame starts. With correction disabled, item 3 is dropped,
 and no node row is read during that frame.
 
 A configuration packet applies, as a whole, to the first frame that starts after
-its last word has been accepted. Frame N ends on the old set and frame N+1 uses
-exactly the new one.
+the parser has read its last word. The parser reads the stream through an
+eight-word FIFO, so a word taken at coef_in reaches it a few cycles later.
+Frame N ends on the old set and frame N+1 uses exactly the new one.
 
 Frame start pause
 ~~~~~~~~~~~~~~~~~
 
 At 2,800 lines, node row 0 of the next frame can be written once the last block
 row (lines 2,792 to 2,799) has begun, but rows 1 and 2 only once the last line has
-been read. A frame start therefore waits for four row loads of 165 words at 10 ns
-(6.6 us, about 1,090 cycles of clk at 165 MHz and 900 at 137 MHz), plus the
-copy (about 100 cycles) and the first node-column fetch (about 20 cycles).
-pix_in_ready is low during this pause, which the source's vertical blanking
-must cover. The testbench prints the measured figure as ``frame_gap_cycles``.
-Release 1.3.1 gave 1,085 cycles at 165 MHz and 904 at 137 MHz. The copy now
-writes one word more (BLACK_LEVEL), but it runs while the rows load, so the
-pause is still 1,085 cycles at 165 MHz on the patched RTL (``+test=workload``).
-Only a frame start that waits for nothing but the copy, such as the one after a
-frame with correction disabled, grows by one cycle: 118 cycles against
-release 1.3.1's 117 (``+test=black_level`` checks the 118).
+been read. A frame start therefore waits for row 1 of all four stripes, four row
+loads of 41 P + 1 words at 10 ns, and then for the first node-column fetch. The
+frame-start copy runs while the rows load. At P = 4 a row load is 165 words,
+6.6 us for the four, and at P = 6 it is 247 words, 9.9 us. pix_in_ready is low
+during this pause, which the source's vertical blanking must cover.
+
+The testbench's workload run (``+test=workload``, two frames of 40 lines, whose
+rows fall into the banks as at 2,800 lines) prints the pause as
+``frame_gap_cycles``. It counts the cycles in which stripe 0's pix_in_ready is
+low from the acceptance of a frame's last pixel to that of the next frame's
+third pixel, with the source always valid. The start-of-frame pixel and the one
+behind it wait in the input buffer, so the third pixel is the first that waits
+at the port for the frame start. The figures come from the release 1.4 sources
+(``make guard-bench``, with ``BENCH_PERIOD_NS=7.299`` for 137 MHz), and at P = 6
+from the same sources with PLANES set to 6 in the RTL and bench packages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Planes
+     - Pause at 165 MHz (cycles)
+     - Pause at 137 MHz (cycles)
+   * - P = 4
+     - 1,085
+     - 904
+   * - P = 6
+     - 1,636
+     - 1,363
+
+A frame start that waits for nothing but the copy, such as the one after a
+frame with correction disabled whose successor's rows are already in, takes
+118 cycles at P = 4 at both clock rates (``+test=black_level``,
+``frame_start_copy_cycles``).
 
 Coefficient stream
 ------------------
@@ -239,10 +276,16 @@ interleaved: row r for stripes 0 to 3, then row r+1.
   next enabled frame: rows 0 to 2 load, row 3 waits for that frame.
 - A memory BIST run, ``coef_rst_n`` or ``rst_n`` clears every row of every stripe,
   cancels a row in progress (its remaining words are dropped) and makes each
-  stripe expect row 0. The host then resends its configuration and restarts at
-  row 0. A ``coef_rst_n`` also ends the current frame as an early end does.
+  stripe expect row 0. The host then drops the packets that it still has
+  queued, sends its configuration again and restarts at row 0. A
+  ``coef_rst_n`` also ends the current frame as an early end does.
 
-The host sends node rows only for frames with correction enabled.
+A row counts as complete at most one coef_clk cycle and six clk cycles after
+its last word was taken at coef_in (46.4 ns at 165 MHz). The third hold
+condition under Pixel streams and item 3 of the frame start wait for that.
+
+The host sends node rows only for frames with correction enabled, and sends a
+frame's rows only after the frame before it has started.
 
 Resets
 ------
@@ -269,12 +312,19 @@ Resets
        reaches the clk domain through a synchronizer, and there it clears the FIFO
        read side, returns the parser to expecting a header, ends the current frame
        in all stripes as an early end does and clears every stripe's rows. The
-       shadow registers keep their values. coef_in_ready is low from the assertion
-       until both sides have left reset; the first word accepted afterwards is a
-       header.
+       shadow registers keep their values, and the words of a configuration
+       packet that the parser wrote before the assertion reached clk stay
+       written. The top decides no frame start from the second rising edge of
+       clk after the assertion until both sides have left reset, and a start
+       that it decided before that edge is ended at once, as an early end is.
+       coef_in_ready is low from the assertion until both sides have left
+       reset, and the first word accepted afterwards is a header.
    * - jtag_trst_n
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run already
-       started goes on, and its results are kept.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. The TAP stays
+       there for the first two rising edges of jtag_tck after jtag_trst_n
+       rises, so keep jtag_tms high for them (IEEE 1149.1 would follow TMS
+       from the first edge). A BIST run already started goes on, and its
+       results are kept.
 
 Each reset is asserted asynchronously in its own domain and released through a
 reset synchronizer. Where a reset reaches another domain, both its assertion and
@@ -328,9 +378,11 @@ inside a frame takes effect at the next frame start.
    * - 0x02 + p
      - PLANE_LEVEL[p]
      - [5:0]
-     - 0, 21, 42, 63
+     - floor(63 p / (P - 1))
      - Gray level of plane p, p = 0 to P-1, in units of 16 codes
-       (gray[9:4]); addresses above 0x02 + P-1 up to 0x07 are ignored.
+       (gray[9:4]); addresses above 0x02 + P-1 up to 0x07 are ignored. The
+       reset values are 0, 21, 42, 63 at P = 4 and 0, 12, 25, 37, 50, 63 at
+       P = 6.
    * - 0x10 + i
      - CURVE[i]
      - [7:0]
@@ -381,7 +433,8 @@ and every register shifts least significant bit first.
      - MBIST_RESULT
      - 110
      - Bit 0 done, bit 1 busy, then for SRAM k = 3s + b (stripe s, bank b) bit
-       2 + 9k fail and bits 3 + 9k to 10 + 9k the first failing address
+       2 + 9k fail and bits 3 + 9k to 10 + 9k the first failing address (0 for
+       an SRAM that passed)
    * - 0x4
      - STATUS
      - 72
@@ -412,7 +465,8 @@ the pipeline and the SRAM accesses have drained, and runs March C- (w0; up r0 w1
 up r1 w0; down r0 w1; down r1 w0; up r0) with all-zero and all-one words on the
 three SRAMs of each stripe in parallel. Each SRAM records pass or fail and the
 address of its first failing read. A frame in progress is ended as an early end
-is, and the node rows are cleared as described above.
+is, and the node rows are cleared as described above. A run keeps the shadow
+and active registers.
 
 Partition ports
 ---------------
@@ -517,8 +571,10 @@ Where requests meet
        that no line in flight or prefetch reads. An assertion in the SRAM wrapper
        checks this.
    * - A configuration packet and a frame start
-     - A packet in progress delays the copy; a packet that begins during the copy
-       waits until the copy has ended and then applies to the next frame.
+     - A packet in progress delays the copy. A packet whose header reaches the
+       parser during the copy waits until the copy has ended. The frame start
+       then waits for the packet and a second copy, so the packet applies to
+       that frame.
    * - seq_early_sof and a normal end in one cycle
      - The frame ends once; stripes already outside the frame ignore
        seq_frame_end.
