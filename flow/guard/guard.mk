@@ -23,8 +23,7 @@ GUARD_MACRO_GDS_dmu_stripe = $(SRAM_GDS)
 GUARD_MACRO_GDS_dmu_top = $(SRAM_GDS) $(GUARD)/dmu_stripe/final.gds
 GUARD_DEPS_dmu_top = $(GUARD_VIEW_CORNERS) $(GUARD_VIEWS)/dmu_stripe.lef $(GUARD)/dmu_stripe/scan_chains.txt
 
-.PHONY: guard-sources guard $(GUARD_BLOCKS) guard-views-stripe guard-bench guard-bench-stripe guard-bench-full-frame \
-  guard-model-test $(addprefix guard-function-,$(BLOCKS))
+.PHONY: guard-sources guard $(GUARD_BLOCKS) guard-views-stripe
 
 # Apply an ECO's patches, in order, to a copy of the sources: folder, patches
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv model/*.py tb/* tests/cases/*/*)) tests/test_model.py scripts/gen_vectors.py
@@ -100,148 +99,150 @@ $(GUARD)/%/edit.tcl: $(GUARD)/%/edit.sum
 	@mv $@.new $@
 	@tail -1 $(GUARD)/$*/edit.log
 
-# Edit the released database and route what changed
-$(GUARD)/%/edited.sum: FORCE $(GUARD)/%/edit.tcl
-	$(call content_sum,$(B)/$*/final.odb $(GUARD)/$*/edit.tcl $(SDC_$*) $(call stage_scripts,$*,guard_edit.tcl scan_chains.tcl) \
-	  $(GUARD_CHAINS_$*) $(foreach corner,slow fast,$(GUARD_MACRO_LIBS_$*_$(corner))))
+# Stages of an ECO on a level after its edit script: name (guard or repair),
+# its variables' prefix, the script that writes the edits, the folder of the
+# start layouts, the start views' folder and the start release. Each edits
+# the start release's database, routes what changed, puts a delay cell ahead
+# of each pin of the edit under the hold margin in a second edit, and makes
+# the GDS, fill, views and parasitics as for the released layouts.
+define eco_stages
+$$($(2))/%/edited.sum: FORCE $$($(2))/%/edit.tcl $$$$($(2)_DEPS_$$$$*)
+	$$(call content_sum,$(4)/$$*/final.odb $$($(2))/$$*/edit.tcl $$(SDC_$$*) $$(call stage_scripts,$$*,guard_edit.tcl scan_chains.tcl) \
+	  $$($(2)_CHAINS_$$*) $$(foreach corner,slow fast,$$($(2)_MACRO_LIBS_$$*_$$(corner))))
 
-$(GUARD)/%/edited.odb: $(GUARD)/%/edited.sum
-	@cp $(B)/$*/final.odb $(GUARD)/$*/start.odb
-	$(call run_guard_stage,$*,guard_edit,GUARD_FROM=start GUARD_TO=edited GUARD_EDIT_TCL=$(GUARD)/$*/edit.tcl)
-	@rm -f $(GUARD)/$*/start.odb
+$$($(2))/%/edited.odb: $$($(2))/%/edited.sum
+	@cp $(4)/$$*/final.odb $$($(2))/$$*/start.odb
+	$$(call run_eco_stage,$(2),$$*,guard_edit,GUARD_FROM=start GUARD_TO=edited GUARD_EDIT_TCL=$$($(2))/$$*/edit.tcl)
+	@rm -f $$($(2))/$$*/start.odb
 
-# Find the pins of the edit under the hold margin, then put a delay cell
-# ahead of each in a second edit
-$(GUARD)/%/hold.sum: FORCE $(GUARD)/%/edited.odb
-	$(call content_sum,$(GUARD)/$*/edited.odb $(GUARD)/$*/edit_pins.txt $(SDC_$*) \
-	  $(call stage_scripts,$*,guard_hold.tcl) scripts/guard_eco.py $(foreach corner,slow fast,$(GUARD_MACRO_LIBS_$*_$(corner))))
+$$($(2))/%/hold.sum: FORCE $$($(2))/%/edited.odb
+	$$(call content_sum,$$($(2))/$$*/edited.odb $$($(2))/$$*/edit_pins.txt $$(SDC_$$*) \
+	  $$(call stage_scripts,$$*,guard_hold.tcl) $$(sort scripts/guard_eco.py $(3)) $$(foreach corner,slow fast,$$($(2)_MACRO_LIBS_$$*_$$(corner))))
 
-$(GUARD)/%/hold.tcl: $(GUARD)/%/hold.sum
-	$(call run_guard_stage,$*,guard_hold,GUARD_FROM=edited GUARD_PINS=$(GUARD)/$*/edit_pins.txt \
-	  GUARD_HOLD_PINS=$(GUARD)/$*/hold_pins.txt)
-	@grep '^guard_hold: .* pins under' $(GUARD)/$*/guard_hold.log
-	@$(PYTHON) scripts/guard_eco.py --level $* --def $(GUARD)/$*/edited.def \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(GUARD_MACRO_LEFS_$*) --hold-pins $(GUARD)/$*/hold_pins.txt \
-	  --tcl $@.new --summary $(GUARD)/$*/hold.json > $(GUARD)/$*/hold_edit.log 2>&1 \
-	  || { tail -5 $(GUARD)/$*/hold_edit.log; exit 1; }
-	@mv $@.new $@
-	@tail -1 $(GUARD)/$*/hold_edit.log
+$$($(2))/%/hold.tcl: $$($(2))/%/hold.sum
+	$$(call run_eco_stage,$(2),$$*,guard_hold,GUARD_FROM=edited GUARD_PINS=$$($(2))/$$*/edit_pins.txt \
+	  GUARD_HOLD_PINS=$$($(2))/$$*/hold_pins.txt)
+	@grep '^guard_hold: .* pins under' $$($(2))/$$*/guard_hold.log
+	@$$(PYTHON) $(3) --level $$* --def $$($(2))/$$*/edited.def \
+	  --lef $$(TECH_LEF) $$(CELL_LEF) $$($(2)_MACRO_LEFS_$$*) --hold-pins $$($(2))/$$*/hold_pins.txt \
+	  --tcl $$@.new --summary $$($(2))/$$*/hold.json > $$($(2))/$$*/hold_edit.log 2>&1 \
+	  || { tail -5 $$($(2))/$$*/hold_edit.log; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$($(2))/$$*/hold_edit.log
 
-$(GUARD)/%/final.sum: FORCE $(GUARD)/%/hold.tcl
-	$(call content_sum,$(GUARD)/$*/edited.odb $(GUARD)/$*/hold.tcl)
+$$($(2))/%/final.sum: FORCE $$($(2))/%/hold.tcl
+	$$(call content_sum,$$($(2))/$$*/edited.odb $$($(2))/$$*/hold.tcl)
 
-$(GUARD)/%/final.odb: $(GUARD)/%/final.sum
-	$(call run_guard_stage,$*,guard_edit,GUARD_FROM=edited GUARD_TO=final GUARD_EDIT_TCL=$(GUARD)/$*/hold.tcl,_hold)
+$$($(2))/%/final.odb: $$($(2))/%/final.sum
+	$$(call run_eco_stage,$(2),$$*,guard_edit,GUARD_FROM=edited GUARD_TO=final GUARD_EDIT_TCL=$$($(2))/$$*/hold.tcl,_hold)
 
-# GDS and metal fill, as for the released layouts
-$(GUARD)/%/gds.sum: FORCE $(GUARD)/%/final.odb $$(filter $(GUARD)/dmu_stripe/final.gds,$$(GUARD_MACRO_GDS_$$*))
-	$(call content_sum,$(GUARD)/$*/final.def scripts/merge_gds.py $(filter-out $(SRAM_GDS),$(GUARD_MACRO_GDS_$*)))
+$$($(2))/%/gds.sum: FORCE $$($(2))/%/final.odb $$$$(filter $$($(2))/dmu_stripe/final.gds,$$$$($(2)_MACRO_GDS_$$$$*))
+	$$(call content_sum,$$($(2))/$$*/final.def scripts/merge_gds.py $$(filter-out $$(SRAM_GDS),$$($(2)_MACRO_GDS_$$*)))
 
-$(GUARD)/%/unfilled.gds: $(GUARD)/%/gds.sum
-	@echo "GDS of the changed $*"
-	@$(PYTHON) scripts/merge_gds.py --def $(GUARD)/$*/final.def --tech-lef $(TECH_LEF) \
-	  --lef $(CELL_LEF) $(GUARD_MACRO_LEFS_$*) --gds $(CELL_GDS) $(GUARD_MACRO_GDS_$*) --out $@
+$$($(2))/%/unfilled.gds: $$($(2))/%/gds.sum
+	@echo "GDS of the $(1) ECO's $$*"
+	@$$(PYTHON) scripts/merge_gds.py --def $$($(2))/$$*/final.def --tech-lef $$(TECH_LEF) \
+	  --lef $$(CELL_LEF) $$($(2)_MACRO_LEFS_$$*) --gds $$(CELL_GDS) $$($(2)_MACRO_GDS_$$*) --out $$@
 
-$(GUARD)/%/fill.sum: FORCE $(GUARD)/%/unfilled.gds
-	$(call content_sum,$(GUARD)/$*/unfilled.gds $(GUARD)/$*/final.def scripts/fill_gds.py $(KIT_FILLER) $(FILL_INPUTS_$*),$(FILL_OPTIONS_$*))
+$$($(2))/%/fill.sum: FORCE $$($(2))/%/unfilled.gds
+	$$(call content_sum,$$($(2))/$$*/unfilled.gds $$($(2))/$$*/final.def scripts/fill_gds.py $$(KIT_FILLER) $$(FILL_INPUTS_$$*),$$(FILL_OPTIONS_$$*))
 
-$(GUARD)/%/final.gds: $(GUARD)/%/fill.sum
-	$(call fill_level,$*,$(GUARD)/$*)
+$$($(2))/%/final.gds: $$($(2))/%/fill.sum
+	$$(call fill_level,$$*,$$($(2))/$$*)
 
-# Views of the changed partition; its abstract must equal the release's
-$(GUARD_VIEWS)/views.sum: FORCE $(GUARD)/dmu_stripe/final.odb
-	$(call content_sum,$(GUARD)/dmu_stripe/final.odb $(SDC_dmu_stripe) $(call stage_scripts,dmu_stripe,abstract.tcl views.tcl))
+$$($(2)_VIEWS)/views.sum: FORCE $$($(2))/dmu_stripe/final.odb
+	$$(call content_sum,$$($(2))/dmu_stripe/final.odb $$(SDC_dmu_stripe) $$(call stage_scripts,dmu_stripe,abstract.tcl views.tcl))
 
-$(GUARD_VIEWS)/dmu_stripe.lef: $(GUARD_VIEWS)/views.sum $(VIEWS)/dmu_stripe.lef
-	$(call run_guard_stage,dmu_stripe,abstract,VIEW_STAGE=final)
-	@cmp -s $@ $(VIEWS)/dmu_stripe.lef || { echo "FAIL guard views: the changed partition's abstract differs from release 1.3.1's"; \
-	  rm -f $@; exit 1; }
-	@echo "PASS guard views: the changed partition's abstract equals release 1.3.1's"
+$$($(2)_VIEWS)/dmu_stripe.lef: $$($(2)_VIEWS)/views.sum $(5)/dmu_stripe.lef
+	$$(call run_eco_stage,$(2),dmu_stripe,abstract,VIEW_STAGE=final)
+	@cmp -s $$@ $(5)/dmu_stripe.lef || { echo "FAIL $(1) views: the changed partition's abstract differs from release $(6)'s"; \
+	  rm -f $$@; exit 1; }
+	@echo "PASS $(1) views: the changed partition's abstract equals release $(6)'s"
 
-$(GUARD_VIEWS)/dmu_stripe_%.lib: $(GUARD_VIEWS)/views.sum
-	$(call run_guard_stage,dmu_stripe,views,VIEW_STAGE=final CORNER=$*,_$*)
+$$($(2)_VIEWS)/dmu_stripe_%.lib: $$($(2)_VIEWS)/views.sum
+	$$(call run_eco_stage,$(2),dmu_stripe,views,VIEW_STAGE=final CORNER=$$*,_$$*)
 
-guard-views-stripe: $(GUARD_VIEW_CORNERS) $(GUARD_VIEWS)/dmu_stripe.lef
+$(1)-views-stripe: $$($(2)_VIEW_CORNERS) $$($(2)_VIEWS)/dmu_stripe.lef
 
-# Parasitics of the changed layouts for the flat checks
-$(GUARD)/%/final.spef: $(GUARD)/%/final.odb flow/lib/spef.tcl
-	$(call run_guard_stage,$*,spef,SPEF_FILE=$@)
+$$($(2))/%/final.spef: $$($(2))/%/final.odb flow/lib/spef.tcl
+	$$(call run_eco_stage,$(2),$$*,spef,SPEF_FILE=$$@)
 
-# Whole ECO of a level
-$(GUARD_BLOCKS): guard-%: $(GUARD)/%/final.gds
-guard: guard-dmu_stripe guard-views-stripe guard-dmu_top
+$$($(2)_BLOCKS): $(1)-%: $$($(2))/%/final.gds
+$(1): $(1)-dmu_stripe $(1)-views-stripe $(1)-dmu_top
 
-# Chain file of the changed partition, written by its edit
-$(GUARD)/dmu_stripe/scan_chains.txt: $(GUARD)/dmu_stripe/final.odb
+$$($(2))/dmu_stripe/scan_chains.txt: $$($(2))/dmu_stripe/final.odb
 
-# Timing report of a level after the edit
-$(GUARD)/%/reports/guard_report.json: $(GUARD)/%/final.odb flow/lib/guard_report.tcl
-	$(call run_guard_stage,$*,guard_report)
+$$($(2))/%/reports/guard_report.json: $$($(2))/%/final.odb flow/lib/guard_report.tcl
+	$$(call run_eco_stage,$(2),$$*,guard_report)
+endef
 
-# Benches, full-height frame and model tests on the patched sources
-GUARD_BENCH = BENCH_RTL="$(GUARD_RTL)" BENCH_DIR=$(GUARD)/bench \
-  BENCH_FILES="$(addprefix $(GUARD_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv)" \
-  STRIPE_BENCH_FILES="$(addprefix $(GUARD_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_sram_fault.sv tb/dmu_stripe_tb.sv)"
+$(eval $(call eco_stages,guard,GUARD,scripts/guard_eco.py,$(B),$(VIEWS),1.3.1))
 
-guard-bench: $(GUARD_SRC)/applied
-	@$(MAKE) --no-print-directory bench $(GUARD_BENCH) BENCH_TESTS="$(BENCH_TESTS) black_level"
+# Benches, model tests, sign-off's function checks, own checks, netlist
+# simulations, fill timing and hand-off of an ECO: name (guard or repair),
+# its variables' prefix, and the bench's extra tests. The own checks leave
+# out the idle power runs, which read release 1.3.1's configurations, and
+# the hold buffer count, which follows the release flow's stages: each
+# edit's hold round lists its own delay cells.
+define eco_checks
+$(2)_BENCH = BENCH_RTL="$$($(2)_RTL)" BENCH_DIR=$$($(2))/bench \
+  BENCH_FILES="$$(addprefix $$($(2)_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv)" \
+  STRIPE_BENCH_FILES="$$(addprefix $$($(2)_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_sram_fault.sv tb/dmu_stripe_tb.sv)"
 
-guard-bench-stripe: $(GUARD_SRC)/applied
-	@$(MAKE) --no-print-directory bench-stripe $(GUARD_BENCH) STRIPE_BENCH_TESTS="$(STRIPE_BENCH_TESTS) black_level"
+.PHONY: $(1)-bench $(1)-bench-stripe $(1)-bench-full-frame $(1)-model-test $(1)-handoff \
+  $$(addprefix $(1)-function-,$$(BLOCKS)) $$(addprefix $(1)-sim-,scan reset mbist tap) $$(addprefix $(1)-fill-timing-,$$(BLOCKS))
 
-guard-bench-full-frame: $(GUARD_SRC)/applied
-	@$(MAKE) --no-print-directory bench-full-frame $(GUARD_BENCH)
+$(1)-bench: $$($(2)_SRC)/applied
+	@$$(MAKE) --no-print-directory bench $$($(2)_BENCH) BENCH_TESTS="$$(BENCH_TESTS) $(3)"
 
-guard-model-test: $(GUARD_SRC)/applied
-	@echo "model tests on the patched model"
-	@$(PYTHON) -m pytest -q $(GUARD_SRC)/tests/test_model.py > $(GUARD)/model-test.log 2>&1; status=$$?; \
-	tail -1 $(GUARD)/model-test.log; \
-	if [ $$status -eq 0 ]; then echo "PASS guard-model-test: $$(tail -1 $(GUARD)/model-test.log)"; \
-	else tail -20 $(GUARD)/model-test.log; echo "FAIL guard-model-test: exit $$status"; exit 1; fi
+$(1)-bench-stripe: $$($(2)_SRC)/applied
+	@$$(MAKE) --no-print-directory bench-stripe $$($(2)_BENCH) STRIPE_BENCH_TESTS="$$(STRIPE_BENCH_TESTS) black_level"
 
-# Sign-off's function checks of each level's ECO configuration
-$(addprefix guard-function-,$(BLOCKS)): guard-function-%: $(GUARD_SRC)/applied
-	@echo "sign-off of the $* guard ECO in $(CI_FUNCTION)"
-	@signoff run signoff/$*_guard.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(B)/signoff-ci/$*-guard \
-	  > $(B)/guard-function-$*.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|SIGNOFF)|survivor' $(B)/guard-function-$*.log; \
-	grep -q '^SIGNOFF PARTIAL' $(B)/guard-function-$*.log && [ $$status -eq 0 ]
+$(1)-bench-full-frame: $$($(2)_SRC)/applied
+	@$$(MAKE) --no-print-directory bench-full-frame $$($(2)_BENCH)
 
-# Own checks of the changed layouts, on their sign-off reports. The idle power
-# runs read release 1.3.1's configurations, and the hold buffer count follows
-# the release flow's stages, so neither is repeated: the edit's hold round
-# lists its own delay cells.
-GUARD_OWN_CHECKS = $(addprefix guard-,flat-timing clock-skew scan-enable-timing utilization ir-sum \
-  tap-currents supply-taps)
-GUARD_CHECK_VARS = LEVEL_dmu_stripe=$(GUARD)/dmu_stripe LEVEL_dmu_top=$(GUARD)/dmu_top \
-  SIGNOFF_OUT_dmu_stripe=$(B)/signoff/dmu_stripe-guard SIGNOFF_OUT_dmu_top=$(B)/signoff/dmu_top-guard \
-  FLAT_DIR=$(GUARD)/flat FIGURES=$(GUARD)/figures
+$(1)-model-test: $$($(2)_SRC)/applied
+	@echo "model tests on the $(1) ECO's model"
+	@$$(PYTHON) -m pytest -q $$($(2)_SRC)/tests/test_model.py > $$($(2))/model-test.log 2>&1; status=$$$$?; \
+	tail -1 $$($(2))/model-test.log; \
+	if [ $$$$status -eq 0 ]; then echo "PASS $(1)-model-test: $$$$(tail -1 $$($(2))/model-test.log)"; \
+	else tail -20 $$($(2))/model-test.log; echo "FAIL $(1)-model-test: exit $$$$status"; exit 1; fi
 
-.PHONY: $(GUARD_OWN_CHECKS) $(addprefix guard-sim-,scan reset mbist tap) $(addprefix guard-fill-timing-,$(BLOCKS))
-$(GUARD_OWN_CHECKS): guard-%:
-	@$(MAKE) --no-print-directory $* $(GUARD_CHECK_VARS)
+$$(addprefix $(1)-function-,$$(BLOCKS)): $(1)-function-%: $$($(2)_SRC)/applied
+	@echo "sign-off of the $$* $(1) ECO in $$(CI_FUNCTION)"
+	@signoff run signoff/$$*_$(1).toml --only $$(CI_FUNCTION) -j $$(SIGNOFF_JOBS) --out $$(B)/signoff-ci/$$*-$(1) \
+	  > $$(B)/$(1)-function-$$*.log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|SIGNOFF)|survivor' $$(B)/$(1)-function-$$*.log; \
+	grep -q '^SIGNOFF PARTIAL' $$(B)/$(1)-function-$$*.log && [ $$$$status -eq 0 ]
 
-# Netlist simulations of the changed levels
-GUARD_NETSIM = NETSIM_TOP_NETLIST=$(GUARD)/dmu_top/final.v NETSIM_STRIPE_NETLIST=$(GUARD)/dmu_stripe/final.v \
-  NETSIM_TOP_CHAINS=$(GUARD)/dmu_top/scan_chains.txt NETSIM_STRIPE_CHAINS=$(GUARD)/dmu_stripe/scan_chains.txt \
-  NETSIM_DIR=$(GUARD)/netsim
+$(2)_OWN_CHECKS = $$(addprefix $(1)-,flat-timing clock-skew scan-enable-timing utilization ir-sum tap-currents supply-taps)
+$(2)_CHECK_VARS = LEVEL_dmu_stripe=$$($(2))/dmu_stripe LEVEL_dmu_top=$$($(2))/dmu_top \
+  SIGNOFF_OUT_dmu_stripe=$$(B)/signoff/dmu_stripe-$(1) SIGNOFF_OUT_dmu_top=$$(B)/signoff/dmu_top-$(1) \
+  FLAT_DIR=$$($(2))/flat FIGURES=$$($(2))/figures
 
-$(addprefix guard-sim-,scan reset mbist tap): guard-sim-%:
-	@$(MAKE) --no-print-directory sim-$* $(GUARD_NETSIM)
+.PHONY: $$($(2)_OWN_CHECKS)
+$$($(2)_OWN_CHECKS): $(1)-%:
+	@$$(MAKE) --no-print-directory $$* $$($(2)_CHECK_VARS)
 
-# Worst slack with and without each changed level's metal fill
-$(addprefix guard-fill-timing-,$(BLOCKS)): guard-fill-timing-%: $(GUARD)/%/final.gds flow/lib/fill_timing.tcl
-	$(call run_guard_stage,$*,fill_timing,FILL_RECTS= SPEF_DIR=$(GUARD)/$*/fill/bare,_bare)
-	$(call run_guard_stage,$*,fill_timing,FILL_RECTS=$(GUARD)/$*/fill/rects.txt SPEF_DIR=$(GUARD)/$*/fill/filled,_filled)
-	@grep -h '^fill_timing:' $(GUARD)/$*/fill_timing_bare.log | sed 's/^/  without fill | /'
-	@grep -h '^fill_timing:' $(GUARD)/$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
+$(2)_NETSIM = NETSIM_TOP_NETLIST=$$($(2))/dmu_top/final.v NETSIM_STRIPE_NETLIST=$$($(2))/dmu_stripe/final.v \
+  NETSIM_TOP_CHAINS=$$($(2))/dmu_top/scan_chains.txt NETSIM_STRIPE_CHAINS=$$($(2))/dmu_stripe/scan_chains.txt \
+  NETSIM_DIR=$$($(2))/netsim
 
-# Hand-off views of the changed levels: the hand-off of release 1.3.1, made in
-# the guard folder from the changed layouts and compared with their sign-off
-.PHONY: guard-handoff
-guard-handoff:
-	@$(MAKE) --no-print-directory handoff BUILD_DIR=$(GUARD) \
-	  SIGNOFF_OUT_dmu_stripe=$(B)/signoff/dmu_stripe-guard SIGNOFF_OUT_dmu_top=$(B)/signoff/dmu_top-guard
+$$(addprefix $(1)-sim-,scan reset mbist tap): $(1)-sim-%:
+	@$$(MAKE) --no-print-directory sim-$$* $$($(2)_NETSIM)
+
+$$(addprefix $(1)-fill-timing-,$$(BLOCKS)): $(1)-fill-timing-%: $$($(2))/%/final.gds flow/lib/fill_timing.tcl
+	$$(call run_eco_stage,$(2),$$*,fill_timing,FILL_RECTS= SPEF_DIR=$$($(2))/$$*/fill/bare,_bare)
+	$$(call run_eco_stage,$(2),$$*,fill_timing,FILL_RECTS=$$($(2))/$$*/fill/rects.txt SPEF_DIR=$$($(2))/$$*/fill/filled,_filled)
+	@grep -h '^fill_timing:' $$($(2))/$$*/fill_timing_bare.log | sed 's/^/  without fill | /'
+	@grep -h '^fill_timing:' $$($(2))/$$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
+
+$(1)-handoff:
+	@$$(MAKE) --no-print-directory handoff BUILD_DIR=$$($(2)) \
+	  SIGNOFF_OUT_dmu_stripe=$$(B)/signoff/dmu_stripe-$(1) SIGNOFF_OUT_dmu_top=$$(B)/signoff/dmu_top-$(1)
+endef
+
+$(eval $(call eco_checks,guard,GUARD,black_level))
 
 # Pictures of the new cells on each changed level, for the run records
 runs/023_guard_cells.png: $(GUARD)/dmu_stripe/final.odb scripts/guard_picture.py
