@@ -180,13 +180,13 @@ $(eval $(call eco_stages,guard,GUARD,scripts/guard_eco.py,$(B),$(VIEWS),1.3.1))
 
 # Benches, model tests, sign-off's function checks, own checks, netlist
 # simulations, fill timing and hand-off of an ECO: name (guard or repair),
-# its variables' prefix, and the bench's extra tests. The own checks leave
+# its variables' prefix, the bench's extra tests and extra bench files. The own checks leave
 # out the idle power runs, which read release 1.3.1's configurations, and
 # the hold buffer count, which follows the release flow's stages: each
 # edit's hold round lists its own delay cells.
 define eco_checks
 $(2)_BENCH = BENCH_RTL="$$($(2)_RTL)" BENCH_DIR=$$($(2))/bench \
-  BENCH_FILES="$$(addprefix $$($(2)_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv)" \
+  BENCH_FILES="$$(addprefix $$($(2)_SRC)/,tb/dmu_tb_pkg.sv $(4) tb/dmu_tb_pixel_source.sv tb/dmu_tb_coef_host.sv tb/dmu_tb_jtag_host.sv tb/dmu_tb_scoreboard.sv tb/dmu_tb.sv)" \
   STRIPE_BENCH_FILES="$$(addprefix $$($(2)_SRC)/,tb/dmu_tb_pkg.sv tb/dmu_sram_fault.sv tb/dmu_stripe_tb.sv)"
 
 .PHONY: $(1)-bench $(1)-bench-stripe $(1)-bench-full-frame $(1)-model-test $(1)-handoff \

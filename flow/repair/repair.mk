@@ -7,7 +7,7 @@
 
 REPAIR = $(B)/repair
 REPAIR_SRC = $(REPAIR)/src
-REPAIR_PATCHES = $(GUARD_PATCHES) $(wildcard eco/repair_bench.patch) eco/repair_rtl.patch
+REPAIR_PATCHES = $(GUARD_PATCHES) eco/repair_bench.patch eco/repair_rtl.patch
 REPAIR_RTL = $(patsubst $(GUARD_SRC)/%,$(REPAIR_SRC)/%,$(GUARD_RTL))
 REPAIR_VIEWS = $(REPAIR)/dmu_stripe/views
 REPAIR_VIEW_CORNERS = $(foreach corner,$(CORNERS),$(REPAIR_VIEWS)/dmu_stripe_$(corner).lib)
@@ -69,8 +69,10 @@ $(REPAIR)/%/edit.tcl: $(REPAIR)/%/edit.sum
 # views and parasitics
 $(eval $(call eco_stages,repair,REPAIR,scripts/repair_eco.py,$(GUARD),$(GUARD_VIEWS),1.4))
 
-# Benches with the three repair tests, and the other checks, as for release 1.4
-$(eval $(call eco_checks,repair,REPAIR,black_level row3_wait bist_request_reset bist_result_reset))
+# Benches with the three repair tests, and the other checks, as for release
+# 1.4. The top bench takes the stuck-cell model, so that the result test's run
+# can fail.
+$(eval $(call eco_checks,repair,REPAIR,black_level row3_wait bist_request_reset bist_result_reset,tb/dmu_sram_fault.sv))
 
 # Pictures of the edits on each level, for the run records
 runs/026_repair_cells.png: $(REPAIR)/dmu_stripe/final.odb scripts/guard_picture.py
