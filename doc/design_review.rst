@@ -169,8 +169,11 @@ the finding, and whether that coverage exists yet.
      - jtag_trst_n during the MBIST start handshake could toggle a request and
        start a run.
      - minor
-     - Four-phase handshakes start on the request's rising edge alone.
-     - ``reset_jtag``
+     - Four-phase handshakes start on the request's rising edge alone. From
+       release 1.5 the BIST sequencer also keeps its request synchronizer and
+       acknowledges through rst_n, so a request still held by the TAP is not
+       taken for a new one after a reset.
+     - ``reset_jtag``, ``bist_request_reset``
 
 Supply taps on the south edge
 -----------------------------

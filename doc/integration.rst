@@ -15,6 +15,31 @@ sign-off (run record "Run 22: release 1.3.1 sign-off") gave the same timing,
 power, drop and density figures. Figures that rest on the typical corner
 alone are marked as estimates.
 
+Release 1.5
+-----------
+
+Release 1.5 repairs three faults of release 1.4 as an ECO on its routed
+layouts. For the chip team, these change:
+
+- Node rows: row 3 of a frame that has not started waits until that frame
+  has begun block row 1, whatever LINES the frame before had. Send a frame's
+  rows only after the frame before it has started (interface page, Node-row
+  acceptance).
+- Memory BIST: each MBIST_START gives at most one run, and rst_n no longer
+  starts a run from a request that the TAP still holds. rst_n keeps the last
+  run's results, so MBIST_RESULT never reads done with cleared results
+  (interface page, Test access port and Where requests meet).
+- The GDS and netlist of both levels. The ECO adds 11 cells to each partition
+  and 17 to the top's own logic, in sites that held filler cells, and moves
+  no other cell. It adds no flip-flop, so the scan chains and their order are
+  release 1.4's.
+
+These stay as they were in release 1.4: every pin, its shape and its order,
+the partition's abstract (equal byte for byte), the outline, the supply taps,
+the clocks and their periods, the latency and the frame-start pause. Run
+records "Run 26" to "Run 28" give the sign-off figures of the repaired
+layouts.
+
 Release 1.4
 -----------
 
@@ -554,7 +579,9 @@ Resets.
      - Hold low for at least three jtag_tck cycles. It resets the TAP alone.
        The TAP stays in Test-Logic-Reset for the first two rising edges of
        jtag_tck after the release, so keep jtag_tms high for them. While you
-       do not use the TAP, you can keep it low.
+       do not use the TAP, you can keep it low or high: a TAP that is never
+       used starts no BIST run, whatever state it powers up in, as long as the
+       clocks run while rst_n is low.
 
 After power-up, start the clocks, release rst_n and coef_rst_n in either
 order, and then load the block:
@@ -609,8 +636,10 @@ a chain is next to its scan input.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, and IDCODE reads
 0x1D3A0001. Memory BIST is started and read through the TAP and runs at speed
-on clk. Load MBIST_START and shift in a 1, wait about 2,600 cycles of clk after
-the pipelines have drained, then read MBIST_RESULT. It holds a done bit, a busy
+on clk. Load MBIST_START and shift in a 1, and give at least one rising edge
+of jtag_tck in Run-Test/Idle after Update-DR, which raises the request. Wait
+about 2,600 cycles of clk after the pipelines have drained, then read
+MBIST_RESULT. It holds a done bit, a busy
 bit, and a fail flag and first failing address for each of the 12 SRAMs. A
 BIST run ends the frame in progress and clears the node rows. The
 instructions, register lengths and bit positions are in ``dmu_top_tap.txt``

@@ -306,7 +306,9 @@ Resets
        outside a frame afterwards, with no rows. pix_in_ready is low during the
        reset, and the first pixel after it is accepted (and discarded, unless it
        carries pix_in_sof) in the first cycle after release in which
-       pix_in_ready is high.
+       pix_in_ready is high. A BIST run in progress stops, and done is cleared,
+       but the results of the last finished run are kept (Test access port).
+       A start request that the TAP still holds starts no run after the reset.
    * - coef_rst_n
      - Clears the stream input register and the FIFO write side. Its assertion
        reaches the clk domain through a synchronizer, and there it clears the FIFO
@@ -427,8 +429,10 @@ and every register shifts least significant bit first.
    * - 0x2
      - MBIST_START
      - 1
-     - Update-DR with bit 0 set starts a BIST run on all 12 SRAMs; ignored while a
-       run is busy. Captures 0.
+     - Update-DR with bit 0 set starts one BIST run on all 12 SRAMs, ignored
+       while a run is busy. The request is raised on the first rising edge of
+       jtag_tck in Run-Test/Idle after Update-DR, so give that edge before TCK
+       stops. Captures 0.
    * - 0x3
      - MBIST_RESULT
      - 110
@@ -454,8 +458,9 @@ and every register shifts least significant bit first.
      - As BYPASS
 
 MBIST_RESULT's done bit is set when all four engines have finished a run and
-stays set until the next start; the fail bits and addresses are valid while done
-is set. A run takes about 2,600 cycles of clk after the pipelines have drained.
+stays set until the next start or rst_n. The fail bits and addresses are valid
+while done is set. rst_n keeps them, so a capture in the two TCK cycles in
+which done still reads 1 after rst_n shows the last run's result. A run takes about 2,600 cycles of clk after the pipelines have drained.
 
 Memory BIST
 -----------
@@ -467,6 +472,15 @@ three SRAMs of each stripe in parallel. Each SRAM records pass or fail and the
 address of its first failing read. A frame in progress is ended as an early end
 is, and the node rows are cleared as described above. A run keeps the shadow
 and active registers.
+
+pix_in_ready of every stripe falls at the fifth rising edge of clk after the
+jtag_tck edge that raises the request. The coefficient FIFO still takes up to
+nine words, so with words on offer coef_in_ready falls at the sixteenth edge.
+The sequencer starts a run only on a rising edge of the request. It keeps its
+request synchronizer and acknowledges through rst_n, so a request that the TAP
+still holds after a reset, or that it holds from power-up while the TAP is never
+used, starts no run. The clocks must run while rst_n is low, as the integration
+guide's start-up sequence has them.
 
 Partition ports
 ---------------
@@ -586,8 +600,18 @@ Where requests meet
      - The clear wins; the word is dropped.
    * - MBIST_START while a run is busy
      - Ignored.
-   * - rst_n within a few TCK cycles after Update-DR of MBIST_START
-     - The request is still pending in the TAP, so the run can start once rst_n
-       has been released.
+   * - A second MBIST_START before the first run is busy
+     - Cannot occur with a running TCK: the second Update-DR comes at least
+       five TCK edges after the first, and the run is busy by then. Each
+       start gives at most one run.
+   * - rst_n after Update-DR of MBIST_START
+     - A reset before the request reaches clk lets the run start after the
+       reset. A request that reaches clk while the sequencer is held in reset
+       counts as seen and starts no run. A reset during the run stops it. No
+       run follows the reset in the last two cases, and MBIST_RESULT reads done
+       0. With a 20 MHz TCK and a pulse of three coef_clk cycles starting N
+       TCK cycles after Update-DR, a simulation of the release 1.5 RTL gave a
+       run after the reset for N = 0, no run for N = 1 and a stopped run for
+       N = 2 to 10.
    * - Two stripes see pix_in_sof early in the same cycle
      - One early end, as for a single stripe.

@@ -247,9 +247,12 @@ Kit cells are instantiated only in wrappers: ``dmu_sram``, ``dmu_clock_gate``
 
 The FIFO pointers cross in Gray code through ``dmu_sync``. The BIST start and the
 STATUS snapshot cross from jtag_tck to clk as four-phase request and acknowledge
-handshakes. BIST results and the STATUS snapshot are held steady in the clk domain
-and captured on the jtag_tck side only when the synchronized done or acknowledge
-is set.
+handshakes. The sequencer acts on a request's rising edge alone, and keeps the
+requests' synchronizer and both acknowledges through rst_n, so that a request
+that the TAP still holds after a reset starts nothing. The BIST results are
+written only in the cycle that sets done and are kept through rst_n, and the
+STATUS snapshot is held steady in the clk domain. The jtag_tck side captures
+them only when the synchronized done or acknowledge is set.
 
 Clocks, resets and modes
 ------------------------
@@ -1442,6 +1445,38 @@ placement. The targets are release 1.3.1's, and the cells added may be at most
    * - Start cells moved
      - 0
      - 0
+
+Functional ECO of release 1.5
+-----------------------------
+
+Release 1.5 repairs three faults of release 1.4 as a second functional ECO,
+on release 1.4's routed databases. Its patches in ``eco/`` (``repair_rtl.patch``
+and ``repair_bench.patch``) are applied after release 1.4's to a copy of the
+sources in ``build/repair/src``. ``make repair`` builds release 1.4 and then
+edits each level with the guard ECO's stage scripts: the same placement in
+filler sites, incremental routing, antenna check, hold round, GDS and fill.
+The edit of each level is written by ``scripts/repair_eco.py``, and the new
+logic by ``flow/repair/LEVEL_patch.sv``.
+
+- In the partition, the loader rolls the expected row over to row 0 of the
+  next frame only inside a correction-enabled frame. The row comparator
+  takes ``last_row`` through gates that show row 511 outside such a frame.
+  The register itself, and the compare that enables its clock, are
+  unchanged. Synthesis holds six of the nine bits as their complement,
+  because they reset to 1, and the patch takes that polarity.
+- At the top, the BIST sequencer's request synchronizer, both acknowledges
+  and the 108 result registers leave rst_n. Their reset pins are tied high
+  by new tie cells. Where a reset buffer serves only such pins, its input is
+  tied instead, so that no start cell is left without a load. The result
+  gate's enable is ANDed with the synchronized reset, since rst_n no longer
+  clears the results.
+
+Each level has its own sign-off configuration (``signoff/dmu_stripe_repair.toml``
+and ``signoff/dmu_top_repair.toml``) with the locked limits. Its frozen table
+starts from release 1.4's database of the level and keeps the ports, pins,
+pin order, outline and placement, and the cells added may be at most 2% of
+the level's placed cells in release 1.4 (519 and 234). The partition's
+abstract must equal release 1.4's.
 
 Budgets
 -------
