@@ -381,3 +381,26 @@ passes.
      - 0
      - 462,385 and 215,803
      - Run 25
+   * - 26
+     - dmu_stripe
+     - release 1.5 repair on release 1.4's routed partition: 11 cells added,
+       24 nets rerouted; sign-off's logic, layout, timing and deck checks
+       passed
+     - +0.190 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - incremental route
+     - 0
+     - 462,481
+     - Run 26
+   * - 27
+     - dmu_top
+     - release 1.5 repair on release 1.4's routed top with run 26's
+       partition: 17 cells added, 114 registers off rst_n, 49 nets rerouted
+     - +0.417 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - incremental route
+     - 0
+     - 215,928
+     - Run 27
