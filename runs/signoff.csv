@@ -35,6 +35,25 @@ dmu_stripe-guard,setup_slack_ns,0.189786
 dmu_stripe-guard,synth_cells,21858
 dmu_stripe-guard,timed_endpoints,48902
 dmu_stripe-guard,wire_length_um,1.32468e+06
+dmu_stripe-repair,bench_cycles,29145
+dmu_stripe-repair,bench_frame_gap_cycles,1085
+dmu_stripe-repair,bench_frame_start_copy_cycles,118
+dmu_stripe-repair,bench_guard_frame_gap_cycles,1085
+dmu_stripe-repair,bench_mpixel_per_s,660
+dmu_stripe-repair,bench_pixels_per_cycle,4
+dmu_stripe-repair,cell_area_um2,462481
+dmu_stripe-repair,core_area_um2,1.16257e+06
+dmu_stripe-repair,die_area_um2,1.18148e+06
+dmu_stripe-repair,excepted_endpoints,16268
+dmu_stripe-repair,exceptions,4
+dmu_stripe-repair,hold_slack_ns,0.12141
+dmu_stripe-repair,max_delays_ns,6.061
+dmu_stripe-repair,period_ns,6.061
+dmu_stripe-repair,power_mw,28.8169
+dmu_stripe-repair,setup_slack_ns,0.189613
+dmu_stripe-repair,synth_cells,21848
+dmu_stripe-repair,timed_endpoints,48902
+dmu_stripe-repair,wire_length_um,1.32562e+06
 dmu_top,bench_cycles,29145
 dmu_top,bench_frame_gap_cycles,1085
 dmu_top,bench_mpixel_per_s,660
@@ -71,3 +90,22 @@ dmu_top-guard,setup_slack_ns,0.415511
 dmu_top-guard,synth_cells,7119
 dmu_top-guard,timed_endpoints,27930
 dmu_top-guard,wire_length_um,1.31534e+06
+dmu_top-repair,bench_cycles,29145
+dmu_top-repair,bench_frame_gap_cycles,1085
+dmu_top-repair,bench_frame_start_copy_cycles,118
+dmu_top-repair,bench_guard_frame_gap_cycles,1085
+dmu_top-repair,bench_mpixel_per_s,660
+dmu_top-repair,bench_pixels_per_cycle,4
+dmu_top-repair,cell_area_um2,215928
+dmu_top-repair,core_area_um2,6.55856e+06
+dmu_top-repair,die_area_um2,6.61577e+06
+dmu_top-repair,excepted_endpoints,3662
+dmu_top-repair,exceptions,15
+dmu_top-repair,hold_slack_ns,0.10894
+dmu_top-repair,max_delays_ns,6.061
+dmu_top-repair,period_ns,6.061
+dmu_top-repair,power_mw,120.858
+dmu_top-repair,setup_slack_ns,0.416967
+dmu_top-repair,synth_cells,7131
+dmu_top-repair,timed_endpoints,27588
+dmu_top-repair,wire_length_um,1.31817e+06
