@@ -534,8 +534,9 @@ class Plan:
 
 # Patch netlist into the plan
 
-def add_patch(plan, cells, ports, inputs, outputs, prefix):
-    """Add the patch's cells, with its input bits on layout or new nets; returns each output bit's net."""
+def add_patch(plan, cells, ports, inputs, outputs, prefix, source_first=False):
+    """Add the patch's cells, with its input bits on layout or new nets; returns each output bit's net.
+    With source_first, an input takes its own net before any copy behind a buffer."""
     port_net = {}
     for port, (kind, msb, lsb) in ports.items():
         bits = [port] if msb is None else [f"{port}[{i}]" for i in range(min(msb, lsb), max(msb, lsb) + 1)]
@@ -559,7 +560,7 @@ def add_patch(plan, cells, ports, inputs, outputs, prefix):
     for bit, net in list(port_net.items()):
         if bit not in inputs or net in plan.new_nets:
             continue
-        copies = sorted(plan.copies(net), key=lambda copy: (plan.loads[copy], copy))
+        copies = sorted(plan.copies(net), key=lambda copy: (source_first and copy != net, plan.loads[copy], copy))
         if plan.loads[copies[0]] + uses[bit] <= FANOUT_LIMIT:
             port_net[bit] = copies[0]
             continue

@@ -134,7 +134,16 @@ def stripe_plan(plan, patch_cells, patch_ports, arguments):
     for i, name in enumerate(registers):
         inputs[f"last_row_q[{i}]"] = plan.net_of(name, "Q")
     outputs = {f"last_row_seen[{i}]" for i in range(9)}
-    port_net = eco.add_patch(plan, patch_cells, patch_ports, inputs, outputs, prefix)
+    port_net = eco.add_patch(plan, patch_cells, patch_ports, inputs, outputs, prefix, source_first=True)
+
+    # The gates sit ahead of the row comparator, on a path that ends at the
+    # loader's registers within a cycle: take them at twice the drive
+    for name, cell in plan.cells.items():
+        if name.startswith(prefix) and cell["master"].endswith("_1"):
+            stronger = cell["master"][:-2] + "_2"
+            if stronger not in plan.sizes:
+                fail(f"no {stronger} for {name}")
+            cell["master"] = stronger
 
     # Give the comparator the gated last row
     comparator = set()
