@@ -33,7 +33,9 @@ enables its own clock gate and the row comparator. The script
 reach the clock gate's enable as the enable's compare, checks that none of them
 reaches anything else, and gives the other gates a gated copy of the register
 from the patch logic (``flow/repair/dmu_stripe_patch.sv``): 11 cells, which show
-row 511 to the comparator outside a correction-enabled frame. Synthesis holds
+row 511 to the comparator outside a correction-enabled frame. They are placed
+at twice the drive that synthesis maps, and take ``in_frame`` and
+``correction_enable`` from the registers' own nets. Synthesis holds
 bits 1 to 4, 6 and 8 of ``last_row``, which reset to 1, as their complement
 (``$_DFF_PP1_``); the patch takes that polarity, and the script stops if the
 register names say otherwise. From the edit's log::
@@ -41,7 +43,7 @@ register names say otherwise. From the edit's log::
   repair_eco: _18145_/A takes last_row_seen[0]
   ...
   repair_eco: _18158_/A1 takes last_row_seen[8]
-  repair_eco: 11 cells and 6 fill cells added, 16 fill cells removed, 15 pins reconnected
+  repair_eco: 11 cells and 4 fill cells added, 16 fill cells removed, 15 pins reconnected
   guard_hold: 0 of 71 pins under the hold margin of 0.1 ns
 
 The incremental route rerouted 24 nets with no detailed-route or antenna
@@ -61,6 +63,15 @@ What failed first
   registers' inputs (``_18989_ computes the last_row enable and also drives
   ['u_loader.last_row[2]$_DFF_PP1_']``). The check now follows each gate on
   ``last_row`` forward to the register and clock-gate pins that it reaches.
+- The first edit took the gates at the drive that synthesis mapped for area,
+  and ``correction_enable`` from behind a hold buffer of the flow. Sign-off
+  passed, but with the fill extracted as grounded metal the new path was the
+  partition's worst, -0.034 ns at the slow corner
+  (``correction_enable`` through ``hold9740``, ``repair__06_`` and
+  ``repair__07_`` into the comparator, to ``u_loader.expect_row[8]``). With
+  the stronger gates on the register's own net it leaves the worst list:
+  +0.180 ns without the fill and +0.053 ns with it, against release 1.4's
+  +0.18 and +0.054 (``make repair-fill-timing-dmu_stripe``).
 - Release 1.4's ``+test=frames`` failed on the repaired RTL (frame 5's first
   pixel wrong on all stripes). It sent row 0 of frame 6 while frame 5 had not
   started, after frame 5's three rows. Release 1.4 took it as row 0 of the
