@@ -69,6 +69,10 @@ $(REPAIR)/%/edit.tcl: $(REPAIR)/%/edit.sum
 # views and parasitics
 $(eval $(call eco_stages,repair,REPAIR,scripts/repair_eco.py,$(GUARD),$(GUARD_VIEWS),1.4))
 
+# The repaired sources and their synthesis, which sign-off reads, come with
+# each level's layout
+$(REPAIR_BLOCKS): repair-%: $(REPAIR)/%/repair_synth.v
+
 # Benches with the three repair tests, and the other checks, as for release
 # 1.4. The top bench takes the stuck-cell model, so that the result test's run
 # can fail.
