@@ -2,11 +2,9 @@ Run 26: the release 1.5 repair of dmu_stripe
 ============================================
 
 The repair was made on release 1.4's routed partition (``make
-repair-dmu_stripe``), and the partition's repair configuration was run with
-its logic, layout, timing and deck checks (``signoff run
-signoff/dmu_stripe_repair.toml --only logic,layout,timing,decks``): all 23
-passed. The whole run, with the bench, is in run record "Run 28: release
-1.5 sign-off".
+repair-dmu_stripe``). The partition's repair configuration, run whole in run
+record "Run 28: release 1.5 sign-off", gave SIGNOFF PASS with 32 checks
+passed; the figures below come from that run.
 
 The fault
 ---------
@@ -99,10 +97,10 @@ this run:
      - 25,966 (11 added, 0 removed, resized or moved)
    * - Cell area
      - 462,385 um2
-     - 462,481 um2
+     - 462,516 um2
    * - Setup slack, every mode, slow corner
      - +0.190 ns
-     - +0.190 ns
+     - +0.189 ns
    * - Hold slack, every mode, fast corner
      - +0.121 ns
      - +0.121 ns
@@ -111,4 +109,4 @@ this run:
      - 28.82 mW
    * - Wire length
      - 1,324,680 um
-     - 1,325,621 um
+     - 1,325,574 um

@@ -2,11 +2,9 @@ Run 27: the release 1.5 repair of dmu_top
 =========================================
 
 The repair was made on release 1.4's routed top with run 26's partition
-(``make repair-dmu_top``), and the top's repair configuration was run with its
-logic, layout and timing checks (``signoff run signoff/dmu_top_repair.toml
---only logic,layout,timing,decks``): 19 passed, and power, ir, drc and lvs
-stopped for want of the partition's whole report, which run record "Run 28:
-release 1.5 sign-off" gives.
+(``make repair-dmu_top``). The top's repair configuration, run whole in run
+record "Run 28: release 1.5 sign-off", gave SIGNOFF PASS with 32 checks
+passed; the figures below come from that run.
 
 The faults
 ----------

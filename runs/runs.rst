@@ -384,19 +384,19 @@ passes.
    * - 26
      - dmu_stripe
      - release 1.5 repair on release 1.4's routed partition: 11 cells added,
-       24 nets rerouted; sign-off's logic, layout, timing and deck checks
-       passed
+       24 nets rerouted, SIGNOFF PASS
      - +0.190 (sign-off)
      - 0
      - +0.121 (sign-off)
      - incremental route
      - 0
-     - 462,481
+     - 462,516
      - Run 26
    * - 27
      - dmu_top
      - release 1.5 repair on release 1.4's routed top with run 26's
-       partition: 17 cells added, 114 registers off rst_n, 49 nets rerouted
+       partition: 17 cells added, 114 registers off rst_n, 49 nets rerouted,
+       SIGNOFF PASS
      - +0.417 (sign-off)
      - 0
      - +0.109 (sign-off)
@@ -404,3 +404,14 @@ passes.
      - 0
      - 215,928
      - Run 27
+   * - 28
+     - both
+     - release 1.5, commit a2b8d39: make signoff from an empty build, SIGNOFF
+       PASS for release 1.3.1 and the repair at both levels
+     - repair +0.189 (partition), +0.417 (top); +0.091 flat
+     - 0
+     - repair +0.121, +0.109; +0.103 flat
+     - incremental route
+     - 0
+     - 462,516 and 215,928
+     - Run 28

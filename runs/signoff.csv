@@ -41,7 +41,7 @@ dmu_stripe-repair,bench_frame_start_copy_cycles,118
 dmu_stripe-repair,bench_guard_frame_gap_cycles,1085
 dmu_stripe-repair,bench_mpixel_per_s,660
 dmu_stripe-repair,bench_pixels_per_cycle,4
-dmu_stripe-repair,cell_area_um2,462481
+dmu_stripe-repair,cell_area_um2,462516
 dmu_stripe-repair,core_area_um2,1.16257e+06
 dmu_stripe-repair,die_area_um2,1.18148e+06
 dmu_stripe-repair,excepted_endpoints,16268
@@ -49,11 +49,11 @@ dmu_stripe-repair,exceptions,4
 dmu_stripe-repair,hold_slack_ns,0.12141
 dmu_stripe-repair,max_delays_ns,6.061
 dmu_stripe-repair,period_ns,6.061
-dmu_stripe-repair,power_mw,28.8169
-dmu_stripe-repair,setup_slack_ns,0.189613
+dmu_stripe-repair,power_mw,28.8165
+dmu_stripe-repair,setup_slack_ns,0.189087
 dmu_stripe-repair,synth_cells,21848
 dmu_stripe-repair,timed_endpoints,48902
-dmu_stripe-repair,wire_length_um,1.32562e+06
+dmu_stripe-repair,wire_length_um,1.32557e+06
 dmu_top,bench_cycles,29145
 dmu_top,bench_frame_gap_cycles,1085
 dmu_top,bench_mpixel_per_s,660
