@@ -413,15 +413,23 @@ signoff: gds-dmu_stripe views-stripe signoff/dmu_stripe.sources.toml gds-dmu_top
 	@$(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_RUN) --levels $(SIGNOFF_LEVELS) --steps $(SIGNOFF_STEPS)
 
 # The top's whole sign-off with the kit's extra DRC rules as well, in a folder
-# of its own; run it after make signoff, whose partition report it reads
-.PHONY: signoff-extra
-signoff-extra:
-	@echo "sign-off of dmu_top with the kit's extra DRC rules"
+# of its own; run it after make signoff, whose partition report it reads:
+# configuration, output name
+define signoff_extra
+	@echo "sign-off of $(1) with the kit's extra DRC rules"
 	@start=$$(date +%s); \
-	signoff run signoff/dmu_top_extra.toml -j $(NUM_THREADS) --out $(B)/signoff-extra/dmu_top \
-	  > $(B)/signoff-extra.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(B)/signoff-extra.log; \
+	signoff run $(1) -j $(NUM_THREADS) --out $(B)/signoff-extra/$(2) \
+	  > $(B)/signoff-extra-$(2).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(B)/signoff-extra-$(2).log; \
 	echo "sign-off with the extra rules took $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+.PHONY: signoff-extra repair-signoff-extra
+signoff-extra:
+	$(call signoff_extra,signoff/dmu_top_extra.toml,dmu_top)
+
+repair-signoff-extra:
+	$(call signoff_extra,signoff/dmu_top_repair_extra.toml,dmu_top-repair)
 
 # Power of both levels while idle, on a window of the bench's mbist run, and
 # the check that it is at most a quarter of the workload's. Each partition
