@@ -664,6 +664,9 @@ $(B)/%/handoff-work/timing.done: $(B)/%/handoff-work/timing.sum
 	  for mode in $(MODES_$*); do tail -n +2 $(@D)/timing_$$mode.tsv; done; } > $(HANDOFF)/$*/$*_slack.tsv
 	@touch $@
 
+# Sources of the TAP description: an ECO's hand-off reads its patched copy
+HANDOFF_RTL ?= rtl
+
 # Layout, netlist, views, scan chains and the TAP description of a level; the
 # GDS and views must have been made from the content of the final layout as it
 # stands, which their stages' sum files record
@@ -689,7 +692,9 @@ $(addprefix handoff-files-,$(BLOCKS)): handoff-files-%: $$(HANDOFF_VIEWS_$$*)
 	@cp $(B)/$*/views/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/views/$*_$(corner).lib) $(HANDOFF)/$*/
 	@$(PYTHON) scripts/handoff_scan.py --level $* --chains $(B)/$*/scan_chains.txt --netlist $(B)/$*/final.v \
 	  $(SCAN_PARTITION_$*) --csv $(HANDOFF)/$*/$*_scan_chains.csv --summary $(HANDOFF)/$*/$*_scan_chains.txt
-	@$(if $(filter dmu_top,$*),$(PYTHON) scripts/handoff_tap.py --out $(HANDOFF)/dmu_top/dmu_top_tap.txt)
+	@$(if $(filter dmu_top,$*),$(PYTHON) scripts/handoff_tap.py --tap $(HANDOFF_RTL)/dmu_jtag_tap.sv \
+	  --sequencer $(HANDOFF_RTL)/dmu_mbist_seq.sv --top $(HANDOFF_RTL)/dmu_top.sv \
+	  --line-sequencer $(HANDOFF_RTL)/dmu_line_seq.sv --out $(HANDOFF)/dmu_top/dmu_top_tap.txt)
 
 # Whole hand-off of a level
 $(HANDOFF_BLOCKS): handoff-%: handoff-files-% $(B)/%/handoff-work/timing.done

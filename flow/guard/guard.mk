@@ -238,7 +238,7 @@ $$(addprefix $(1)-fill-timing-,$$(BLOCKS)): $(1)-fill-timing-%: $$($(2))/%/final
 	@grep -h '^fill_timing:' $$($(2))/$$*/fill_timing_filled.log | sed 's/^/  with fill    | /'
 
 $(1)-handoff:
-	@$$(MAKE) --no-print-directory handoff BUILD_DIR=$$($(2)) \
+	@$$(MAKE) --no-print-directory handoff BUILD_DIR=$$($(2)) HANDOFF_RTL=$$($(2)_SRC)/rtl \
 	  SIGNOFF_OUT_dmu_stripe=$$(B)/signoff/dmu_stripe-$(1) SIGNOFF_OUT_dmu_top=$$(B)/signoff/dmu_top-$(1)
 endef
 
