@@ -248,7 +248,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    // Last cycle with some pix_in_ready high
-@@ -1204,6 +1321,162 @@
+@@ -1204,6 +1321,169 @@
      check_status();
    endtask
  
@@ -346,9 +346,10 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +  localparam int RESULT_RESET_OFFSETS [8] = '{-15, 5, 25, 45, 55, 75, 95, 120};
 +
 +  // rst_n close to the capture of MBIST_RESULT after a run that failed at
-+  // bank 0 of stripe 0, address 0x5A. A read gives done 1 with that result,
-+  // or done 0. Without the stuck-cell model the run passes, and a result
-+  // cleared by rst_n cannot be told from it.
++  // bank 0 of stripe 0, address 0x5A, and at bank 2 of stripe 1, address
++  // 0xA5. A read gives done 1 with that result, or done 0. Without the
++  // stuck-cell model the run passes, and a result cleared by rst_n cannot be
++  // told from it.
 +  task automatic run_bist_result_reset(input bit fault_required);
 +    logic [127:0] value;
 +    logic [107:0] expected;
@@ -359,7 +360,13 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +      plant_stuck_cell(0, 8'h5A, 9, 1'b1, 0);
 +      expected[0] = 1'b1;
 +      expected[1 +: 8] = 8'h5A;
-+      $display("BIST result: stuck cell planted in bank 0 of stripe 0 at address 5a (%0d SRAM cores carry the model)",
++
++      // Address bits 1 and 4 clear, so that a result address with either
++      // bit forced or inverted shows
++      plant_stuck_cell(2, 8'hA5, 20, 1'b0, 1);
++      expected[45] = 1'b1;
++      expected[46 +: 8] = 8'hA5;
++      $display("BIST result: stuck cells planted at address 5a of bank 0 in stripe 0 and a5 of bank 2 in stripe 1 (%0d SRAM cores carry the model)",
 +               stuck_cell_sites);
 +    end else if (fault_required) begin
 +      fail("BIST result: no stuck-cell model in this build, so no run can fail; build the bench with tb/dmu_sram_fault.sv");
@@ -411,7 +418,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // A stripe that ends its frame early outputs every pixel it sent before
    task automatic check_early_count(input int frame_number, input int stripe, input int count);
      int k;
-@@ -1596,8 +1869,18 @@
+@@ -1596,8 +1876,18 @@
        "held_stripe": run_held_stripe();
        "mbist": run_mbist();
        "black_level": run_black_level();
