@@ -41,13 +41,20 @@ def prepare(sources, patch, work):
 
 
 # Rebuild the sign-off run's mutant bench with the probed bench files
-def build(mutants, sources, work):
+def build(mutants, sources, work, fault_model):
     command = (mutants / "bench0" / "build.log.cmd").read_text().strip()
     tb_dir = str((sources / "tb").resolve())
     replaced = command.count(tb_dir + "/")
     if replaced == 0:
         fail(f"the bench command in {mutants}/bench0 names no file of {tb_dir}")
     command = command.replace(tb_dir + "/", str((work / "tb").resolve()) + "/")
+
+    # Add the stuck-cell model after the bench package, as make repair-bench does
+    if fault_model:
+        package = str((work / "tb" / "dmu_tb_pkg.sv").resolve())
+        if command.count(package + " ") != 1:
+            fail("the bench command does not name the bench package once")
+        command = command.replace(package + " ", f"{package} {(work / 'tb' / 'dmu_sram_fault.sv').resolve()} ")
     command = command.replace(f"-I{tb_dir} ", f"-I{(work / 'tb').resolve()} ")
     command, count = re.subn(r"--Mdir \S+", f"--Mdir {(work / 'obj').resolve()}", command)
     if count != 1:
@@ -95,6 +102,8 @@ def main():
                         help="mutants that must be caught, as a check of the probe itself")
     parser.add_argument("--period", default="6.061")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--fault-model", action="store_true",
+                        help="build the bench with the stuck-cell model, which sign-off's runs leave out")
     parser.add_argument("--skip-build", action="store_true",
                         help="run the bench already built in the work folder")
     args = parser.parse_args()
@@ -109,7 +118,7 @@ def main():
             fail(f"no bench built in {args.work}")
     else:
         prepare(args.sources, args.patch, args.work)
-        build(args.mutants, args.sources, args.work)
+        build(args.mutants, args.sources, args.work, args.fault_model)
 
     # Run every test on the unmutated design and on each mutant
     mutants = [UNMUTATED] + [number for number in args.numbers if number != UNMUTATED]
