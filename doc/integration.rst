@@ -37,8 +37,9 @@ layouts. For the chip team, these change:
 These stay as they were in release 1.4: every pin, its shape and its order,
 the partition's abstract (equal byte for byte), the outline, the supply taps,
 the clocks and their periods, the latency and the frame-start pause. Run
-records "Run 26" to "Run 28" give the sign-off figures of the repaired
-layouts.
+records "Run 26" to "Run 29" give the sign-off figures of the repaired
+layouts. Release 1.5 is not signed off, since the partition misses the
+release bar on mutants (Open points).
 
 Release 1.4
 -----------
@@ -701,15 +702,23 @@ Open points
 -----------
 
 - The top's sign-off runs the kit's main DRC rules, as any release of over
-  10,000 cells does. ``make signoff-extra`` runs the top's whole sign-off with
-  the extra rules as well. On the release 1.3.1 layout its drc ran the kit's
+  10,000 cells does. ``make repair-signoff-extra`` runs the top's whole
+  sign-off of release 1.5 with the extra rules as well. Its drc ran the kit's
   862 main and extra rules and the density rules and found no marker, and
-  the run gave SIGNOFF PASS (run record "Run 22: release 1.3.1 sign-off").
+  the run gave SIGNOFF PASS (run record "Run 29: release 1.5 bars, hand-off
+  and mutants"), as on the release 1.3.1 layout (run record "Run 22: release
+  1.3.1 sign-off").
 - The kit's density rules are judged at both levels, on the filled GDS, and
   pass. The thinnest 800 um windows, under the notch, hold 26.46% on
   Metal2 and 26.76% on Activ against 25% (Fill and density).
 - Memory BIST on the final netlist is simulated with idle pipelines. BIST
   started in mid-frame is tested on the RTL only.
+- With the release bars, sign-off's mutants check of the release 1.5
+  partition fails: the top bench alone catches 25 of 30 mutants (83.3%,
+  against 85%), and 28 of 30 with the partition bench. Three of the five
+  survivors show only with a faulty SRAM cell, which sign-off does not let
+  the top bench plant; the other two change no output at the block's ports
+  (run record "Run 29: release 1.5 bars, hand-off and mutants").
 - Sign-off's mutants check catches 29 of 30 and 19 of 20 partition mutants of
   release 1.3 and 1.3.1, against bars of 85% and 70%, with the partition bench
   as well; the top bench alone, which binds at a release, catches 26 of 30 and

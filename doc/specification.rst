@@ -656,47 +656,47 @@ shape of either rail that its pins do not reach.
      - VSS margin strip, VSS bus
    * - 1
      - VSS
-     - 688.80 to 712.80
+     - 679.68 to 703.68
      - VDD margin strip
    * - 2
      - VDD
-     - 1,389.60 to 1,413.60
+     - 1,371.84 to 1,395.84
      - VSS margin strip, VSS bus
    * - 3
      - VSS
-     - 2,090.88 to 2,114.88
+     - 2,064.00 to 2,088.00
      - VDD margin strip
    * - 4
      - VDD
-     - 2,786.88 to 2,810.88
+     - 2,756.16 to 2,780.16
      - VSS margin strip, VSS bus
    * - 5
      - VSS
-     - 3,492.96 to 3,516.96
+     - 3,447.84 to 3,471.84
      - VDD margin strip
    * - 6
      - VDD
-     - 4,179.36 to 4,203.36
+     - 4,139.04 to 4,163.04
      - VSS margin strip, VSS bus
    * - 7
      - VSS
-     - 4,895.04 to 4,919.04
+     - 4,832.16 to 4,856.16
      - VDD margin strip
    * - 8
      - VDD
-     - 5,607.84 to 5,631.84
+     - 5,547.36 to 5,571.36
      - VSS margin strip, VSS bus
    * - 9
      - VSS
-     - 6,271.68 to 6,295.68
+     - 6,191.04 to 6,215.04
      - VDD margin strip
 
 VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
-At 1.25 times the workload's power the taps of release 1.1 carry 15.8 to
-39.7 mA each. The most loaded one, the VSS tap at x 688.80 um, uses 1.65 mA
-per um of its width against TopMetal2's DC limit of 16 mA/um, and the most
-loaded TopVia2 array under the buses and straps carries 0.97 mA a cut against
-the limit of 10 mA (run record "Run 8: supply taps on the south edge").
+At 1.25 times the workload's power the most loaded tap carries 30.5 mA,
+1.27 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and the
+most loaded TopVia2 array under the buses and straps carries 0.50 mA a cut
+against the limit of 10 mA (estimates: typical corner; run record "Run 21:
+release 1.3 sign-off", whose layouts release 1.3.1 keeps).
 ``make tap-currents`` checks both on every sign-off run. Built by the power
 grid stage from the release 1.1 RTL, the taps stand at the same places, and
 the top's drop (0.781% on VDD, 0.674% on VSS) and the most loaded tap

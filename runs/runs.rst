@@ -415,3 +415,16 @@ passes.
      - 0
      - 462,516 and 215,928
      - Run 28
+   * - 29
+     - both
+     - release 1.5: sign-off with the release bars (top SIGNOFF PASS,
+       partition FAIL on mutants at 83.3%), the top with the kit's extra
+       rules SIGNOFF PASS, hand-off within 2.9 ps, three attempts on each
+       of the five mutant survivors
+     - +0.189 (partition), +0.417 (top); +0.091 flat
+     - 0
+     - +0.121, +0.109; +0.103 flat
+     - incremental route
+     - 0
+     - 462,516 and 215,928
+     - Run 29
