@@ -214,8 +214,9 @@ from the same sources with PLANES set to 6 in the RTL and bench packages.
 
 A frame start that waits for nothing but the copy, such as the one after a
 frame with correction disabled whose successor's rows are already in, takes
-118 cycles at P = 4 at both clock rates (``+test=black_level``,
-``frame_start_copy_cycles``).
+118 cycles at P = 4, at both clock rates (``+test=black_level``,
+``frame_start_copy_cycles``), and 120 at P = 6, whose copy holds two more
+PLANE_LEVEL words.
 
 Coefficient stream
 ------------------
@@ -465,7 +466,7 @@ which done still reads 1 after rst_n shows the last run's result. A run takes ab
 Memory BIST
 -----------
 
-A BIST start stops pixel and coefficient acceptance in every stripe, waits until
+A BIST start stops pixel and node-row acceptance in every stripe, waits until
 the pipeline and the SRAM accesses have drained, and runs March C- (w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) with all-zero and all-one words on the
 three SRAMs of each stripe in parallel. Each SRAM records pass or fail and the
@@ -474,8 +475,9 @@ is, and the node rows are cleared as described above. A run keeps the shadow
 and active registers.
 
 pix_in_ready of every stripe falls at the fifth rising edge of clk after the
-jtag_tck edge that raises the request. The coefficient FIFO still takes up to
-nine words, so with words on offer coef_in_ready falls at the sixteenth edge.
+jtag_tck edge that raises the request. With node-row words on offer, the
+coefficient FIFO still takes up to nine words, and coef_in_ready is low by the
+sixteenth edge. Configuration packets are still taken and parsed during a run.
 The sequencer starts a run only on a rising edge of the request. It keeps its
 request synchronizer and acknowledges through rst_n, so a request that the TAP
 still holds after a reset, or that it holds from power-up while the TAP is never

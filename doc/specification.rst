@@ -692,11 +692,12 @@ shape of either rail that its pins do not reach.
      - VDD margin strip
 
 VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
-At 1.25 times the workload's power the most loaded tap carries 30.5 mA,
-1.27 mA per um of its width against TopMetal2's DC limit of 16 mA/um, and the
-most loaded TopVia2 array under the buses and straps carries 0.50 mA a cut
-against the limit of 10 mA (estimates: typical corner; run record "Run 21:
-release 1.3 sign-off", whose layouts release 1.3.1 keeps).
+At 1.25 times the workload's power of release 1.5 the taps carry 15.3 to
+31.0 mA each. The most loaded one, the VSS tap at x 679.68 um, uses 1.29 mA
+per um of its width against TopMetal2's DC limit of 16 mA/um, and the most
+loaded TopVia2 array, 18 cuts under that tap, carries 0.51 mA a cut against
+the limit of 10 mA (estimates: typical corner; ``make repair-tap-currents``
+in run record "Run 28: release 1.5 sign-off").
 ``make tap-currents`` checks both on every sign-off run. Built by the power
 grid stage from the release 1.1 RTL, the taps stand at the same places, and
 the top's drop (0.781% on VDD, 0.674% on VSS) and the most loaded tap

@@ -170,6 +170,20 @@ levels), with the hold slack of 6.061 ns:
      - +0.728 ns
      - +0.728 ns
 
+Copy-only frame start at P = 6
+------------------------------
+
+A scratch copy of release 1.5's sources and top bench with PLANES = 6 ran
+``+test=black_level``. At 7.299 ns the frame start after the disabled frame,
+whose successor's rows are in, took 120 cycles (``FIGURE
+frame_start_copy_cycles 120``), two more than at P = 4 for the copy's two
+more PLANE_LEVEL words. At 6.061 ns it took 122. That start was not traced; the
+likely cause is that the next frame's rows, 247 words each at P = 6, were not
+all in when the shorter disabled frame ended, so that it waited for more
+than the copy. The bench's check of 118 cycles fails
+in both runs, as it is written for P = 4. The interface page gives 120 cycles
+at P = 6.
+
 Not run
 -------
 
