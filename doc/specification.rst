@@ -695,15 +695,10 @@ VSS columns rise from y 0 to 42.74 um and VDD columns from y 0 to 62.74 um.
 At 1.25 times the workload's power of release 1.5 the taps carry 15.3 to
 31.0 mA each. The most loaded one, the VSS tap at x 679.68 um, uses 1.29 mA
 per um of its width against TopMetal2's DC limit of 16 mA/um, and the most
-loaded TopVia2 array, 18 cuts under that tap, carries 0.51 mA a cut against
-the limit of 10 mA (estimates: typical corner; ``make repair-tap-currents``
-in run record "Run 28: release 1.5 sign-off").
-``make tap-currents`` checks both on every sign-off run. Built by the power
-grid stage from the release 1.1 RTL, the taps stand at the same places, and
-the top's drop (0.781% on VDD, 0.674% on VSS) and the most loaded tap
-(39.65 mA) and TopVia2 cut (0.974 mA) agree with release 1.1 to the
-precision that its figures give (run record "Run 12: supply taps from the
-power grid").
+loaded TopVia2 array, 18 cuts where that tap meets its bus, carries 0.51 mA
+a cut against the limit of 10 mA (estimates: typical corner; ``make
+repair-tap-currents`` in run record "Run 28: release 1.5 sign-off"). ``make
+tap-currents`` checks both on every sign-off run.
 
 Release 1.0 had five pins on each bus, VDD north of VSS, where no chip wire
 could reach VDD from the south without crossing VSS. Release 1.1 drew the
